@@ -165,7 +165,9 @@ A channel takes a photon only if its pixel index passes the channel's filter:
 While a channel is stopped (its enable off outside a frame), its clock is off
 and its ``tsN_ready`` keeps its last value, which is 1 once the channel has
 drained. Photons offered then are taken from the link and dropped without
-being counted.
+being counted. A register access opens the clock of a stopped channel for a
+few cycles. Photons accepted then find an empty history and are counted in
+``PHOTONS`` and ``LATE``.
 
 Timebase and ``tb_zero``
 ------------------------
@@ -190,7 +192,9 @@ Laser and emissions
 
 ``laser_trig`` is a registered pulse of one cycle. Its rising edge fires the
 laser. The emission time is the timebase in the cycle in which
-``laser_trig`` is 1, plus ``EMIT_OFFSET``. The interval between two
+``laser_trig`` is 1, plus ``EMIT_OFFSET``. ``EMIT_OFFSET`` must stay below
+200 ns, because an emission recorded with a time far ahead of the timebase
+would count as later than the photons it has to explain. The interval between two
 emissions is ``max(EMIT_BASE, E_MIN) + (lfsr & EMIT_JITTER)`` cycles, where
 ``E_MIN`` is the lane minimum (47 cycles at six lanes, 341.8 ns, which is at
 least 2,048 ns divided by the number of lanes) and ``lfsr`` is the current
@@ -317,7 +321,7 @@ and holds them until it sees ``reg_ack``. The block raises ``reg_ack`` when
 the access is done, with ``reg_rdata`` valid for a read. The master then
 lowers ``reg_req``, and the block lowers ``reg_ack`` after that. The master
 may raise the next request once it has seen ``reg_ack`` low. An access takes
-about four ``reg_clk`` cycles from request to acknowledge.
+four to six ``reg_clk`` cycles from request to acknowledge.
 
 Addresses are 32-bit word addresses. Reads of an unused address return 0 and
 writes to it do nothing. Every access is idempotent, so an access cut off by a
@@ -512,12 +516,13 @@ a two-flop synchronizer on ``clk``. It clears every control register, the
 timebase, the frame sequencer, the channels' queues and pipelines, the point
 buffer pointers and the register values. It leaves SRAM contents undefined,
 so every core reset release is followed by a clear pass of all four channels,
-about 530 cycles, before the first frame can start. ``tsN_ready`` and
+about 270 cycles, before the first frame can start. ``tsN_ready`` and
 ``pt_valid`` are 0 in reset. A register access that is pending when the core
 reset falls is not lost at the port: ``reg_ack`` is given once the core is out
 of reset, for an access that ran after the reset ended. Its minimum length is
-16 ``clk`` cycles (116 ns), which is long enough for both synchronizers of
-the acknowledge path.
+16 ``clk`` cycles (116 ns). Every register is cleared asynchronously at once,
+and the length covers the reset tree's insertion delay and the cells' reset
+pulse width with a wide margin.
 
 ``reg_rst_n`` resets the register port. It is asserted asynchronously and
 released through a two-flop synchronizer on ``reg_clk``. It clears the port's
@@ -528,7 +533,8 @@ with. Its minimum length is 3 ``reg_clk`` cycles (150 ns), which covers a core
 access in flight. ``reg_ack`` is 0 in reset and the port takes no request.
 
 A ``reg_ack`` that has been given is held until ``reg_req`` is low and the
-core has dropped its own acknowledge. It is cleared only by ``reg_rst_n``.
+core has dropped its own acknowledge. Of the two resets only ``reg_rst_n``
+clears it.
 While it is held, the request is not passed to the core, so an access that a
 core reset cut off after its acknowledge is not repeated.
 

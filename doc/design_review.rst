@@ -1,0 +1,122 @@
+Elnath-RCU design review
+========================
+
+The architecture plan was reviewed before design work against the statement of
+work, by working concrete cases through it and recomputing its budgets. The
+unit design that followed changed the architecture in places and was reviewed
+the same way. Each fault below is now fixed in the specification. Tests are
+named by the testbench runs (workload, idle, one_channel, bist, resets,
+corners), and "signoff timing", "power script" and "floorplan check" name the
+runs that cover a fault where no test does.
+
+Architecture plan
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Queue admission judged at ``ts_ready`` missed the photons in flight. With banks {0,0,1,1,2,2} a hypothesis was lost, 1% of photons overflowed (48% with boundary registers), and reserving room for them gave only 1.5 to 1.9 updates a cycle.
+     - serious
+     - Admission where hypotheses enter the queue, stage 1 stalls, and a four-entry input buffer, bypassed when empty, covers the ready round trip (about 3.0 updates a cycle, estimate).
+     - workload (saturated phase, queue-overflow assertion)
+   * - R2
+     - A top register in front of the partition put the first write at seven cycles after the pin, and a two-cycle dispatcher at eight.
+     - serious
+     - The timestamp link runs straight from the pins to the partition. The first write is at six of seven.
+     - workload (latency assertion, RTL and netlists)
+   * - R3
+     - Four channels with six address bits each took all 256 words of ``reg_addr``.
+     - minor
+     - ``rb_addr[4:0]``, top at 0x00 to 0x7F, channel k at 0x80 + 0x20 k.
+     - corners (every channel's register window)
+   * - R4
+     - The tail ignored the 250 ns delivery allowance, so far echoes of the last emission were dropped.
+     - minor
+     - The tail adds the 250 ns (and the 189 ns worst wait), 360 cycles at six lanes.
+     - corners (far echo of the last emission accepted at the limit)
+   * - R5
+     - Nothing cleared the banks. Netlist simulation starts them at all ones, so the only peak was bin 1, and BIST backgrounds or a disabled channel's partial counts leaked into the next report.
+     - serious
+     - Clear pass after every reset release, after BIST and before a newly enabled channel joins. Channel enables change only at frame boundaries with the channel drained.
+     - resets (random and all-ones start), bist (frame after BIST), corners (channel enabled between frames)
+   * - R6
+     - The timebase starts from a synchronizer whose release cycle varies, so the TDC count could be a cycle (7 or 8 ns, about 1.1 m) off.
+     - serious
+     - ``tb_zero`` output for the TDC to align to.
+     - resets (testbench TDC aligns to ``tb_zero`` only, ranges checked after release)
+   * - R7
+     - An acknowledge in the ``reg_clk`` synchronizer reached ``reg_ack`` during core reset, and ``reg_req`` went straight into the ``clk`` synchronizer, so a write during ``reg_rst_n`` landed.
+     - serious
+     - Port inputs registered on ``reg_clk`` under ``reg_rst_n``, acknowledge synchronizer cleared by either reset.
+     - resets (each reset in each cycle of a transfer, request held during ``reg_rst_n``)
+   * - R8
+     - A sweep reading and clearing every cycle in all channels drew 130.8 mW of SRAM power, about 1.5 times full load.
+     - serious
+     - Reads and clears alternate, so the sweep draws full load's SRAM power and takes about 530 cycles.
+     - power script (sweep window beside full load)
+   * - R9
+     - A core sized from first synthesis (1,380 x 920 um) would end near 59 to 60% after scan, tree and repair, and ``N_LANES`` would be set from the wrong count.
+     - serious
+     - First core from (1.3 x synthesized area + SRAMs) / 0.53, about 1,470 x 980 um, corrected from the first routed layout. ``N_LANES`` from the placed count.
+     - floorplan check (and utilization of the final layout)
+   * - R10
+     - SRAM inputs need 0.33 to 0.40 ns of hold at the fast corner, and a register next to the pin gives 0.12 ns, so about 84 inputs a bank failed with balanced clocks.
+     - minor
+     - SRAMs clocked about 0.35 ns early, which also widens the read path's margin.
+     - signoff timing (hold at the fast corner)
+
+The insertion delay was recomputed at 4.3 to 4.9 ns with derates, under the
+5.1 ns cap but with little room past 2.2 ns in the partition. The floorplan
+fit, pin counts, SRAM read setup (about 1.2 ns), accumulate loop, dispatcher,
+port budgets, IR split, tap current density, one-channel ratio (about 30%) and
+idle power were found sound.
+
+Unit design
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - Forwarding keyed on word and half. When bin 100 is updated and bin 101 (same word) three cycles later, the read meets the write at one edge and the SRAM returns an undefined word. The half-keyed forward misses, so bin 101 is incremented from undefined data.
+     - serious
+     - Forward the whole 32-bit word, matched on the word address, newest first, for updates one to three cycles ahead. Only the selected half is incremented.
+     - workload, corners (both halves of one word at one, two and three cycles apart)
+   * - R12
+     - ``tb_zero`` at every timebase wrap. 2^24 ns is 2,306,867.2 cycles, so at four wraps in five the TDC would zero its count up to 8 ns (1.2 m) off.
+     - serious
+     - ``tb_zero`` only when the timebase and the modulo-11 accumulator are both 0, after reset release and every fifth wrap (11,534,336 cycles).
+     - corners (``tb_zero`` against the reference timebase across five wraps)
+   * - R13
+     - ``reg_rst_n`` during a write that had already crossed cleared the address and data flops under the core's access, so the core wrote a wrong register or value.
+     - serious
+     - Address and write-data flops without reset, loaded only for a new request while the synchronized ``reg_rst_n`` is high.
+     - resets (``reg_rst_n`` in each cycle of a write, registers read back)
+   * - R14
+     - History of ``N_LANES + 1`` with two entries compared. A photon accepted at 250 ns that waits 26 cycles (189 ns) behind a full one-bank queue finds two newer emissions and is dropped as late.
+     - serious
+     - ``N_LANES + 2`` entries, three newest compared, late only if none of the three qualifies.
+     - corners (photon at the delivery limit behind a full one-bank queue), workload
+   * - R15
+     - Output budgets counted from the ``clk`` pin. Outputs leave about 3.7 ns (4.9 ns with derates) after the pin edge against 3.85 ns allowed, and inputs fail hold by the insertion delay.
+     - serious
+     - Budgets against outside registers at the block's mean insertion delay. The integration notes require that latency of the chip's clock tree.
+     - signoff timing
+   * - R16
+     - A core reset after an acknowledge made the access run again, and its late acknowledge answered the master's next request, which was never run.
+     - serious
+     - ``reg_ack`` held until ``reg_req`` and the synchronized core acknowledge are both low, and while set it masks the request to the core. It is reset only by ``reg_rst_n``.
+     - resets (core reset in each cycle of an access, next access checked)

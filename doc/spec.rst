@@ -1,0 +1,928 @@
+Elnath-RCU specification
+========================
+
+Elnath-RCU is a four-channel lidar range correlator. The laser fires on a
+jittered LFSR schedule, several times inside one 2,048 ns range window, so an
+echo cannot be tied to one shot. Each channel therefore pairs each photon
+timestamp with the recent emissions, forms the range hypothesis (photon time
+minus emission time) and adds one to that bin of a 2,048-bin histogram. True
+echoes pile up in one bin while aliases spread over the whole range. At frame
+end each channel sweeps its histogram, takes a 3-bin matched sum and reports
+its four largest peaks, which the top merges into point records.
+
+The block is built in IHP SG13G2 for 137.5 MHz (7.27 ns) at the slow corner
+(1.08 V, 125 C). It is one channel partition, hardened once and placed four
+times, plus the top. What is seen at the ports and registers is fixed in the
+interface specification (Elnath-RCU interface), and this document does not
+repeat its formats. Figures marked *estimate* rest on the plan's cell counts or
+on typical SRAM data and are replaced by measured ones in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - SRAMs
+   * - channel partition
+     - ``rcu_channel``
+     - ``u_chan0`` to ``u_chan3``
+     - 17,000 each
+     - four ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+   * - top
+     - ``elnath_rcu``
+     - 1
+     - 12,000 of its own
+     - two ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+
+The cell counts are placed counts, scan flops, clock tree and repair buffers
+included.
+
+Channel
+-------
+
+Pipeline
+~~~~~~~~
+
+A photon is taken from the link, turned into ``N_LANES`` hypotheses (six as
+planned), queued per bank and accumulated in four bank pipelines. Edge N is the
+rising ``clk`` edge N, and the photon transfer completes at edge 0 on the
+partition pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - What is registered
+     - Unit
+   * - 0
+     - timestamp taken from the pins into the input buffer (``ts_valid`` and ``ts_ready``)
+     - ``rcu_history``
+   * - 1
+     - ``N_LANES`` hypotheses (valid, bin[10:0]) in the stage-1 registers
+     - ``rcu_history``
+   * - 2
+     - oldest waiting entry of each bank in that bank's request register at the SRAM address pins
+     - ``rcu_dispatch``
+   * - 3
+     - SRAM port A samples the read address
+     - ``rcu_bank``
+   * - 4
+     - read data in the read register at the ``A_DOUT`` pins
+     - ``rcu_bank``
+   * - 5
+     - forwarding select and saturating increment into the write-back register
+     - ``rcu_bank``
+   * - 6
+     - SRAM port B samples the write
+     - ``rcu_bank``
+
+Latency is counted from the edge at which the transfer completes on the block's
+pins to the edge at which port B samples the write. The timestamp link runs
+straight from the top's pins into the partition with no top register between,
+so a photon's first update is written six cycles after acceptance. The limit
+is seven. The accumulate loop (write-back register, forwarding select, 16-bit
+saturating increment, write-back register) is a single cycle, and no logic
+stands between ``A_DOUT`` and the read register.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``rcu_history``
+     - four-entry input buffer, pixel filter, emission history, stage-1 hypothesis subtractors
+   * - ``rcu_dispatch``
+     - conflict queue of ``2 * N_LANES`` entries and the six-into-four crossbar
+   * - ``rcu_bank`` (four)
+     - request register, SRAM, read register, forwarding, saturating add, write-back
+   * - ``rcu_sweep``
+     - frame-end sweep and clear pass, 3-bin matched sum, four largest peaks
+   * - ``rcu_bist``
+     - march C- controller for the four banks
+   * - ``rcu_chan_regs``
+     - channel registers on the internal bus
+   * - ``rcu_channel``
+     - registers the partition inputs, holds the units, drives the outputs
+
+Input buffer and admission
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ts_ready`` is registered, so photons can still arrive for a cycle or two
+after the channel decides it is full. The input buffer holds four timestamps to
+cover that, and it is bypassed when empty so it adds no latency. ``ts_ready``
+is high while the buffer can take one more. Admission to the queue is decided
+where hypotheses enter it. Stage 1 holds its photon until ``N_LANES`` queue
+entries are free, and the queue never drops or overwrites an entry.
+
+Each cycle each bank takes its oldest waiting entry. With uniform photon times
+and a saturated input a bank occupancy estimate gives about 3.0 updates per
+cycle per channel at six lanes (2.4 at four, 3.3 at eight, *estimate*), against
+the required 2.0.
+
+Bank mapping
+~~~~~~~~~~~~
+
+Bin b lives in bank b[2:1], word b[10:3] and half b[0], with the even bin in
+the low half. Bin 1,234 (0x4D2), for example, is the low half of word 154 in
+bank 1. A read of one word in all four banks returns eight consecutive bins
+(word w holds bins 8w to 8w+7), which is what the sweep needs.
+
+Forwarding
+~~~~~~~~~~
+
+Each bank is a two-port 256x32 SRAM with port A reading and port B writing.
+The SRAM has no conflict handling, and a read and a write of one address at the
+same edge return undefined data for the whole word. An update is visible to a
+read only from the edge after its port B write, so any update one, two or
+three cycles ahead of a read in the same bank must be forwarded.
+
+Forwarding carries the whole 32-bit word. The write-back register and the
+forwarding registers hold both halves, the match is on the word address alone,
+and the newest match wins. Only the selected half is incremented, saturating at
+65,535. Consider bins 100 and 101, the two halves of word 12 in bank 2. If the
+update of bin 100 is requested at edge 2 and that of bin 101 at edge 5, the
+second read meets the first write at edge 6 and gets an undefined word, bin
+101 included, although only bin 100 was being written. A forward keyed on the
+half would miss, because the halves differ, and bin 101 would be incremented
+from undefined data. With the whole word forwarded the second update takes the
+word from the first update's forwarding register, whose other half holds bin
+101's value as read at edge 3. The write may still mask port B to its own
+half (``B_BM``) or write the whole word, since both are correct once the whole
+word is forwarded.
+
+Emission history and late photons
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top broadcasts each emission time (``em_valid``, ``em_time[23:0]``) to
+all channels. Emissions are at least 2,048 / ``N_LANES`` ns apart (47 cycles,
+341.8 ns, at six lanes), so at most ``N_LANES`` of them fall inside one range
+window.
+
+A photon meets the history only when it reaches stage 1, which can be well
+after its acceptance. The worst wait is when the queue is full, one photon
+is held in stage 1 and three more sit in the buffer ahead of the new one, and
+every hypothesis of those four photons falls into one bank. That bank drains
+one entry a cycle, so each of the four needs ``N_LANES`` cycles before the next
+can enter, and two more cycles bring the new photon from the buffer through
+stage 1. That gives ``4 * N_LANES + 2`` cycles, 26 cycles (189 ns) at six
+lanes.
+
+A photon may be accepted up to 250 ns after its own time, so by the time it
+reaches stage 1 the history can hold emissions up to 250 + 189 = 439 ns newer
+than the photon. With emissions at least 341.8 ns apart, at most two of them
+fit in that window. The history therefore keeps ``N_LANES + 2`` emission times.
+Stage 1 compares the photon with the three newest valid entries and uses the
+``N_LANES`` entries that start at the first one not later than the photon
+(photon minus emission, as a signed 24-bit difference, at least 0). If none of
+the three qualifies, the photon is late, and it is dropped and counted in
+``LATE``. A hypothesis is valid when 0 <= photon - emission < 2048, modulo
+2^24. Two compared entries would not do, because a photon delivered at the
+limit behind a full queue would find both later than itself and be dropped
+although its hypotheses are good.
+
+The same count holds at any lane count that synthesis may choose (see
+Lanes), because the window grows by 4 cycles and the spacing shrinks with each
+added lane but never lets a third emission in.
+
+Sweep and clear pass
+~~~~~~~~~~~~~~~~~~~~
+
+At frame end the sequencer starts the sweep in every enabled channel, after
+the tail described under Top. The channel invalidates its history, waits for
+its queue and pipelines to drain, and then reads word 0 to 255 of all four
+banks together into the bank read registers (128 bits, eight bins). It clears
+the same word through port B in the next cycle. Reads and clears alternate, so
+each bank makes one access a cycle on average, the same SRAM load as full load.
+Reading and clearing in each cycle would double full load's SRAM power in all
+channels at once (130.8 mW against 16.4 mW a channel at full load, typical
+Liberty, *estimate*), and full load is the peak that the grid is signed off
+for. A sweep takes 512 cycles of reads and clears plus the drain, the read
+latency and four peak words, about 530 cycles (3.9 us).
+
+The matched sum is ``s[b] = h[b-1] + h[b] + h[b+1]``, 18 bits wide, with
+``h[-1] = h[2048] = 0``. A bin is a peak when ``s[b] > s[b-1]``,
+``s[b] >= s[b+1]`` and ``s[b]`` is at least ``THRESHOLD``. The sweep keeps the
+four largest peaks, ties going to the lower bin, and sends four peak words over
+the peak link, rank 0 first. Photons that arrive during a sweep find an empty
+history and are counted as late.
+
+SRAM contents are undefined after power-up and reset, and BIST leaves its last
+background in them. A clear pass writes zero to one word of all four banks in
+every cycle through port B, with no reads, and reports nothing. It takes 256
+cycles after the drain and ends with a ``sweep_done`` pulse. The sequencer
+starts one (``clear_start``) in all channels after every core reset release and
+after BIST, and in a channel that is enabled at a frame start after being
+stopped. Channel enables change only at frame boundaries with the channel
+drained. Writing all four banks every cycle draws 4 x 33.4 pJ a cycle, about
+12% more SRAM power than full load's two reads and two writes, but the rest of
+the channel is idle then, so the block stays below full-load power
+(*estimate*). The power script reports the sweep and clear-pass windows beside
+full load.
+
+BIST
+~~~~
+
+``rcu_bist`` runs march C- with solid and checkerboard backgrounds on all four
+banks together, through the SRAMs' own BIST pins (``*_BIST_*``, with
+``*_BIST_CLK`` on the bank clock). Writes go through port B and reads through
+port A. ``*_BIST_EN`` changes only with both ports idle for one cycle before
+and after, as the SRAM datasheet asks. Read data is compared in the bank read
+registers two cycles after the read enable register was set. The top's point
+buffer has its own instance (two memories, 64 bits, single port). At one
+operation a cycle a run takes about 5,100 cycles (37 us, *estimate*). BIST runs
+in ``func`` mode, is followed by a clear pass, and must pass in simulation of
+the synthesized and final netlists. A reset during BIST leaves the contents
+undefined, which the clear pass after the reset repairs.
+
+Power rules
+~~~~~~~~~~~
+
+``A_MEN`` and ``B_MEN``, and the BIST enables, are high only in a cycle with a
+real access, and ``A_DLY`` and ``B_DLY`` are tied to 1. Registers without a
+reset take data only under an enable, so synthesis infers clock gates for
+them. At least 90% of flops must sit behind a gate. Whole units are stopped by
+the root gates at the top (see Clock structure).
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+All ports are on the edge that faces the spine. Each input is registered at
+the partition edge, except ``ts_valid`` and ``ts_data``, which go straight into
+the input buffer, and each output comes from a register. Budgets are derived
+under Port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+     - Budget (ns)
+   * - ``clk``
+     - in
+     - 1
+     - core clock, gated at the top (``scan_clk`` in shift)
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, synchronized at the top
+     -
+   * - ``ts_valid``, ``ts_data``
+     - in
+     - 1, 32
+     - timestamp link from the top's pins
+     - 4.1
+   * - ``ts_ready``
+     - out
+     - 1
+     - registered ready
+     - 4.1
+   * - ``em_valid``, ``em_time``
+     - in
+     - 1, 24
+     - emission broadcast
+     - 3.6
+   * - ``frame_start``, ``sweep_start``, ``clear_start``, ``bist_start``
+     - in
+     - 1 each
+     - one-cycle pulses from the sequencer
+     - 3.6
+   * - ``sweep_done``
+     - out
+     - 1
+     - pulse at the end of a report sweep (after the last peak word was taken) or of a clear pass
+     - 3.6
+   * - ``bist_done``
+     - out
+     - 1
+     - pulse
+     - 3.6
+   * - ``bist_fail``
+     - out
+     - 1
+     - level, valid from ``bist_done`` to the next ``bist_start``, cleared by reset
+     - 3.6
+   * - ``pk_valid``, ``pk_data``
+     - out
+     - 1, 32
+     - peak word: [31] found, [30:29] rank, [28:11] sum, [10:0] bin
+     - 3.6
+   * - ``pk_ready``
+     - in
+     - 1
+     - peak link ready
+     - 3.6
+   * - ``rb_req``, ``rb_we``, ``rb_addr``, ``rb_wdata``
+     - in
+     - 1, 1, 5, 32
+     - internal bus request, a level held until ``rb_ack``
+     - 3.6
+   * - ``rb_ack``, ``rb_rdata``
+     - out
+     - 1, 32
+     - acknowledge level that follows ``rb_req``, read data valid with it
+     - 3.6
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - test controls
+     - constant in each mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - scan chains (``scan_out`` tied to 0 in RTL, stitched by the flow)
+     - 12 on ``scan_clk``
+
+The internal bus is a four-phase handshake inside the ``clk`` domain with one
+access at a time. The channel raises ``rb_ack`` with ``rb_rdata`` one or more
+cycles after it sees ``rb_req``, and lowers it after ``rb_req`` falls.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - clocks and resets
+     - ``rcu_clkrst``
+     - test clock muxes, root gates, reset synchronizers
+   * - timebase and emission generator
+     - ``rcu_emitter``
+     - 24-bit ns timebase and ``tb_zero`` (ungated), LFSR schedule, ``laser_trig`` and emission broadcast (gated)
+   * - frame and power sequencer
+     - ``rcu_sequencer``
+     - frame timer and phases, clear passes, BIST start, root gate enables
+   * - register port
+     - ``rcu_regport``
+     - ``reg_clk`` handshake and crossing into ``clk``
+   * - register block
+     - ``rcu_regs``
+     - top registers and the internal bus to the channels
+   * - report merger
+     - ``rcu_merger``
+     - peak collection, point records, point buffer with its own ``rcu_bist``, output link
+
+**Timebase.** The timebase counts whole nanoseconds. One cycle is 80/11 ns,
+so it adds 7 each cycle and one more whenever a modulo-11 accumulator, which
+adds 3 each cycle, wraps. The accumulator holds the fraction in elevenths of a
+nanosecond. Because the core reset is released through a synchronizer, its
+cycle is not known outside, and the block drives ``tb_zero`` for the TDC array
+to align to. ``tb_zero`` is 1 only when the timebase and the accumulator are
+both 0, which is the first cycle after reset release and then every fifth
+wrap. A period of 2^24 ns is 2,306,867.2 cycles, so only every fifth wrap
+(11,534,336 cycles, 83.9 ms) lands on a cycle edge. At the other wraps the
+cycle that reads 0 to 7 starts up to 8 ns off zero, and a TDC aligned to it
+would be off by that much (about 1.2 m).
+
+**Emission generator.** The interval is ``max(EMIT_BASE, EMIT_MIN_CYCLES) +
+(lfsr & EMIT_JITTER)`` cycles. An emission is the rising edge of
+``laser_trig``, and its time is the timebase in that cycle plus
+``EMIT_OFFSET``.
+
+**Frame sequence.** The frame timer starts a frame. The histories are cleared,
+``EMIT_COUNT`` emissions are fired, and the sequencer waits for the tail:
+2,048 ns for the farthest echo, 250 ns of delivery allowance, the 189 ns worst
+wait and the queue and pipeline drain, 360 cycles at six lanes. All enabled
+channels then sweep, and the merger writes one header and four points per
+enabled channel. With the reset values (16 emissions, ``EMIT_BASE`` 47 and a
+jitter mask of 0x3F), a frame takes about 1,260 cycles of emissions, 360 of
+tail and 530 of sweep, well inside the 20,000-cycle frame period. The next
+frame starts when the timer expires and the report is written, and a late
+report delays the start and is counted.
+
+**Point buffer.** The two single-port 256x64 SRAMs form one 512-entry FIFO,
+entry i in SRAM i mod 2. When the writer and the reader want the same SRAM in
+one cycle the reader goes first, and the two then stay out of phase, so the
+buffer sustains a write and a read every cycle. Read data is registered at the
+SRAM and passes a two-entry output buffer to ``pt_data``. A report that does
+not fit is dropped whole and counted in the next header.
+
+**Register port.** ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are
+first registered on ``reg_clk``. The request flop is reset by ``reg_rst_n``.
+The address and write-data flops have no reset and load only for a new request
+while the synchronized ``reg_rst_n`` is high, so a reset of the port cannot
+change an access that the core is already running. The registered request is
+synchronized into ``clk``, the access runs on the internal bus, and the core's
+acknowledge is synchronized back. Address and data are held by the protocol and
+cross as qualified data. ``reg_ack`` is a ``reg_clk`` flop reset only by
+``reg_rst_n``. Once set it masks the request to the core, and it clears only
+when ``reg_req`` is low and the synchronized core acknowledge is low, so one
+request gets exactly one acknowledge even when a core reset cuts into it. The
+core acknowledge is cleared by either reset, so no request is acknowledged
+while either domain is in reset. Accesses are idempotent, and an access cut off
+by a core reset before its acknowledge runs again after the reset. The top's
+registers take 0x00 to 0x7F and channel k takes 32 words from 0x80 + 0x20 k.
+
+**Internal bus.** Each channel has its own ``rb_*`` port, registered on both
+sides. A channel's root gate is open while an access to it is pending, so a
+stopped channel's registers stay readable.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Top port
+     - Partition port
+     - Period
+     - Mode
+   * - ``clk``
+     - ``clk``
+     - ``clk``
+     - 7.27 ns (137.5 MHz), setup uncertainty 0.22 ns, hold 0.05 ns
+     - ``func``
+   * - ``reg_clk``
+     - ``reg_clk``
+     -
+     - 50 ns (20 MHz), asynchronous to ``clk``
+     - ``func``
+   * - ``scan_clk``
+     - ``scan_clk``
+     - ``clk``
+     - 40 ns (25 MHz)
+     - ``shift``
+
+``func`` is normal operation, memory BIST included, with ``test_mode`` and
+``scan_en`` at 0. In ``shift`` both are 1 and every flop runs on ``scan_clk``.
+Both modes are timed at the slow and fast corners with 5% OCV derates.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk`` enters on the south edge of the spine, passes the test mux
+(``scan_clk`` when ``test_mode`` is 1) and runs to the root at the centre of
+the spine. The root gates stand next to it, one for each channel, one for the
+emission generator's schedule and one for the merger. They are
+``sg13g2_slgcp_1`` cells behind ``rcu_clock_gate`` with the test enable on
+``test_mode``. A stopped channel then costs nothing past its gate, trunk
+included, which is what makes idle cheap. The sequencer, the register block,
+the register port's ``clk`` side and the timebase stay on the ungated branch.
+``reg_clk`` has its own test mux and feeds only the register port.
+
+Each gated channel clock runs on a trunk of equal length from the root to the
+middle of that partition's spine edge, where its ``clk`` pin sits. The root is
+at (1,910, 1,020) um and the four pins at x = 1,490 or 2,330 um and y = 510 or
+1,530 um, so each trunk is about 930 um of Manhattan wire. Because the north and
+south partitions have the same orientation rather than being mirrored top to
+bottom, the middle of the edge is the only pin position that gives all four trunks the
+same length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget (ns)
+     - What it covers
+   * - top pin to root
+     - 0.6
+     - test mux and about 1,000 um from the south edge to the centre
+   * - root gate and trunk
+     - 0.9
+     - gate and about 930 um of buffered trunk
+   * - inside the partition
+     - 2.2
+     - partition tree, inferred clock gates included
+   * - total
+     - 3.7
+     - before derates
+
+With the 5% derates and the spread between the four trees the insertion comes
+to 4.3 to 4.9 ns, under the 5.1 ns cap, so the partition tree has little room
+past 2.2 ns. The top's own registers are delayed to the partitions' mean
+latency. The top's tree is built with the partitions' clock pins carrying their
+insertion from the partition timing model, so the builder balances the top's
+sinks to them, and skew through the hierarchy stays within 0.7 ns.
+
+**SRAM clocks.** The SRAM read is the critical path. Clock to ``A_DOUT`` is
+5.25 to 5.40 ns at the slow corner, and after OCV, uncertainty and setup about
+1.1 ns is left for wire and skew. At the fast corner the SRAM inputs need 0.33
+to 0.35 ns of hold on ``A_ADDR`` and 0.39 to 0.40 ns on ``B_DIN`` and ``B_BM``,
+against about 0.12 ns from a register next to the pin. Each SRAM's clock pins
+are therefore driven from a shorter branch of the partition tree, about 0.35 ns
+ahead of the bank registers. That gives the 84 inputs of a bank about 0.47 ns
+of hold, enough without delay cells in the crowded pin channels, and adds
+0.35 ns to the read path's margin. It costs the input paths, which have about
+5 ns to spare. On ``B_DIN`` the hold margin after the 50 ps uncertainty is only
+about 0.02 ns, and hold repair covers whatever the final layout takes from it.
+Where the skew check counts the SRAM clock pins with the registers, this offset
+uses half of the 0.7 ns limit.
+
+Crossings
+~~~~~~~~~
+
+Between ``reg_clk`` and ``clk`` only the request and the acknowledge pass
+synchronizers (``rcu_sync``, two flops). Address, write data and read data are
+held by the handshake and cross as qualified data. These paths are bounded by
+``set_max_delay -ignore_clock_latency`` at one core period (7.27 ns), shorter
+than the two synchronizer stages that the qualifying signal passes, with
+``set_false_path -hold``. No clock group is used. ``rst_n`` and ``reg_rst_n``
+are asynchronous inputs into reset synchronizers and are bounded the same way.
+
+Resets
+------
+
+The reset behaviour at the ports is fixed in the interface specification,
+Resets, and this section only gives the structure. Each reset is asserted
+asynchronously and released through a two-flop synchronizer
+(``rcu_reset_sync``) in its own domain at the top, ``rst_n`` on the ungated
+core root clock and ``reg_rst_n`` on ``reg_clk``. The channels get ``rst_n``
+from the top's synchronizer. In ``test_mode`` both synchronizers are bypassed,
+so the tester drives the resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n``
+     - timebase, sequencer, registers, channel queues and pipelines, point buffer pointers, core acknowledge (SRAM contents become undefined, and a clear pass follows)
+     - 16 ``clk`` cycles (116 ns)
+   * - ``reg_rst_n``
+     - register port request and acknowledge flops (not the address and data flops)
+     - 3 ``reg_clk`` cycles (150 ns)
+
+No port accepts a transfer while the logic behind it is in reset.
+``tsN_ready`` and ``pt_valid`` are 0 during the core reset, and ``reg_ack`` is
+0 and no request is taken during ``reg_rst_n``.
+
+Scan
+----
+
+Scan is full, with 20 chains: four in each partition and four at the top. A
+chain stays inside one level, so a partition's chains run straight between
+four of the top's ``scan_in`` pins and four of its ``scan_out`` pins. The
+partition RTL ties ``scan_out`` to 0, and the flow swaps the flops after the
+floorplan and stitches by location after a first global placement. No chain
+ends on a synchronizer's first stage, to keep that flop's output loaded only by
+the second stage. ``scan_en`` gets its own buffer tree. The SRAMs are not on
+the chains and are tested by BIST. Each chain is checked by a shift simulation
+of the final netlist.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, as if
+the outside registers were clocked at the block's mean insertion delay
+(``at_mean_arrival``). The chip's clock tree must give those outside registers
+that latency, which the integration notes state. Inputs are driven by
+``sg13g2_buf_4`` and outputs load 10 fF. All minimum delays are 0.
+
+.. list-table:: Top, ``elnath_rcu``
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Max (ns)
+     - Source
+   * - ``ts*_valid``, ``ts*_data``
+     - in
+     - ``clk``
+     - 2.6
+     - statement of work
+   * - ``ts*_ready``
+     - out
+     - ``clk``
+     - 2.6
+     - specification, the adjacent TDC array as for the timestamps
+   * - ``pt_valid``, ``pt_data``
+     - out
+     - ``clk``
+     - 3.2
+     - statement of work
+   * - ``pt_ready``
+     - in
+     - ``clk``
+     - 3.2
+     - specification, same receiver as ``pt_data``
+   * - ``laser_trig``
+     - out
+     - ``clk``
+     - 3.6
+     - statement of work, driver across the die
+   * - ``tb_zero``
+     - out
+     - ``clk``
+     - 2.6
+     - specification, to the adjacent TDC array
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - in
+     - ``reg_clk``
+     - 20
+     - statement of work
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - ``reg_clk``
+     - 20
+     - statement of work
+   * - ``scan_in``
+     - in
+     - ``scan_clk``
+     - 10
+     - specification
+   * - ``scan_out``
+     - out
+     - ``scan_clk``
+     - 10
+     - specification
+   * - ``rst_n``, ``reg_rst_n``
+     - in
+     -
+     - asynchronous
+     - bounded into the reset synchronizers
+   * - ``test_mode``, ``scan_en``
+     - in
+     -
+     - constant in each mode
+     - case analysis
+
+The partition's budgets follow from the top's. The timestamp link has no top
+register, so the partition gets the top pin's 2.6 ns plus 1.5 ns for the top's
+wiring from the spine's north or south edge to the middle of the partition's
+spine edge, about 930 um of buffered wire. The other partition ports talk to
+a register in the spine, and the period is split in half between the top's
+register and wire and the partition.
+
+.. list-table:: Partition, ``rcu_channel``
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Max (ns)
+     - Derivation
+   * - ``ts_valid``, ``ts_data``
+     - in
+     - 4.1
+     - 2.6 at the top pin plus 1.5 of top wiring
+   * - ``ts_ready``
+     - out
+     - 4.1
+     - 2.6 at the top pin plus 1.5 of top wiring
+   * - every other input
+     - in
+     - 3.6
+     - half the period for the top register and its wire
+   * - every other output
+     - out
+     - 3.6
+     - half the period for the wire and the top register
+   * - ``scan_in``, ``scan_out`` (``shift``)
+     - in, out
+     - 12
+     - 10 at the top pin plus 2 for up to 2 mm of top wiring
+
+The partition's shift clock is on its ``clk`` port.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a 3:2 rectangle. Utilization is standard-cell area, without
+fill and decap, plus the SRAMs, over the core, measured on the final layout,
+and it must come out at 53%. Each bank SRAM is 702.83 x 136.97 um (from its
+LEF), 96,267 um², so the four take 385,066 um². Scan adds about 10% to the
+synthesized cell area and the tree and repairs another 15 to 20%, so the first
+core is sized from (1.3 x synthesized area + 4 SRAMs) / 0.53. With about
+290,000 um² synthesized (*estimate*, 17 um² a cell for 17,000 cells) that is
+(377,000 + 385,066) / 0.53 = 1,438,000 um², which at 3:2 is about 1,470 x 980
+um. The outline is corrected from the first routed layout before it is frozen.
+
+Seen as ``u_chan0``, the ports are on the east edge, grouped around its middle
+next to the ``clk`` pin. The four SRAMs stand in a column on the west side, in
+two facing pairs. Bank 0 is mirrored (MX) with its pins up and bank 1 above it
+in R0 with its pins down, and banks 2 and 3 repeat the pair. An SRAM has all
+its pins on one long edge, data bits at about 17.7 um pitch with the low half
+(bits 0 to 15) on one side, address and control in the middle (x = 316 to
+387 um) and the high half on the other side. The heights add up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Height (um)
+   * - four SRAMs
+     - 4 x 136.97 = 547.88
+   * - two pin channels
+     - 2 x 150 = 300
+   * - margins at the south and north edges and between the pairs
+     - 3 x 44 = 132
+   * - total
+     - 980
+
+Each pin channel holds the two bank pipelines along the facing pin edges. The
+read registers sit under the ``A_DOUT`` pins, the request registers at the
+address pins in the middle and the write-back registers at the ``B_DIN`` pins,
+so each bit's read, forward and write-back logic stays within a few tens of
+microns. The 16-bit saturating increment of one half spans about 265 um of the
+edge. Two bank pipelines need about 40,000 um² of cells (*estimate*, some 200
+flops each with their forwarding and increment logic). The pin channels get
+partial placement blockages at 50% density, which leaves about 53,000 um²
+there, because the crossbar and the sweep's 128-bit fan-in both converge on
+these edges and need the routing.
+
+Across, the column stands 15 um from the west edge and a 22 um keep-out
+separates it from the cells to its east, so the east region is 1,470 - 15 -
+702.83 - 22 = about 730 um wide. It holds the history, dispatcher, sweep, BIST
+and registers next to the ports, at about 40% density (*estimate*). The
+partition routes Metal1 to Metal5. The SRAMs block Metal1 to Metal4, so Metal5
+crosses them.
+
+Top
+~~~
+
+The top places ``u_chan0`` (north-west) and ``u_chan2`` (south-west) as R0,
+and ``u_chan1`` (north-east) and ``u_chan3`` (south-east) as MY, so each
+partition's port edge faces the vertical spine between them. The spine holds
+the point buffer SRAMs, each 784.48 x 118.78 um. They stand at its south end,
+facing each other around the merger, with the lower one mirrored so its pins
+are up. The emission generator and the root gates are at the spine's centre
+and the register port at its north end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Sum (um)
+   * - width
+     - 20 + 1,470 + 840 + 1,470 + 20 = 3,820
+   * - height
+     - 20 + 980 + 40 + 980 + 20 = 2,040
+
+The spine is 840 um wide, the SRAMs' 784.48 um plus about 28 um on each side
+for keep-outs and the wiring to the partition pins. The plain channel between
+the north and south partitions is 40 um, the most that the statement of work
+allows, and a 20 um margin runs round the die. The die is then 3,820 x 2,040
+um. At the south end the two point buffer SRAMs and a 150 um merger channel
+reach about 410 um up the spine, below the south partitions' ports, which are
+around y = 510 um. The spine holds 12,000 cells and two SRAMs at about 27%
+(*estimate*), since its width is set by the SRAMs rather than by its logic.
+
+``ts0``, ``ts1``, ``tb_zero``, ``laser_trig`` and the register port with
+``reg_clk`` and ``reg_rst_n`` have their pins on the north edge of the spine.
+``ts2``, ``ts3``, the point link, ``clk``, ``rst_n``, ``scan_clk`` and the test
+pins are on the south edge.
+
+Power grid
+----------
+
+The partition's grid has Metal1 rails along the rows, horizontal Metal5 straps
+that also cross the SRAMs' Metal4 supply pins (``VDDARRAY!`` tied to ``VDD``),
+and vertical TopMetal1 straps, which are its supply pins. The rails connect to
+the TopMetal1 straps through via stacks where they cross. The top adds
+horizontal TopMetal2 straps over the whole die, tied to the partitions'
+TopMetal1 pins and to its own Metal5 and TopMetal1 grid in the spine and the
+channels. Supply enters on TopMetal2 at five taps per rail on each of the north
+and south edges, and these taps are the top's sources.
+
+The drop target is 2% per rail at 1.25 times full-load power. Static drop
+scales with current, so at full load that is 2% / 1.25 = 1.6%. The levels'
+drops add, and we split it as 0.6% for the partition and 1.0% for the top. The
+top gets the larger share because it carries the whole block's current from
+the edge taps across the die, while a partition carries only its own over at
+most 1 mm. Current density is held under 70% of the technology LEF's DC limits
+at 1.25 times full-load current. Strap widths and pitches are set from the
+first IR run and recorded with it.
+
+Lanes
+-----
+
+``N_LANES`` sets the size of the channel. Six are planned, and four to eight
+are accepted. Cells are counted at the first synthesis and again after
+placement, with scan flops and repair buffers, and ``N_LANES`` is then chosen
+to bring the placed partition nearest 17,000 cells, since the statement of
+work counts placed cells. The choice and the counts behind it are recorded in
+the run records. The other sizes follow from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_LANES``
+     - queue entries
+     - history entries
+     - least emission spacing (cycles)
+     - worst wait (cycles)
+     - tail (cycles)
+     - updates a cycle (*estimate*)
+   * - 4
+     - 8
+     - 6
+     - 71
+     - 18
+     - 348
+     - 2.4
+   * - 5
+     - 10
+     - 7
+     - 57
+     - 22
+     - 354
+     -
+   * - 6
+     - 12
+     - 8
+     - 47
+     - 26
+     - 360
+     - 3.0
+   * - 7
+     - 14
+     - 9
+     - 41
+     - 30
+     - 366
+     -
+   * - 8
+     - 16
+     - 10
+     - 36
+     - 34
+     - 372
+     - 3.3
+
+The ``ID`` register reports the lane count.
+
+Targets
+-------
+
+These are the statement of work's targets (slow corner, 1.08 V, 125 C, with
+OCV, hold at the fast corner too) and the figures this specification derives
+from them. The limits stand in the sign-off configuration of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Measured by
+   * - ``clk`` at 7.27 ns, setup uncertainty 0.22 ns, hold 50 ps, 5% OCV, every mode, slow and fast corners
+     - both
+     - signoff
+   * - port budgets and skew at port registers
+     - both
+     - signoff
+   * - slew, capacitance, fanout, DRC, LVS, antennas, grid connection
+     - both
+     - signoff
+   * - static IR drop 0.6% (partition) and 1.0% (top) at full load
+     - both
+     - signoff
+   * - throughput at least 2.0 bin updates a cycle a channel
+     - top
+     - signoff goal ``bench_updates_per_cycle``, from the workload run
+   * - first update within 7 cycles of acceptance, no queue overflow
+     - top
+     - testbench assertions on RTL and netlists
+   * - memory BIST passing on the synthesized and final netlists
+     - top
+     - testbench, bist run
+   * - idle standard-cell power at most 15% of full load's
+     - top
+     - power script, idle run
+   * - one channel active at most 40% of full-load total power, SRAMs included
+     - top
+     - power script, one_channel run
+   * - at least 90% of flops behind clock gates
+     - both
+     - project gating script on the final netlist
+   * - no SRAM enabled in a cycle without an access
+     - both
+     - testbench assertions
+   * - current density under 70% of the DC limit at 1.25 times full-load current
+     - both
+     - project script from signoff's current files
+   * - insertion delay at most 5.1 ns and skew at most 0.7 ns, from the top through the hierarchy
+     - both
+     - project flat timing script
+   * - partition utilization 53%, plain channels at most 40 um
+     - both
+     - floorplan check in CI and on the final layout
+   * - every scan chain shifts
+     - both
+     - project scan shift simulation
+   * - no control output unknown after reset
+     - top
+     - project four-state simulation
+
+Full load is all four channels at one six-hypothesis photon every three cycles.
+Idle is the laser disabled, with the register port and frame timer alive, so
+all channels, the emission generator's schedule and the merger stand behind
+closed root gates. One channel active is full load on one channel with the
+other three stopped. If C is one channel at full load, T the top and L a
+stopped channel's leakage, the one-channel target reads C + T + 3L <= 0.4 (4C +
+T), which is T <= C - 5L. The top must therefore stay well under one channel's
+power.
