@@ -1,0 +1,31 @@
+# Tool commands and their thread counts
+
+SYNTH_THREADS := 4
+PNR_THREADS := 4
+SIM_THREADS := 2
+EQUIV_THREADS := 4
+
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_REF := gatesyn ref
+SYNTH_VERSION := $(shell $(SYNTH) --version)
+# a synthesis log must report the register check and the proof of its own netlist
+SYNTH_LOG_CHECK := grep -E 'FLOW-040|PROOF-001'
+
+# place and route; flow/flow.mk adds -threads from FLOW_THREADS
+PNR := laypnr
+FLOW_THREADS := $(PNR_THREADS)
+
+# simulation
+SIM := poppy sim --threads $(SIM_THREADS)
+
+# equivalence
+EQUIV := eqcheck
+EQUIV_VERSION := $(shell $(EQUIV) --version)
+EQUIV_SCRIPT := tools/eqcheck/prove.sh
+EQUIV_JOB = tools/eqcheck/$(1).yaml
+EQUIV_BUDGET_S := 3600
+
+# sign-off
+SIGNOFF := signoff
