@@ -1,0 +1,75 @@
+{
+  "top": "rcu_channel",
+  "files": [
+    "rtl/rcu_pkg.sv",
+    "rtl/rcu_sram_2p.sv",
+    "rtl/rcu_bank.sv",
+    "rtl/rcu_bist.sv",
+    "rtl/rcu_chan_regs.sv",
+    "rtl/rcu_dispatch.sv",
+    "rtl/rcu_history.sv",
+    "rtl/rcu_sweep.sv",
+    "rtl/rcu_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.27,
+      "target_ns": 7.27
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tb_elnath_rcu",
+    "files": [
+      "rtl/rcu_sync.sv",
+      "rtl/rcu_reset_sync.sv",
+      "rtl/rcu_clock_gate.sv",
+      "rtl/rcu_clock_mux.sv",
+      "rtl/rcu_clkrst.sv",
+      "rtl/rcu_emitter.sv",
+      "rtl/rcu_sequencer.sv",
+      "rtl/rcu_regport.sv",
+      "rtl/rcu_regs.sv",
+      "rtl/rcu_sram_1p.sv",
+      "rtl/rcu_merger.sv",
+      "rtl/elnath_rcu.sv",
+      "tb/rcu_tb_pkg.sv",
+      "tb/rcu_model.sv",
+      "tb/rcu_sram_models.sv",
+      "tb/tb_elnath_rcu.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_chan0",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=one_channel",
+      "+test=bist",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3",
+      "+test=bins",
+      "+test=frames",
+      "+test=saturate"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/rcu_model.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,14 @@
+# Abstract of the placed partition, for the top's floorplan
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 4_place
+set block [ord::get_db_block]
+
+# The partition routes its own signals on Metal1 to Metal5, so the top may
+# route over none of them. Every such layer is closed over the whole outline
+# before the abstract is written, not only those that the placement uses yet.
+set die [$block getDieArea]
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+write_abstract_lef -bloat_occupied_layers $results/$design.lef

@@ -1,0 +1,65 @@
+# Channel partition rcu_channel: views, outline and layers
+
+set design rcu_channel
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set results $::env(FLOW_RESULTS)
+set netlist $::env(FLOW_NETLIST)
+set sdc_file $::env(FLOW_SDC)
+source $flow_dir/lib/stage.tcl
+
+# Kit views: the technology, cells and their Liberty as the flow platform of
+# the kit ships them, which is what sign-off reads, and the SRAMs from the kit.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set lefs [list \
+  $platform/lef/sg13g2_tech.lef \
+  $platform/lef/sg13g2_stdcell.lef \
+  $kit/sg13g2_sram/lef/$sram_master.lef]
+set liberty [dict create \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+          $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
+  typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+          $kit/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+          $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
+set rc_file $platform/setRC.tcl
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# Outline. The core is first sized from the synthesized cell area as
+# (1.3 x cells + SRAMs) / 0.53 at 3:2, which allows for scan, the clock tree and
+# repair; once the outline is frozen, core_width and core_height are set here.
+set target_utilization 0.53
+set cell_growth 1.3
+set core_aspect 1.5
+set core_width {}
+set core_height {}
+set core_margin 6.0
+
+# SRAM column on the west edge
+set sram_halo_x 10.0
+set sram_halo_y 5.0
+set pin_channel 150.0
+set pin_channel_density 50
+
+# layers
+set signal_layers Metal2-Metal5
+set pin_layer Metal3
+
+# scan
+set scan_chains 4
+set scan_column 20.0
+set scan_out_buffer sg13g2_buf_2
+set scan_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# placement
+set place_density 0.60
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+  sg13g2_fill_* sg13g2_decap_*}

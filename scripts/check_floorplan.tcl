@@ -1,0 +1,526 @@
+# Floorplan and scan check of a placed level against the flow's settings
+
+set level $::env(FLOW_LEVEL)
+source flow/$level/setup.tcl
+
+# the level's placed DEF, or another one named by CHECK_DEF
+set def_file $results/4_place.def
+if {[info exists ::env(CHECK_DEF)]} {
+  set def_file $::env(CHECK_DEF)
+}
+
+foreach lef $lefs {
+  read_lef $lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+set failures 0
+proc check {name ok detail} {
+  puts [format "%s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+proc routing_level {name} {
+  [$::tech findLayer $name] getRoutingLevel
+}
+
+# A cell that passes one signal on: buffer, inverter or delay cell
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    switch [$mterm getIoType] {
+      INPUT {incr inputs}
+      OUTPUT {incr outputs}
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1}
+}
+
+# Nets reached from net through repeaters, net included
+proc repeated_nets {net} {
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_repeater $inst]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Follows the chain from port scan_in[index] over scan data pins to
+# scan_out[index]; returns the flops in order, or an error message.
+proc trace_chain {index} {
+  set in [$::block findBTerm "scan_in\[$index\]"]
+  set out [$::block findBTerm "scan_out\[$index\]"]
+  if {$in eq "NULL" || $out eq "NULL" || [$in getNet] eq "NULL" || [$out getNet] eq "NULL"} {
+    return -code error "ports of chain $index missing or unconnected"
+  }
+  set net [$in getNet]
+  set chain {}
+  while {1} {
+    set reached [repeated_nets $net]
+    set next {}
+    foreach candidate $reached {
+      foreach iterm [$candidate getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend next [$iterm getInst]
+        }
+      }
+    }
+    if {[llength $next] == 0} {
+      if {[lsearch -exact $reached [$out getNet]] < 0} {
+        return -code error "chain $index breaks after [llength $chain] flops"
+      }
+      return $chain
+    }
+    if {[llength $next] > 1} {
+      return -code error "chain $index forks after [llength $chain] flops"
+    }
+    set flop [lindex $next 0]
+    if {[dict exists $::chained $flop]} {
+      return -code error "chain $index meets [$flop getName] a second time"
+    }
+    dict set ::chained $flop $index
+    lappend chain $flop
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      return -code error "chain $index ends at the open Q of [$flop getName]"
+    }
+  }
+}
+
+# Checks the level's own chains: all stitched, every scan flop in one of them,
+# and no first synchronizer stage at a chain's end or ahead of a flop other
+# than its own second stage.
+proc check_chains {indices} {
+  set ::chained [dict create]
+  set lengths {}
+  foreach index $indices {
+    if {[catch {trace_chain $index} chain]} {
+      check scan_chain_$index 0 $chain
+      continue
+    }
+    set bad {}
+    foreach flop $chain next [lrange $chain 1 end] {
+      if {![regexp {(^|[./])meta[^./]*$} [$flop getName]]} continue
+      set second {}
+      foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend second [$iterm getInst]
+        }
+      }
+      if {$next eq "" || [lsearch -exact $second $next] < 0} {
+        lappend bad [$flop getName]
+      }
+    }
+    check scan_chain_$index [expr {[llength $chain] > 0 && [llength $bad] == 0}] \
+      "[llength $chain] flops[expr {[llength $bad] ? ", after a first stage: [join $bad]" : ""}]"
+    lappend lengths [llength $chain]
+  }
+  set loose 0
+  foreach inst [$::block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $::chained $inst]} {
+      incr loose
+    }
+  }
+  check scan_flops [expr {$loose == 0}] "[dict size $::chained] in [llength $lengths] chains, $loose outside"
+}
+
+# The scan enable reaches every scan flop and clock gate through a buffer
+# tree, no net of which drives more than the kit's fanout limit of 8.
+proc check_scan_enable {} {
+  set port [$::block findBTerm scan_en]
+  set nets [repeated_nets [$port getNet]]
+  set widest 0
+  set pins 0
+  foreach net $nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      if {[[$iterm getMTerm] getName] eq "SCE"} {
+        incr pins
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  check scan_enable [expr {$widest <= 8 && $pins > 0}] \
+    "$pins enable pins behind [expr {[llength $nets] - 1}] buffers, fanout at most $widest"
+}
+
+# Flops that are no scan flops
+proc check_scan_swap {} {
+  set plain 0
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::scan_map [[$inst getMaster] getName]]} {
+      incr plain
+    }
+  }
+  check scan_swap [expr {$plain == 0}] "$plain flops without scan"
+}
+
+# Signal pins and wires on the signal layers, supply wires up to the given layer
+proc check_layers {supply_top} {
+  lassign [split $::signal_layers -] low high
+  set ok [expr {[routing_level $low] >= [routing_level Metal1] && [routing_level $high] <= [routing_level Metal5]}]
+  check routing_setting $ok "signal layers $::signal_layers"
+  set above {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > [routing_level Metal5]} {
+          lappend above [$bterm getName]
+        }
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN} || [$net getWire] eq "NULL"} continue
+    foreach shape [odb::getWireShapes [$net getWire]] {
+      if {[$shape isVia]} continue
+      if {[[$shape getTechLayer] getRoutingLevel] > [routing_level Metal5]} {
+        lappend above [$net getName]
+        break
+      }
+    }
+  }
+  check signal_layers [expr {[llength $above] == 0}] \
+    "[llength $above] pins or nets above Metal5[expr {[llength $above] ? ": [lrange $above 0 4]" : ""}]"
+  set supply_above {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > [routing_level $supply_top]} {
+          lappend supply_above [$net getName]
+        }
+      }
+    }
+  }
+  check supply_layers [expr {[llength $supply_above] == 0}] "supply wires up to $supply_top"
+}
+
+# Standard cells and macros over the core, fill and decap left out
+proc utilization {} {
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[string match *fill* [$master getName]] || [string match *decap* [$master getName]]} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  expr {$area / ([um [$::core dx]] * [um [$::core dy]])}
+}
+
+# Standard cells that overlap a box
+proc cells_in {xl yl xh yh} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $xl && [$box xMin] < $xh && [$box yMax] > $yl && [$box yMin] < $yh} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Standard-cell area inside a box
+proc cell_area_in {xl yl xh yh} {
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set dx [expr {min([$box xMax], $xh) - max([$box xMin], $xl)}]
+    set dy [expr {min([$box yMax], $yh) - max([$box yMin], $yl)}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area + [um $dx] * [um $dy]}]
+    }
+  }
+  return $area
+}
+
+proc check_halos {macros halo_x halo_y} {
+  set missing {}
+  set intruders 0
+  foreach inst $macros {
+    set halo [$inst getHalo]
+    if {$halo eq "NULL" || [um [$halo xMin]] < $halo_x || [um [$halo xMax]] < $halo_x ||
+        [um [$halo yMin]] < $halo_y || [um [$halo yMax]] < $halo_y} {
+      lappend missing [$inst getName]
+    }
+    set box [$inst getBBox]
+    incr intruders [cells_in \
+      [expr {[$box xMin] - int($halo_x * $::dbu)}] [expr {[$box yMin] - int($halo_y * $::dbu)}] \
+      [expr {[$box xMax] + int($halo_x * $::dbu)}] [expr {[$box yMax] + int($halo_y * $::dbu)}]]
+  }
+  check macro_halos [expr {[llength $missing] == 0 && $intruders == 0}] \
+    "[llength $macros] macros, halo $halo_x x $halo_y um, [llength $missing] without, $intruders cells inside"
+}
+
+# Edge of the die that a port's pin lies on
+proc pin_edge {bterm} {
+  set box [$bterm getBBox]
+  if {[$box xMax] >= [$::die xMax]} { return east }
+  if {[$box xMin] <= [$::die xMin]} { return west }
+  if {[$box yMax] >= [$::die yMax]} { return north }
+  if {[$box yMin] <= [$::die yMin]} { return south }
+  return inside
+}
+
+# Edge of a macro with its pins, from its LEF (south in R0) and orientation
+proc macro_pin_edge {inst} {
+  switch [$inst getOrient] {
+    R0 - MY { return south }
+    MX - R180 { return north }
+    default { return other }
+  }
+}
+
+if {$level eq "rcu_channel"} {
+  check_layers TopMetal1
+
+  set value [utilization]
+  check utilization [expr {$value <= $target_utilization + 0.01 && $value >= $target_utilization - 0.10}] \
+    [format "%.1f%% placed, target %.0f%% on the final layout" [expr {100 * $value}] [expr {100 * $target_utilization}]]
+
+  # SRAM column
+  set srams [insts_of $sram_master]
+  set orients [lmap inst $srams {$inst getOrient}]
+  check sram_orientation [expr {$orients eq {MX R0 MX R0}}] "banks 0 to 3: $orients"
+  set west [lmap inst $srams {expr {[[$inst getBBox] xMin] - [$core xMin] < $sram_halo_x * $dbu}}]
+  check sram_west [expr {[llength $srams] == 4 && [lsearch $west 0] < 0}] "[llength $srams] SRAMs on the west edge"
+  check_halos $srams $sram_halo_x $sram_halo_y
+
+  # Pin channels: facing pin edges, height, and the partial blockage of the
+  # floorplan. Global placement ends the blockages, which the legalizer would
+  # take for full ones, so in the placed design their density is checked.
+  set handle [open $results/2_floorplan.def]
+  set floorplan [read $handle]
+  close $handle
+  set partial [regexp -all -inline {PLACEMENT \+ PARTIAL ([0-9.]+) RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $floorplan]
+  foreach {lower upper} $srams {
+    set bottom [$lower getBBox]
+    set top [$upper getBBox]
+    set height [um [expr {[$top yMin] - [$bottom yMax]}]]
+    set facing [expr {[macro_pin_edge $lower] eq "north" && [macro_pin_edge $upper] eq "south"}]
+    set blockages 0
+    set density 1.0
+    foreach {match limit xl yl xh yh} $partial {
+      if {$yl >= [$bottom yMax] && $yh <= [$top yMin] && $xh >= [$bottom xMax] && $limit <= $pin_channel_density} {
+        incr blockages
+        set density [expr {[cell_area_in $xl $yl $xh $yh] / ([um [expr {$xh - $xl}]] * [um [expr {$yh - $yl}]])}]
+      }
+    }
+    check pin_channel [expr {$facing && abs($height - $pin_channel) <= 2 * $row_height && $blockages == 1
+                             && $density <= $pin_channel_density / 100.0}] \
+      [format "banks %s and %s: pins facing %s, %.1f um high, %d partial blockage, %.0f%% of cells" \
+        [lsearch -exact $srams $lower] [lsearch -exact $srams $upper] [expr {$facing ? "yes" : "no"}] \
+        $height $blockages [expr {100 * $density}]]
+  }
+
+  # ports on the spine edge
+  set off {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    if {[pin_edge $bterm] ne "east"} {
+      lappend off [$bterm getName]
+    }
+  }
+  check port_side [expr {[llength $off] == 0}] \
+    "[llength $off] ports off the east edge[expr {[llength $off] ? ": [lrange $off 0 4]" : ""}]"
+
+  check_scan_swap
+  check_scan_enable
+  set indices {}
+  for {set k 0} {$k < $scan_chains} {incr k} {
+    lappend indices $k
+  }
+  check_chains $indices
+}
+
+if {$level eq "elnath_rcu"} {
+  check_layers TopMetal2
+  puts [format "NOTE utilization          %.1f%%, partitions and SRAMs included" [expr {100 * [utilization]}]]
+
+  # partitions round the spine, port edges facing it
+  set partitions [insts_of $partition_master]
+  set orients [lmap inst $partitions {$inst getOrient}]
+  check partition_orient [expr {$orients eq {R0 MY R0 MY}}] "u_chan0 to u_chan3: $orients"
+  lassign $partitions nw ne sw se
+  set spine_lx [[$nw getBBox] xMax]
+  set spine_ux [[$ne getBBox] xMin]
+  set placed [expr {[llength $partitions] == 4
+    && [[$sw getBBox] xMax] == $spine_lx && [[$se getBBox] xMin] == $spine_ux
+    && [[$nw getBBox] yMin] > [[$sw getBBox] yMax] && [[$ne getBBox] yMin] > [[$se getBBox] yMax]}]
+  check partition_place $placed [format "spine %.1f um wide between the west and east pairs" [um [expr {$spine_ux - $spine_lx}]]]
+  set away 0
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    set west [expr {[$box xMax] <= $spine_lx}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set pin [$iterm getBBox]
+      if {($west && [$pin xMax] != [$box xMax]) || (!$west && [$pin xMin] != [$box xMin])} {
+        incr away
+      }
+    }
+  }
+  check partition_pins [expr {$away == 0}] "$away partition pins off the spine edge"
+  foreach {north south} [list $nw $sw $ne $se] {
+    set gap [um [expr {[[$north getBBox] yMin] - [[$south getBBox] yMax]}]]
+    check channel [expr {$gap <= 40.0}] [format "%s to %s: %.1f um, at most 40" [$north getName] [$south getName] $gap]
+  }
+  check_halos [concat $partitions [insts_of $sram_master]] $macro_halo_x $macro_halo_y
+
+  # Over the partitions the top has only its TopMetal2 straps and their vias
+  # down to the partitions' TopMetal1 pins.
+  set below 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        if {[[$box getTechLayer] getRoutingLevel] >= [routing_level TopMetal2]} continue
+        foreach inst $partitions {
+          set part [$inst getBBox]
+          if {[$box xMax] > [$part xMin] && [$box xMin] < [$part xMax] && [$box yMax] > [$part yMin] && [$box yMin] < [$part yMax]} {
+            incr below
+            break
+          }
+        }
+      }
+    }
+  }
+  check partition_grid [expr {$below == 0}] "$below top supply wires below TopMetal2 over the partitions"
+
+  # point buffer facing across the merger
+  lassign [insts_of $sram_master] lower upper
+  set facing [expr {[macro_pin_edge $lower] eq "north" && [macro_pin_edge $upper] eq "south"
+    && [[$lower getBBox] yMax] < [[$upper getBBox] yMin]
+    && [[$lower getBBox] xMin] > $spine_lx && [[$lower getBBox] xMax] < $spine_ux}]
+  check point_buffer $facing "[$lower getOrient] below [$upper getOrient] in the spine"
+
+  # root gates at the spine's centre
+  set centre_x [expr {($spine_lx + $spine_ux) / 2}]
+  set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set far 0
+  set gates 0
+  foreach inst [insts_of sg13g2_slgcp_1] {
+    if {![string match u_clkrst* [$inst getName]]} continue
+    incr gates
+    lassign [$inst getLocation] x y
+    if {abs($x - $centre_x) > 100 * $dbu || abs($y - $centre_y) > 100 * $dbu} {
+      incr far
+    }
+  }
+  check root_gates [expr {$gates > 0 && $far == 0}] "$gates root gates, $far over 100 um from the spine's centre"
+
+  # ports on the spine's north and south edges
+  set north_ports {ts0_* ts1_* reg_* laser_trig}
+  set south_ports {ts2_* ts3_* pt_* clk rst_n scan_clk test_mode scan_en scan_in* scan_out*}
+  set misplaced {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set name [$bterm getName]
+    set edge [pin_edge $bterm]
+    set box [$bterm getBBox]
+    set want {north south}
+    foreach pattern $north_ports {
+      if {[string match $pattern $name]} { set want north }
+    }
+    foreach pattern $south_ports {
+      if {[string match $pattern $name]} { set want south }
+    }
+    if {$edge ni $want || [$box xMin] < $spine_lx || [$box xMax] > $spine_ux} {
+      lappend misplaced $name
+    }
+  }
+  check port_side [expr {[llength $misplaced] == 0}] \
+    "[llength $misplaced] ports off their spine edge[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
+
+  # Scan: chains that pass through to a partition, and the top's own
+  set own {}
+  set passing 0
+  set broken {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set into {}
+    if {[$bterm getNet] ne "NULL"} {
+      foreach net [repeated_nets [$bterm getNet]] {
+        foreach iterm [$net getITerms] {
+          if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+            lappend into $iterm
+          }
+        }
+      }
+    }
+    if {[llength $into] == 0} {
+      lappend own $index
+      continue
+    }
+    set out [$block findBTerm "scan_out\[$index\]"]
+    set from {}
+    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+      foreach iterm [[$out getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          while {[is_repeater $driver]} {
+            set input {}
+            foreach pin [$driver getITerms] {
+              if {[$pin isInputSignal]} { set input [$pin getNet] }
+            }
+            set driver {}
+            foreach pin [$input getITerms] {
+              if {[$pin isOutputSignal]} { set driver [$pin getInst] ; set iterm $pin }
+            }
+            if {$driver eq ""} break
+          }
+          if {$driver ne "" && [[$driver getMaster] isBlock] && [string match scan_out* [[$iterm getMTerm] getName]]} {
+            lappend from $iterm
+          }
+        }
+      }
+    }
+    if {[llength $into] == 1 && [llength $from] == 1 && [[lindex $into 0] getInst] eq [[lindex $from 0] getInst]} {
+      incr passing
+    } else {
+      lappend broken $index
+    }
+  }
+  check scan_partitions [expr {$passing == 4 * [llength $partitions] && [llength $broken] == 0}] \
+    "$passing chains pass through the partitions[expr {[llength $broken] ? ", broken: $broken" : ""}]"
+  check_scan_swap
+  check_scan_enable
+  check scan_own [expr {[llength $own] == $scan_chains}] "own chains on scan_in [join $own ,]"
+  check_chains $own
+}
+
+if {$failures} {
+  puts "floorplan check of $level: $failures failed"
+  exit 1
+}
+puts "floorplan check of $level: passed"
