@@ -54,7 +54,10 @@ set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff $sdc
 
 # build
-synthesize -stages $out/stages
+# A small weight on power lets the build gate the upper bits of counters on
+# their carry, which takes the partition from 87% to 92% of flops behind
+# gates for about 2% more cells.
+synthesize -stages $out/stages -power 1
 write_netlist $out/$top.v
 write_hints $out/hints
 write_register_record $out/registers.tsv
