@@ -39,7 +39,7 @@ Architecture plan
    * - R4
      - The tail ignored the 250 ns delivery allowance, so far echoes of the last emission were dropped.
      - minor
-     - The tail adds the 250 ns (and the 189 ns worst wait), 360 cycles at six lanes.
+     - The tail adds the 250 ns (and the worst wait in the buffer and queue), 366 cycles at seven lanes.
      - corners (far echo of the last emission accepted at the limit)
    * - R5
      - Nothing cleared the banks. Netlist simulation starts them at all ones, so the only peak was bin 1, and BIST backgrounds or a disabled channel's partial counts leaked into the next report.
@@ -106,7 +106,7 @@ Unit design
      - Address and write-data flops without reset, loaded only for a new request while the synchronized ``reg_rst_n`` is high.
      - resets (``reg_rst_n`` in each cycle of a write, registers read back)
    * - R14
-     - History of ``N_LANES + 1`` with two entries compared. A photon accepted at 250 ns that waits 26 cycles (189 ns) behind a full one-bank queue finds two newer emissions and is dropped as late.
+     - History of ``N_LANES + 1`` with two entries compared. A photon accepted at 250 ns that waits 26 cycles (189 ns, at six lanes) behind a full one-bank queue finds two newer emissions and is dropped as late.
      - serious
      - ``N_LANES + 2`` entries, three newest compared, late only if none of the three qualifies.
      - corners (photon at the delivery limit behind a full one-bank queue), workload

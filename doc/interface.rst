@@ -196,8 +196,8 @@ laser. The emission time is the timebase in the cycle in which
 200 ns, because an emission recorded with a time far ahead of the timebase
 would count as later than the photons it has to explain. The interval between two
 emissions is ``max(EMIT_BASE, E_MIN) + (lfsr & EMIT_JITTER)`` cycles, where
-``E_MIN`` is the lane minimum (47 cycles at six lanes, 341.8 ns, which is at
-least 2,048 ns divided by the number of lanes) and ``lfsr`` is the current
+``E_MIN`` is the lane minimum (41 cycles at seven lanes, 298.2 ns, the fewest
+whole cycles that are at least 2,048 ns divided by the number of lanes) and ``lfsr`` is the current
 value of a 16-bit maximal-length LFSR (taps 16, 14, 13, 11) that steps once
 per emission. The LFSR is loaded with ``LFSR_SEED`` at reset and whenever
 ``LFSR_SEED`` is written. A seed of 0 is taken as 1.
@@ -264,7 +264,7 @@ Range histogram and peaks
 -------------------------
 
 For every accepted photon that passes the filter, a channel forms one
-hypothesis against each of the ``N_LANES`` (6) most recent emissions that are
+hypothesis against each of the ``N_LANES`` (7) most recent emissions that are
 not later than the photon. A hypothesis is valid when
 ``0 <= photon - emission < 2048`` modulo 2^24, and a valid hypothesis adds 1
 to bin ``photon - emission``. Bins saturate at 65,535. Every valid hypothesis
@@ -279,8 +279,8 @@ is counted, whatever the order and spacing of photons. In particular:
 A photon is compared with the emissions recorded when it reaches the
 hypothesis stage, which may be some cycles after its acceptance. The channel
 keeps ``N_LANES + 2`` emission times and passes over up to two that are later
-than the photon. The worst wait in the input buffer and queue is 26 cycles
-(189 ns) at six lanes, so with the 250 ns delivery limit at most two
+than the photon. The worst wait in the input buffer and queue is 30 cycles
+(218 ns) at seven lanes, so with the 250 ns delivery limit at most two
 emissions can be later than a photon by then. A photon for which every
 compared entry is later than itself, or missing, is late. It is dropped and
 counted in ``LATE``.
@@ -302,8 +302,8 @@ A frame starts when the timer restarts, the previous report has been written
 and ``LASER_EN`` is set. At the frame start the channel enables are taken
 from ``CHAN_EN`` and held for the whole frame, and the histories are cleared.
 The block then fires ``EMIT_COUNT`` emissions, waits the tail (2,048 ns, the
-250 ns delivery limit, the 189 ns worst wait and the pipeline drain, 360
-cycles in all at six lanes), sweeps the enabled channels and writes the report.
+250 ns delivery limit, the 218 ns worst wait and the pipeline drain, 366
+cycles in all at seven lanes), sweeps the enabled channels and writes the report.
 A timer restart that finds the previous report unwritten waits for it, and the
 frame start is then counted as delayed. With ``LASER_EN`` clear the timer
 still runs and counts, but no emission, sweep or report happens (idle).
@@ -341,7 +341,7 @@ Top registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x52430106
+     - 0x52430107
      - [31:16] 0x5243, [15:8] version 1, [7:0] ``N_LANES``
    * - 0x01
      - ``CTRL``

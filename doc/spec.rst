@@ -122,7 +122,7 @@ entries are free, and the queue never drops or overwrites an entry.
 Each cycle each bank takes its oldest waiting entry. With uniform photon times
 and a saturated input a bank occupancy estimate gives about 3.0 updates per
 cycle per channel at six lanes (2.4 at four, 3.3 at eight, *estimate*), against
-the required 2.0.
+the required 2.0. A unit bench of the queue measured 3.3 at six lanes.
 
 Bank mapping
 ~~~~~~~~~~~~
@@ -159,8 +159,8 @@ Emission history and late photons
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top broadcasts each emission time (``em_valid``, ``em_time[23:0]``) to
-all channels. Emissions are at least 2,048 / ``N_LANES`` ns apart (47 cycles,
-341.8 ns, at six lanes), so at most ``N_LANES`` of them fall inside one range
+all channels. Emissions are at least 2,048 / ``N_LANES`` ns apart (41 cycles,
+298.2 ns, at seven lanes), so at most ``N_LANES`` of them fall inside one range
 window.
 
 A photon meets the history only when it reaches stage 1, which can be well
@@ -169,12 +169,12 @@ is held in stage 1 and three more sit in the buffer ahead of the new one, and
 every hypothesis of those four photons falls into one bank. That bank drains
 one entry a cycle, so each of the four needs ``N_LANES`` cycles before the next
 can enter, and two more cycles bring the new photon from the buffer through
-stage 1. That gives ``4 * N_LANES + 2`` cycles, 26 cycles (189 ns) at six
+stage 1. That gives ``4 * N_LANES + 2`` cycles, 30 cycles (218 ns) at seven
 lanes.
 
 A photon may be accepted up to 250 ns after its own time, so by the time it
-reaches stage 1 the history can hold emissions up to 250 + 189 = 439 ns newer
-than the photon. With emissions at least 341.8 ns apart, at most two of them
+reaches stage 1 the history can hold emissions up to 250 + 218 = 468 ns newer
+than the photon. With emissions at least 298.2 ns apart, at most two of them
 fit in that window. The history therefore keeps ``N_LANES + 2`` emission times.
 Stage 1 compares the photon with the three newest valid entries and uses the
 ``N_LANES`` entries that start at the first one not later than the photon
@@ -391,11 +391,11 @@ would be off by that much (about 1.2 m).
 
 **Frame sequence.** The frame timer starts a frame. The histories are cleared,
 ``EMIT_COUNT`` emissions are fired, and the sequencer waits for the tail:
-2,048 ns for the farthest echo, 250 ns of delivery allowance, the 189 ns worst
-wait and the queue and pipeline drain, 360 cycles at six lanes. All enabled
+2,048 ns for the farthest echo, 250 ns of delivery allowance, the 218 ns worst
+wait and the queue and pipeline drain, 366 cycles at seven lanes. All enabled
 channels then sweep, and the merger writes one header and four points per
 enabled channel. With the reset values (16 emissions, ``EMIT_BASE`` 47 and a
-jitter mask of 0x3F), a frame takes about 1,260 cycles of emissions, 360 of
+jitter mask of 0x3F), a frame takes about 1,260 cycles of emissions, 366 of
 tail and 530 of sweep, well inside the 20,000-cycle frame period. The next
 frame starts when the timer expires and the report is written, and a late
 report delays the start and is counted.
@@ -805,8 +805,10 @@ Lanes
 are accepted. Cells are counted at the first synthesis and again after
 placement, with scan flops and repair buffers, and ``N_LANES`` is then chosen
 to bring the placed partition nearest 17,000 cells, since the statement of
-work counts placed cells. The choice and the counts behind it are recorded in
-the run records. The other sizes follow from it.
+work counts placed cells. Seven lanes were chosen: the placed partition
+came to 15,234 cells at six lanes, 16,608 at seven and 18,070 at eight, and
+seven is nearest 17,000 once the clock tree and hold buffers are added. The
+trial is recorded in the run records. The other sizes follow from it.
 
 .. list-table::
    :header-rows: 1

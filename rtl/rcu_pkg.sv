@@ -2,7 +2,7 @@
 package rcu_pkg;
 
   // hypothesis lanes and what follows from them
-  localparam int N_LANES     = 6;
+  localparam int N_LANES     = 7;
   localparam int HIST_DEPTH  = N_LANES + 2;
   localparam int QUEUE_DEPTH = 2 * N_LANES;
 
