@@ -37,7 +37,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40,
       "target_ns": 40
     }
   ],
@@ -73,7 +73,8 @@
       "+test=resets +seed=3",
       "+test=bins",
       "+test=frames",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/spec.rst",
@@ -84,7 +85,12 @@
     "rcu_channel"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/elnath_rcu.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

@@ -57,7 +57,8 @@
       "+test=resets +seed=3",
       "+test=bins",
       "+test=frames",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/spec.rst",
@@ -66,7 +67,12 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/rcu_channel.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

@@ -1,0 +1,1984 @@
+// Self-checking testbench of elnath_rcu
+`timescale 1ns/1ps
+
+module tb_elnath_rcu;
+
+  import rcu_model_pkg::*;
+  import rcu_tb_pkg::fail;
+
+  localparam logic [23:0] ID_NAME       = 24'h524301;
+  localparam real         REG_PERIOD_NS = 50.0;
+
+  // photon kinds at acceptance
+  typedef enum int {RUNNING, STOPPED, LATE_ONLY} photon_kind_t;
+
+  // traffic modes of a link
+  typedef enum int {OFF, SATURATED, FULL_LOAD, SCRIPT, TARGET} traffic_t;
+
+  typedef struct {
+    longint       earliest;
+    logic [31:0]  data;
+    photon_kind_t kind;
+  } scripted_t;
+
+  typedef struct {
+    int unsigned at;
+    longint      cycle;
+  } emission_t;
+
+  // -------------------------------------------------------------------------
+  // run settings
+
+  string       test_name = "workload";
+  int unsigned seed      = 1;
+  real         period_ns = 80.0 / 11.0;
+
+  // -------------------------------------------------------------------------
+  // ports
+
+  logic        clk       = 1'b0;
+  logic        rst_n     = 1'b1;
+  logic        reg_clk   = 1'b0;
+  logic        reg_rst_n = 1'b1;
+  logic        scan_clk  = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [19:0] scan_in   = '0;
+  wire  [19:0] scan_out;
+
+  logic [3:0]  ts_valid = '0;
+  logic [31:0] ts_data[4] = '{default: '0};
+  wire  [3:0]  ts_ready;
+
+  wire         pt_valid;
+  wire  [63:0] pt_data;
+  logic        pt_ready = 1'b0;
+
+  wire         laser_trig;
+  wire         tb_zero;
+
+  logic        reg_req   = 1'b0;
+  logic        reg_we    = 1'b0;
+  logic [7:0]  reg_addr  = '0;
+  logic [31:0] reg_wdata = '0;
+  wire         reg_ack;
+  wire  [31:0] reg_rdata;
+
+  elnath_rcu dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ts0_valid  (ts_valid[0]),
+    .ts0_data   (ts_data[0]),
+    .ts0_ready  (ts_ready[0]),
+    .ts1_valid  (ts_valid[1]),
+    .ts1_data   (ts_data[1]),
+    .ts1_ready  (ts_ready[1]),
+    .ts2_valid  (ts_valid[2]),
+    .ts2_data   (ts_data[2]),
+    .ts2_ready  (ts_ready[2]),
+    .ts3_valid  (ts_valid[3]),
+    .ts3_data   (ts_data[3]),
+    .ts3_ready  (ts_ready[3]),
+    .pt_valid   (pt_valid),
+    .pt_data    (pt_data),
+    .pt_ready   (pt_ready),
+    .laser_trig (laser_trig),
+    .tb_zero    (tb_zero),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_clk   (scan_clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // -------------------------------------------------------------------------
+  // random numbers, from the run's seed only
+
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_range(int unsigned low, int unsigned high);
+    return low + random() % (high - low + 1);
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // clocks
+
+  real reg_phase_ns  = 3.0;
+  real scan_period_ns = 40.0;
+  bit  scan_clocked   = 1'b0;
+
+  initial begin
+    forever begin
+      #(period_ns / 2.0);
+      if (!scan_clocked) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(reg_phase_ns);
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      if (!scan_clocked) reg_clk = ~reg_clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(scan_period_ns / 2.0);
+      if (scan_clocked) scan_clk = ~scan_clk;
+    end
+  end
+
+  // the clocks that the bench samples on, which test_mode replaces by scan_clk
+  wire core_clk = test_mode ? scan_clk : clk;
+  wire port_clk = test_mode ? scan_clk : reg_clk;
+
+  // -------------------------------------------------------------------------
+  // bench state
+
+  rcu_model    model = new();
+
+  // sizes that follow from the lane count in ID (the specification's Lanes table)
+  int          lanes        = 6;
+  int          emit_min     = 47;
+  int          tail_cycles  = 360;
+  int          full_load_hypotheses = 6;
+
+  longint      cycle = 0;
+
+  // TDC alignment to tb_zero
+  bit          aligned     = 1'b0;
+  longint      zero_cycle  = 0;
+  bit          tb_zero_last   = 1'b0;
+
+  // reset observation
+  int          reset_low   = 0;
+  longint      reset_rise  = -1000;
+  int          core_resets = 0;
+  bit          offer_after_reset = 1'b0;
+  bit          powered           = 1'b0;
+  int          zero_delay        = 0;
+
+  // configuration as written
+  logic [3:0]  chan_en      = 4'b0000;
+  int unsigned emit_count   = 16;
+  int unsigned emit_base    = 47;
+  int unsigned emit_jitter  = 16'h3F;
+  int unsigned emit_offset  = 0;
+
+  // frames as seen on laser_trig
+  int unsigned frame_emit_count = 0;
+  longint      last_fire        = -1;
+  int          frames_seen      = 0;
+  bit          snapshot_done    = 1'b1;
+  emission_t   emissions[$];
+
+  // reports
+  rcu_report   expected_q[$];
+  bit          base_known    = 1'b0;
+  int          frame_base    = 0;
+  rcu_report   current;
+  int          points_left   = 0;
+  int          point_channel = 0;
+  int          point_rank    = 0;
+  int          last_header   = -1;
+  int          headers       = 0;
+  int          reports_done  = 0;
+  int          records       = 0;
+  int          dropped_sum   = 0;
+  int          delayed_sum   = 0;
+  bit          delays_expected = 1'b0;
+  peak_t       received[4][4];
+  bit          pt_hold_valid = 1'b0;
+  logic [63:0] pt_hold_data  = '0;
+
+  // traffic
+  traffic_t    traffic[4]     = '{default: OFF};
+  scripted_t   script[4][$];
+  int unsigned echo_range[4][4] = '{'{150, 612, 1023, 1800},
+                                    '{333, 700, 1250, 1975},
+                                    '{90, 515, 1499, 1640},
+                                    '{222, 877, 1111, 2040}};
+  int unsigned target_range[4] = '{default: 0};
+  int unsigned target_hits[4]  = '{default: 0};
+  int unsigned tdc_lost_every = 0;
+  int unsigned pixel_random[4] = '{default: 0};
+  bit          pending[4]     = '{default: 1'b0};
+  photon_kind_t pending_kind[4];
+  logic [31:0] next_data[4]   = '{default: '0};
+  longint      offered_at[4]  = '{default: 0};
+  int          load_credit[4] = '{default: 0};
+  int          accepted[4]    = '{default: 0};
+  int          burst_start[4] = '{default: -1};
+  longint      burst_first[4] = '{default: 0};
+  int          burst_span[4]  = '{default: 0};
+  realtime     accepted_at[4];
+  int          max_age        = 0;
+  int          max_hold       = 0;
+
+  // point receiver
+  int unsigned pt_ready_percent = 100;
+
+  event        tick;
+
+  // -------------------------------------------------------------------------
+  // time helpers
+
+  function automatic int unsigned timebase_at(longint c);
+    longint relative;
+    relative = c - zero_cycle;
+    return int'((relative * 80) / 11) & TIME_MASK;
+  endfunction
+
+  function automatic int unsigned now_tb();
+    return timebase_at(cycle);
+  endfunction
+
+  task automatic cycles(int n);
+    repeat (n) @(tick);
+  endtask
+
+  task automatic wait_until(longint c);
+    while (cycle < c) @(tick);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // photon choice
+
+  function automatic logic [31:0] noise_photon(int ch);
+    int unsigned now;
+    int unsigned photon_time;
+    logic [6:0]  pixel;
+    logic        lost;
+
+    now         = now_tb();
+    photon_time = (now - random_range(35, 100)) & TIME_MASK;
+
+    // true echoes at the channel's ranges, one photon in eight
+    if (random() % 8 == 0) begin
+      for (int k = emissions.size() - 1; k >= 0 && k >= emissions.size() - model.hist_depth; k--) begin
+        for (int e = 0; e < 4; e++) begin
+          int unsigned candidate;
+          int unsigned age;
+          candidate = (emissions[k].at + echo_range[ch][e]) & TIME_MASK;
+          age       = (now - candidate) & TIME_MASK;
+          if (age >= 35 && age <= 100) begin
+            photon_time = candidate;
+          end
+        end
+      end
+    end
+
+    pixel = pixel_random[ch] != 0 ? 7'(random()) : 7'd0;
+    lost  = tdc_lost_every != 0 && random() % tdc_lost_every == 0;
+    return {lost, pixel, photon_time[23:0]};
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // expected reports
+
+  task automatic take_snapshot();
+    if (model.frame > 0 && !snapshot_done) begin
+      expected_q.push_back(model.report());
+      snapshot_done = 1'b1;
+    end
+  endtask
+
+  function automatic int next_channel(logic [3:0] set, int from);
+    for (int ch = from; ch < 4; ch++) begin
+      if (set[ch]) return ch;
+    end
+    return 4;
+  endfunction
+
+  // header of a report
+  task automatic header_received(logic [63:0] d);
+    int number;
+    int skip;
+    int want;
+    int dropped;
+    int unsigned stamp;
+    longint      relative;
+    longint      start;
+
+    take_snapshot();
+    headers++;
+    number = int'(d[59:44]);
+    if (points_left != 0) begin
+      fail($sformatf("header %h arrived %0d points early", d, points_left));
+    end
+
+    if (!base_known) begin
+      skip = int'(d[39:32]);
+      if (skip >= expected_q.size()) begin
+        fail($sformatf("header of frame %0d with %0d drops, but only %0d frames ran", number, skip, expected_q.size()));
+        return;
+      end
+      frame_base = number - expected_q[skip].frame;
+      base_known = 1'b1;
+      $display("first report after the reset: frame number %0d for the bench's frame %0d", number, expected_q[skip].frame);
+      if (frame_base != 0 && frame_base != -1) begin
+        fail($sformatf("frame number %0d for the bench's frame %0d", number, expected_q[skip].frame));
+      end
+    end
+
+    want    = number - frame_base;
+    dropped = 0;
+    while (expected_q.size() > 0 && expected_q[0].frame < want) begin
+      void'(expected_q.pop_front());
+      dropped++;
+    end
+    if (expected_q.size() == 0 || expected_q[0].frame != want) begin
+      fail($sformatf("header of frame number %0d, which did not run or was already reported", number));
+      return;
+    end
+    current = expected_q.pop_front();
+    if (last_header >= 0 && number != last_header + dropped + 1) begin
+      fail($sformatf("frame number %0d after %0d with %0d drops", number, last_header, dropped));
+    end
+    last_header = number;
+
+    if (d[63:60] != 4'b1000) begin
+      fail($sformatf("header type %b", d[63:60]));
+    end
+    if (d[43:40] != current.channels) begin
+      fail($sformatf("frame %0d reports channels %b, enabled %b", number, d[43:40], current.channels));
+    end
+    if (int'(d[39:32]) != (dropped > 255 ? 255 : dropped)) begin
+      fail($sformatf("frame %0d header counts %0d dropped reports, expected %0d", number, d[39:32], dropped));
+    end
+    if (!delays_expected && d[31:24] != 0) begin
+      fail($sformatf("frame %0d header counts %0d delayed starts, with the frame period longer than a frame", number, d[31:24]));
+    end
+    dropped_sum += int'(d[39:32]);
+    delayed_sum += int'(d[31:24]);
+
+    // the frame start is a timebase value before the frame's first emission
+    stamp    = d[23:0];
+    relative = (longint'(stamp) * 11 + 79) / 80;
+    start    = zero_cycle + relative;
+    if (timebase_at(start) != stamp || start > current.first_emission || start < current.first_emission - 1500) begin
+      fail($sformatf("frame %0d starts at timebase %0d, first emission in cycle %0d (timebase %0d)",
+                     number, stamp, current.first_emission, timebase_at(current.first_emission)));
+    end
+
+    points_left   = 4 * ($countones(current.channels));
+    point_channel = next_channel(current.channels, 0);
+    point_rank    = 0;
+    if (points_left == 0) begin
+      reports_done++;
+    end
+  endtask
+
+  task automatic point_received(logic [63:0] d);
+    peak_t want;
+    peak_t got;
+    if (points_left == 0) begin
+      fail($sformatf("point record %h outside a report", d));
+      return;
+    end
+    want      = current.peaks[point_channel][point_rank];
+    got.found = d[55];
+    got.sum   = d[54:37];
+    got.bin   = d[36:26];
+    if (d[63:60] != 4'b0001 || int'(d[59:58]) != point_channel || int'(d[57:56]) != point_rank
+        || d[25:16] != '0 || int'(d[15:0]) != ((current.frame + frame_base) & 16'hFFFF)) begin
+      fail($sformatf("point %h, expected channel %0d rank %0d of frame %0d", d, point_channel, point_rank,
+                     current.frame + frame_base));
+    end
+    if (got != want) begin
+      fail($sformatf("frame %0d channel %0d rank %0d: found %0d sum %0d bin %0d, model found %0d sum %0d bin %0d",
+                     current.frame + frame_base, point_channel, point_rank, got.found, got.sum, got.bin,
+                     want.found, want.sum, want.bin));
+    end
+    received[point_channel][point_rank] = got;
+    points_left--;
+    point_rank++;
+    if (point_rank == 4) begin
+      point_rank    = 0;
+      point_channel = next_channel(current.channels, point_channel + 1);
+    end
+    if (points_left == 0) begin
+      reports_done++;
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // core reset seen: everything behind it starts over
+
+  task automatic core_reset_seen();
+    core_resets++;
+    aligned        = 1'b0;
+    model.reset();
+    chan_en        = 4'b0000;
+    emit_count     = 16;
+    emit_base      = 47;
+    emit_jitter    = 16'h3F;
+    emit_offset    = 0;
+    frame_emit_count = 0;
+    last_fire      = -1;
+    frames_seen    = 0;
+    snapshot_done  = 1'b1;
+    emissions.delete();
+    expected_q.delete();
+    base_known     = 1'b0;
+    points_left    = 0;
+    last_header    = -1;
+    dropped_sum    = 0;
+    delayed_sum    = 0;
+    pt_hold_valid  = 1'b0;
+    for (int ch = 0; ch < 4; ch++) begin
+      for (int r = 0; r < 4; r++) received[ch][r] = '0;
+      traffic[ch] = OFF;
+      script[ch].delete();
+      pending_kind[ch] = LATE_ONLY;
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // accepted photon
+
+  task automatic photon_accepted(int ch, logic [31:0] data, photon_kind_t kind);
+    int age;
+    if (accepted[ch] == burst_start[ch]) burst_first[ch] = cycle;
+    if (accepted[ch] == burst_start[ch] + 3) burst_span[ch] = int'(cycle - burst_first[ch]);
+    accepted[ch]++;
+    accepted_at[ch]   = $realtime;
+    if (aligned && kind == RUNNING) begin
+      age = int'((now_tb() - data[23:0]) & TIME_MASK);
+      if (age > max_age) max_age = age;
+      if (age > 250) begin
+        fail($sformatf("link %0d accepted a photon %0d ns after its time", ch, age));
+      end
+    end
+    case (kind)
+      RUNNING:   void'(model.photon(ch, data));
+      LATE_ONLY: begin
+        model.photons[ch]++;
+        model.late[ch]++;
+        if (data[31]) model.tdc_lost[ch]++;
+      end
+      default:   ;
+    endcase
+  endtask
+
+  // -------------------------------------------------------------------------
+  // monitor and drivers, sampled at the rising edge
+
+  task automatic monitor_edge();
+
+    // resets
+    if (!rst_n) begin
+      reset_low++;
+      if (reset_low == 1) begin
+        core_reset_seen();
+      end
+      if (reset_low >= 2) begin
+        if (ts_ready != 4'b0000) fail($sformatf("ts_ready %b during the core reset", ts_ready));
+        if (pt_valid) fail("pt_valid during the core reset");
+        if (laser_trig) fail("laser_trig during the core reset");
+        rcu_tb_pkg::checks_on = 1'b1;
+      end
+    end else begin
+      if (reset_low > 0) begin
+        reset_rise = cycle;
+      end
+      reset_low = 0;
+    end
+
+    // a photon on every link in the first cycle after a core reset
+    if (rst_n && cycle == reset_rise && offer_after_reset) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        if (!pending[ch]) begin
+          next_data[ch]    = {1'b0, 7'd0, 24'(random())};
+          pending_kind[ch] = LATE_ONLY;
+          pending[ch]      = 1'b1;
+          offered_at[ch]   = cycle;
+        end
+      end
+    end
+
+    if (rst_n && reset_low == 0) begin
+      // TDC alignment, to the last cycle of a tb_zero pulse
+      if (tb_zero) begin
+        if (aligned && !tb_zero_last) begin
+          fail("tb_zero pulsed again within the run");
+        end
+        if (cycle - reset_rise > 6) begin
+          fail($sformatf("tb_zero came %0d cycles after the core reset was released", cycle - reset_rise));
+        end
+        aligned    = 1'b1;
+        zero_cycle = cycle - 1;
+        zero_delay = int'(cycle - reset_rise);
+      end
+      if (cycle == reset_rise + 8 && core_resets > 0) begin
+        if (ts_ready != 4'b1111) begin
+          fail($sformatf("ts_ready %b eight cycles after the core reset", ts_ready));
+        end
+        if (!aligned) begin
+          fail("no tb_zero after the core reset");
+        end
+      end
+
+      // emissions
+      if (laser_trig) begin
+        emission_t fired;
+        if (!aligned) begin
+          fail("laser_trig before tb_zero");
+        end
+        fired.at    = (timebase_at(cycle - 1) + emit_offset) & TIME_MASK;
+        fired.cycle = cycle - 1;
+        if (!model.open || model.emissions >= frame_emit_count) begin
+          take_snapshot();
+          if (last_fire >= 0 && fired.cycle - last_fire < tail_cycles + 256) begin
+            fail($sformatf("frame started %0d cycles after the last emission", fired.cycle - last_fire));
+          end
+          model.start_frame(chan_en, fired.cycle);
+          frames_seen++;
+          snapshot_done    = 1'b0;
+          frame_emit_count = emit_count;
+          emissions.delete();
+        end else begin
+          longint interval;
+          longint least;
+          interval = fired.cycle - last_fire;
+          least    = emit_base > emit_min ? emit_base : emit_min;
+          if (interval < least || interval > least + emit_jitter) begin
+            fail($sformatf("emission interval %0d cycles, expected %0d to %0d", interval, least, least + emit_jitter));
+          end
+        end
+        model.emission(fired.at);
+        emissions.push_back(fired);
+        if (emissions.size() > 64) void'(emissions.pop_front());
+        last_fire   = fired.cycle;
+      end
+
+      // the sweep has started by now: history gone
+      if (model.open && model.emissions >= frame_emit_count && cycle == last_fire + tail_cycles + 60) begin
+        model.end_frame();
+      end
+
+      // photon transfers
+      for (int ch = 0; ch < 4; ch++) begin
+        if (ts_valid[ch] && ts_ready[ch]) begin
+          photon_accepted(ch, ts_data[ch], pending_kind[ch]);
+          pending[ch] = 1'b0;
+          if (cycle - offered_at[ch] > max_hold) max_hold = int'(cycle - offered_at[ch]);
+        end
+      end
+
+      // point records
+      if (pt_hold_valid && (!pt_valid || pt_data != pt_hold_data)) begin
+        fail("pt_valid or pt_data changed while pt_ready was low");
+      end
+      if (pt_valid && pt_ready) begin
+        records++;
+        if (pt_data[63:60] == 4'b1000) begin
+          header_received(pt_data);
+        end else begin
+          point_received(pt_data);
+        end
+      end
+      pt_hold_valid = pt_valid && !pt_ready;
+      pt_hold_data  = pt_data;
+    end else begin
+      pt_hold_valid = 1'b0;
+    end
+
+    // next offers
+    for (int ch = 0; ch < 4; ch++) begin
+      if (!pending[ch] && aligned && rst_n) begin
+        case (traffic[ch])
+          SATURATED: begin
+            next_data[ch]    = noise_photon(ch);
+            pending_kind[ch] = RUNNING;
+            pending[ch]      = 1'b1;
+          end
+          FULL_LOAD: begin
+            load_credit[ch] += 2;
+            if (load_credit[ch] >= full_load_hypotheses) begin
+              load_credit[ch] -= full_load_hypotheses;
+              next_data[ch]    = noise_photon(ch);
+              pending_kind[ch] = RUNNING;
+              pending[ch]      = 1'b1;
+            end
+          end
+          TARGET: begin
+            for (int k = emissions.size() - 1; k >= 0 && k >= emissions.size() - model.hist_depth && !pending[ch]; k--) begin
+              int unsigned candidate;
+              int unsigned age;
+              candidate = (emissions[k].at + target_range[ch]) & TIME_MASK;
+              age       = (now_tb() - candidate) & TIME_MASK;
+              if (age >= 35 && age <= 215) begin
+                next_data[ch]    = {8'd0, candidate[23:0]};
+                pending_kind[ch] = RUNNING;
+                pending[ch]      = 1'b1;
+                target_hits[ch]++;
+              end
+            end
+          end
+          SCRIPT: begin
+            if (script[ch].size() > 0 && script[ch][0].earliest <= cycle) begin
+              scripted_t entry;
+              entry            = script[ch].pop_front();
+              next_data[ch]    = entry.data;
+              pending_kind[ch] = entry.kind;
+              pending[ch]      = 1'b1;
+            end
+          end
+          default: ;
+        endcase
+        if (pending[ch]) begin
+          offered_at[ch] = cycle;
+        end
+      end
+    end
+
+    tb_zero_last = tb_zero && rst_n;
+  endtask
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (powered) begin
+      monitor_edge();
+    end
+    -> tick;
+  end
+
+  // inputs change half a cycle after the edge
+  always @(negedge core_clk) begin
+    for (int ch = 0; ch < 4; ch++) begin
+      ts_valid[ch] <= pending[ch];
+      if (pending[ch]) begin
+        ts_data[ch] <= next_data[ch];
+      end
+    end
+    pt_ready <= (random() % 100) < pt_ready_percent;
+  end
+
+  // -------------------------------------------------------------------------
+  // register port master
+
+  int     port_resets    = 0;
+  longint reg_first      = 0;
+  longint reg_last       = 0;
+  int     slowest_access = 0;
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+    int resets_seen;
+    @(negedge port_clk);
+    reg_req   = 1'b1;
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = wdata;
+    reg_first   = cycle;
+    resets_seen = core_resets + port_resets;
+    waited      = 0;
+    do begin
+      @(posedge port_clk);
+      waited++;
+    end while (!reg_ack && waited < 64);
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for %s of 0x%02h", write ? "a write" : "a read", address));
+    end
+    if (waited > slowest_access) slowest_access = waited;
+    if (waited > 7 && resets_seen == core_resets + port_resets && !test_mode) begin
+      fail($sformatf("reg_ack came %0d reg_clk cycles after the request, beyond six", waited - 1));
+    end
+    rdata    = reg_rdata;
+    reg_last = cycle;
+    @(negedge port_clk);
+    reg_req = 1'b0;
+    waited  = 0;
+    do begin
+      @(posedge port_clk);
+      waited++;
+    end while (reg_ack && waited < 64);
+    if (reg_ack) begin
+      fail($sformatf("reg_ack held after the request of 0x%02h fell", address));
+    end
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, data, ignored);
+    case (address)
+      REG_CTRL:        chan_en     = data[7:4];
+      REG_EMIT_COUNT:  emit_count  = data[15:0];
+      REG_EMIT_BASE:   emit_base   = data[15:0];
+      REG_EMIT_JITTER: emit_jitter = data[15:0];
+      REG_EMIT_OFFSET: emit_offset = data[23:0];
+      default: begin
+        if (address >= 8'h80) begin
+          int ch;
+          ch = (address - 8'h80) / 32;
+          case (address[4:0])
+            CH_CFG: begin
+              model.pixel_match[ch] = data[6:0];
+              model.pixel_mask[ch]  = data[14:8];
+            end
+            CH_THRESHOLD: model.threshold[ch] = data[17:0];
+            default: ;
+          endcase
+        end
+      end
+    endcase
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] mask, logic [31:0] want, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (want & mask)) begin
+      fail($sformatf("%s (0x%02h) reads 0x%08h, expected 0x%08h", what, address, data & mask, want & mask));
+    end
+  endtask
+
+  // register port rules, seen at the port
+  logic reg_ack_last  = 1'b0;
+  logic reg_req_last  = 1'b0;
+  logic reg_rst_last  = 1'b0;
+  logic core_rst_last = 1'b0;
+  logic [31:0] reg_rdata_last = '0;
+
+  always @(posedge port_clk) begin
+    if (!reg_rst_n && reg_rst_last && powered) begin
+      port_resets++;
+    end
+    if (rcu_tb_pkg::checks_on) begin
+      if (!reg_rst_n && !reg_rst_last && reg_ack) begin
+        fail("reg_ack during reg_rst_n");
+      end
+      if (reg_ack && !reg_ack_last && !reg_req_last) begin
+        fail("reg_ack rose without a request");
+      end
+      if (reg_ack && !reg_ack_last && !core_rst_last) begin
+        fail("reg_ack rose during the core reset");
+      end
+      if (!reg_ack && reg_ack_last && reg_req_last && reg_rst_n && reg_rst_last) begin
+        fail("reg_ack fell while the request was held");
+      end
+      if (reg_ack && reg_ack_last && !reg_we && reg_rdata != reg_rdata_last) begin
+        fail("reg_rdata changed while reg_ack was held");
+      end
+    end
+    reg_ack_last   <= reg_ack;
+    reg_req_last   <= reg_req;
+    reg_rst_last   <= reg_rst_n;
+    core_rst_last  <= rst_n;
+    reg_rdata_last <= reg_rdata;
+  end
+
+  // -------------------------------------------------------------------------
+  // resets
+
+  task automatic core_reset(int length_cycles);
+    #(real'(random_range(10, 90)) * period_ns / 100.0);
+    rst_n = 1'b0;
+    #(real'(length_cycles) * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic port_reset(int length_cycles);
+    #(real'(random_range(10, 90)) * REG_PERIOD_NS / 100.0);
+    reg_rst_n = 1'b0;
+    #(real'(length_cycles) * REG_PERIOD_NS);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // First reset of a run, both domains. Both resets start high and fall a few
+  // cycles later, because in a two-state simulation a reset that is low from
+  // time zero gives the synchronizers no edge and the registers behind them
+  // would never be reset.
+  task automatic power_up();
+    real core_release;
+    real port_release;
+    #(4.0 * REG_PERIOD_NS + real'(random_range(0, 99)) / 10.0);
+    rst_n        = 1'b0;
+    reg_rst_n    = 1'b0;
+    powered      = 1'b1;
+    core_release = real'(random_range(200, 300)) + real'(random_range(0, 100)) * period_ns / 100.0;
+    port_release = real'(random_range(200, 300)) + real'(random_range(0, 100)) * REG_PERIOD_NS / 100.0;
+    if (core_release < port_release) begin
+      #(core_release);
+      rst_n = 1'b1;
+      #(port_release - core_release);
+      reg_rst_n = 1'b1;
+    end else begin
+      #(port_release);
+      reg_rst_n = 1'b1;
+      #(core_release - port_release);
+      rst_n = 1'b1;
+    end
+    cycles(10);
+    if (!aligned) begin
+      fail("no tb_zero after the first reset");
+    end
+    $display("tb_zero %0d cycles after the reset pin rose", zero_delay);
+    learn_lanes();
+  endtask
+
+  // The lane count sets the history depth, the emission spacing and the tail.
+  task automatic learn_lanes();
+    logic [31:0] id;
+    real         spacing_ns;
+    reg_read(REG_ID, id);
+    if (id[31:8] != ID_NAME || id[7:0] < 4 || id[7:0] > 8) begin
+      fail($sformatf("ID reads 0x%08h", id));
+      return;
+    end
+    lanes       = id[7:0];
+    emit_min    = (2048 * 11 + 80 * lanes - 1) / (80 * lanes);
+    tail_cycles = ((2048 + 250) * 11 + 79) / 80 + (4 * lanes + 2) + 2 * lanes + 6;
+    model.set_lanes(lanes);
+    spacing_ns  = real'(emit_min > 47 ? emit_min : 47) * 80.0 / 11.0;
+    full_load_hypotheses = int'($ceil(2048.0 / spacing_ns));
+    if (full_load_hypotheses > lanes) full_load_hypotheses = lanes;
+    $display("%0d lanes: emissions at least %0d cycles apart, tail %0d cycles, %0d hypotheses a photon at full load",
+             lanes, emit_min, tail_cycles, full_load_hypotheses);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // shared steps
+
+  task automatic check_id_and_defaults();
+    reg_expect(REG_ID, '1, {ID_NAME, 8'(lanes)}, "ID");
+    reg_expect(REG_CTRL, 32'h1F3, 32'h0, "CTRL");
+    reg_expect(REG_FRAME_PERIOD, 32'hFFFFFF, 20000, "FRAME_PERIOD");
+    reg_expect(REG_EMIT_BASE, 32'hFFFF, 47, "EMIT_BASE");
+    reg_expect(REG_EMIT_JITTER, 32'hFFFF, 32'h3F, "EMIT_JITTER");
+    reg_expect(REG_EMIT_COUNT, 32'hFFFF, 16, "EMIT_COUNT");
+    reg_expect(REG_EMIT_OFFSET, 32'hFFFFFF, 0, "EMIT_OFFSET");
+    reg_expect(REG_LFSR_SEED, 32'hFFFF, 32'hACE1, "LFSR_SEED");
+    reg_expect(REG_FRAME_COUNT, 32'hFFFF, 0, "FRAME_COUNT");
+    reg_expect(REG_REPORT_DROPS, 32'hFFFF, 0, "REPORT_DROPS");
+    reg_expect(REG_LATE_STARTS, 32'hFFFF, 0, "LATE_STARTS");
+    reg_expect(REG_STATUS, 32'h300, 32'h0, "STATUS BIST bits");
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_expect(channel_reg(ch, CH_CFG), 32'h7F7F, 0, $sformatf("channel %0d CFG", ch));
+      reg_expect(channel_reg(ch, CH_THRESHOLD), 32'h3FFFF, 4, $sformatf("channel %0d THRESHOLD", ch));
+      reg_expect(channel_reg(ch, CH_UPDATES), '1, model.updates[ch], $sformatf("channel %0d UPDATES", ch));
+    end
+  endtask
+
+  task automatic check_timebase_read();
+    logic [31:0] value;
+    int unsigned low;
+    int unsigned high;
+    reg_read(REG_TIMEBASE, value);
+    low  = timebase_at(reg_first);
+    high = timebase_at(reg_last);
+    if (value[23:0] < low || value[23:0] > high) begin
+      fail($sformatf("TIMEBASE reads %0d, the TDC count ran from %0d to %0d during the read", value[23:0], low, high));
+    end
+  endtask
+
+  task automatic wait_idle_after_clear();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while ((status[15] || status[2:0] != 0) && polls < 200);
+    if (status[15] || status[2:0] != 0) begin
+      fail($sformatf("STATUS 0x%08h: the clear pass did not end", status));
+    end
+  endtask
+
+  task automatic configure(int unsigned period, int unsigned base, int unsigned jitter, int unsigned count,
+                           int unsigned offset);
+    reg_write(REG_FRAME_PERIOD, period);
+    reg_write(REG_EMIT_BASE, base);
+    reg_write(REG_EMIT_JITTER, jitter);
+    reg_write(REG_EMIT_COUNT, count);
+    reg_write(REG_EMIT_OFFSET, offset);
+  endtask
+
+  task automatic start_frames(logic [3:0] enables);
+    reg_write(REG_CTRL, {23'd0, 1'b0, enables, 2'b00, 1'b1, 1'b1});
+  endtask
+
+  task automatic wait_frame_emissions(int n, int timeout_cycles);
+    longint limit;
+    limit = cycle + timeout_cycles;
+    while ((model.emissions < n || !model.open) && cycle < limit) begin
+      @(tick);
+    end
+    if (model.emissions < n) begin
+      fail($sformatf("frame %0d reached %0d emissions, waited for %0d", model.frame, model.emissions, n));
+    end
+  endtask
+
+  task automatic wait_reports(int n, int timeout_cycles);
+    longint limit;
+    limit = cycle + timeout_cycles;
+    while (reports_done < n && cycle < limit) begin
+      @(tick);
+    end
+    if (reports_done < n) begin
+      fail($sformatf("%0d reports received, waited for %0d", reports_done, n));
+    end
+  endtask
+
+  task automatic check_counters(int ch);
+    reg_expect(channel_reg(ch, CH_PHOTONS), '1, model.photons[ch], $sformatf("channel %0d PHOTONS", ch));
+    reg_expect(channel_reg(ch, CH_LATE), '1, model.late[ch], $sformatf("channel %0d LATE", ch));
+    reg_expect(channel_reg(ch, CH_FILTERED), '1, model.filtered[ch], $sformatf("channel %0d FILTERED", ch));
+    reg_expect(channel_reg(ch, CH_TDC_LOST), '1, model.tdc_lost[ch], $sformatf("channel %0d TDC_LOST", ch));
+    reg_expect(channel_reg(ch, CH_UPDATES), '1, model.updates[ch], $sformatf("channel %0d UPDATES", ch));
+  endtask
+
+  task automatic check_peak_registers(int ch);
+    for (int r = 0; r < 4; r++) begin
+      reg_expect(channel_reg(ch, CH_PEAK0 + 5'(r)), '1,
+                 {received[ch][r].found, 2'(r), received[ch][r].sum, received[ch][r].bin},
+                 $sformatf("channel %0d PEAK%0d", ch, r));
+    end
+  endtask
+
+  // every register of every channel after the others, so that no read carries another's data
+  task automatic check_register_map();
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_expect(channel_reg(ch, CH_PEAK0), '1, {received[ch][0].found, 2'd0, received[ch][0].sum, received[ch][0].bin},
+                 $sformatf("channel %0d PEAK0", ch));
+      for (int other = 0; other < 4; other++) begin
+        if (other != ch) begin
+          reg_expect(channel_reg(other, CH_CFG), '1, {17'd0, 1'b0, 7'(model.pixel_mask[other]), 1'b0, 7'(model.pixel_match[other])},
+                     $sformatf("channel %0d CFG", other));
+          reg_expect(channel_reg(other, CH_THRESHOLD), '1, model.threshold[other], $sformatf("channel %0d THRESHOLD", other));
+        end
+      end
+      reg_expect(REG_ID, '1, {ID_NAME, 8'(lanes)}, "ID");
+      reg_expect(REG_EMIT_OFFSET, '1, emit_offset, "EMIT_OFFSET");
+    end
+  endtask
+
+  // PEAK registers hold the last report while the next sweep runs
+  task automatic check_peaks_in_sweep(int first, int second);
+    while (model.open) @(tick);
+    reg_expect(channel_reg(first, CH_PEAK0), '1, {received[first][0].found, 2'd0, received[first][0].sum,
+               received[first][0].bin}, $sformatf("channel %0d PEAK0 during a sweep", first));
+    reg_expect(channel_reg(second, CH_PEAK0), '1, {received[second][0].found, 2'd0, received[second][0].sum,
+               received[second][0].bin}, $sformatf("channel %0d PEAK0 during a sweep", second));
+  endtask
+
+  // every SRAM enable is an update, a sweep access or a point record
+  task automatic check_sram_accesses(int sweeps, int clears, longint records_moved);
+    longint updates;
+    updates = model.total_updates();
+    if (rcu_tb_pkg::bank_reads > updates + 1024 * sweeps) begin
+      fail($sformatf("%0d bank reads for %0d updates and %0d sweeps", rcu_tb_pkg::bank_reads, updates, sweeps));
+    end
+    if (rcu_tb_pkg::bank_writes > updates + 1024 * (sweeps + clears)) begin
+      fail($sformatf("%0d bank writes for %0d updates, %0d sweeps and %0d clear passes",
+                     rcu_tb_pkg::bank_writes, updates, sweeps, clears));
+    end
+    if (rcu_tb_pkg::buffer_writes > records_moved || rcu_tb_pkg::buffer_reads > records_moved) begin
+      fail($sformatf("point buffer: %0d writes and %0d reads for %0d records",
+                     rcu_tb_pkg::buffer_writes, rcu_tb_pkg::buffer_reads, records_moved));
+    end
+    $display("SRAM accesses: %0d bank reads, %0d bank writes, %0d updates, %0d buffer writes, %0d buffer reads, %0d collisions",
+             rcu_tb_pkg::bank_reads, rcu_tb_pkg::bank_writes, updates, rcu_tb_pkg::buffer_writes,
+             rcu_tb_pkg::buffer_reads, rcu_tb_pkg::collisions);
+  endtask
+
+  task automatic check_models_present();
+    if (rcu_tb_pkg::sram_2p_models != 16 || rcu_tb_pkg::sram_1p_models != 2) begin
+      fail($sformatf("%0d bank and %0d point buffer SRAM checkers run, expected 16 and 2",
+                     rcu_tb_pkg::sram_2p_models, rcu_tb_pkg::sram_1p_models));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // workload: saturated input, then full load
+
+  task automatic test_workload();
+    logic [31:0] at_start[4];
+    logic [31:0] at_end[4];
+    longint      first[4];
+    longint      last[4];
+    real         rate;
+    real         lowest;
+    int          count;
+
+    power_up();
+    check_id_and_defaults();
+    configure(20000, 47, 0, 100, 0);
+    wait_idle_after_clear();
+    pt_ready_percent = 80;
+    start_frames(4'b1111);
+    wait_frame_emissions(6, 12000);
+
+    // every link offers in every cycle
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = SATURATED;
+    cycles(64);
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_read(channel_reg(ch, CH_UPDATES), at_start[ch]);
+      first[ch] = reg_first;
+    end
+    cycles(2000);
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_read(channel_reg(ch, CH_UPDATES), at_end[ch]);
+      last[ch] = reg_last;
+    end
+    lowest = 1.0e9;
+    for (int ch = 0; ch < 4; ch++) begin
+      rate = real'(at_end[ch] - at_start[ch]) / real'(last[ch] - first[ch]);
+      $display("channel %0d: %0d updates in at most %0d cycles, %.3f a cycle", ch, at_end[ch] - at_start[ch],
+               last[ch] - first[ch], rate);
+      if (rate < lowest) lowest = rate;
+    end
+
+    // one six-hypothesis photon every three cycles on every channel
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = FULL_LOAD;
+    cycles(60);
+    $display("FIGURE full_load_start_ns %.1f", $realtime);
+    cycles(1500);
+    $display("FIGURE full_load_end_ns %.1f", $realtime);
+    wait_frame_emissions(100, 8000);
+    cycles(20);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = OFF;
+
+    wait_reports(1, 3000);
+    count = 0;
+    for (int ch = 0; ch < 4; ch++) begin
+      check_counters(ch);
+      check_peak_registers(ch);
+      count += accepted[ch];
+    end
+    if (model.late[0] + model.late[1] + model.late[2] + model.late[3] != 0) begin
+      fail("photons of the workload were counted late");
+    end
+    check_sram_accesses(4, 4, records);
+    check_register_map();
+    reg_expect(REG_LATE_STARTS, 32'hFFFF, 0, "LATE_STARTS");
+    reg_expect(REG_REPORT_DROPS, 32'hFFFF, 0, "REPORT_DROPS");
+    reg_expect(REG_FRAME_COUNT, 32'hFFFF, frames_seen, "FRAME_COUNT");
+    $display("%0d photons accepted, %0d updates, oldest photon %0d ns, longest hold %0d cycles",
+             count, model.total_updates(), max_age, max_hold);
+
+    $display("FIGURE updates_per_cycle %.3f", lowest);
+    if (lowest < 2.0) begin
+      fail($sformatf("lowest channel sustained %.3f updates a cycle, below 2.0", lowest));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // idle: laser off, frame timer and register port alive
+
+  task automatic test_idle();
+    longint reads;
+    longint writes;
+    longint moved;
+
+    power_up();
+    configure(1000, 47, 0, 16, 0);
+    wait_idle_after_clear();
+    reg_write(REG_CTRL, {23'd0, 1'b0, 4'b1111, 2'b00, 1'b0, 1'b1});
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_write(channel_reg(ch, CH_THRESHOLD), 10 + ch);
+    end
+    cycles(100);
+
+    reads  = rcu_tb_pkg::bank_reads + rcu_tb_pkg::buffer_reads;
+    writes = rcu_tb_pkg::bank_writes + rcu_tb_pkg::buffer_writes;
+    moved  = records;
+    $display("FIGURE idle_start_ns %.1f", $realtime);
+    for (int k = 0; k < 6; k++) begin
+      check_timebase_read();
+      reg_expect(REG_STATUS, 32'h7, 0, "STATUS phase when idle");
+      reg_expect(channel_reg(k % 4, CH_THRESHOLD), 32'h3FFFF, 10 + k % 4, "THRESHOLD of a stopped channel");
+      cycles(500);
+    end
+    $display("FIGURE idle_end_ns %.1f", $realtime);
+
+    // unused addresses read 0 and take no write
+    reg_write(8'h0E, 32'hFFFF_FFFF);
+    reg_write(channel_reg(1, 5'h0C), 32'hFFFF_FFFF);
+    reg_expect(8'h0E, '1, 0, "unused top address");
+    reg_expect(8'h7F, '1, 0, "unused top address");
+    reg_expect(channel_reg(1, 5'h0C), '1, 0, "unused channel address");
+    reg_expect(channel_reg(3, 5'h1F), '1, 0, "unused channel address");
+
+    if (model.frame != 0 || records != moved) begin
+      fail("emissions or point records with the laser disabled");
+    end
+    if (rcu_tb_pkg::bank_reads + rcu_tb_pkg::buffer_reads != reads
+        || rcu_tb_pkg::bank_writes + rcu_tb_pkg::buffer_writes != writes) begin
+      fail("SRAM accesses while idle");
+    end
+    if (ts_ready != 4'b1111) begin
+      fail($sformatf("ts_ready %b with the channels stopped", ts_ready));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // one channel at full load, three stopped
+
+  task automatic test_one_channel();
+    power_up();
+    configure(8000, 47, 0, 60, 0);
+    wait_idle_after_clear();
+    pt_ready_percent = 100;
+    start_frames(4'b0001);
+    wait_frame_emissions(6, 12000);
+    traffic[0] = FULL_LOAD;
+    cycles(60);
+    $display("FIGURE one_channel_start_ns %.1f", $realtime);
+    cycles(1500);
+    $display("FIGURE one_channel_end_ns %.1f", $realtime);
+    wait_frame_emissions(60, 4000);
+    cycles(20);
+    traffic[0] = OFF;
+    wait_reports(1, 3000);
+    check_counters(0);
+    check_peak_registers(0);
+    if (ts_ready[3:1] != 3'b111) begin
+      fail($sformatf("ts_ready %b of the stopped channels", ts_ready));
+    end
+    check_sram_accesses(1, 4, records);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // BIST of all 18 SRAMs, then frames on the banks that it left behind
+
+  int marches_at_request = 0;
+
+  task automatic request_bist(logic [3:0] enables, bit running);
+    marches_at_request = rcu_tb_pkg::marches_checker;
+    reg_write(REG_CTRL, {23'd0, 1'b0, enables, 2'b00, running, running});
+    reg_write(REG_CTRL, {23'd0, 1'b1, enables, 2'b00, running, running});
+  endtask
+
+  // BIST_DONE falls when a BIST starts and rises when it ends
+  task automatic wait_bist();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[8] && status[2:0] != 2 && polls < 400);
+    polls = 0;
+    do begin
+      cycles(100);
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (!(status[8] && status[2:0] != 2) && polls < 400);
+    if (!status[8]) begin
+      fail($sformatf("BIST_DONE not set, STATUS 0x%08h", status));
+    end
+    if (status[9] || status[14:10] != 0) begin
+      fail($sformatf("BIST failed, STATUS 0x%08h", status));
+    end
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_expect(channel_reg(ch, CH_STATUS), 32'h6, 32'h2, $sformatf("channel %0d STATUS after BIST", ch));
+    end
+    if (rcu_tb_pkg::marches_checker - marches_at_request != 18) begin
+      fail($sformatf("%0d of the 18 SRAMs went through march C- on a solid and a checkerboard background",
+                     rcu_tb_pkg::marches_checker - marches_at_request));
+    end
+  endtask
+
+  task automatic test_bist();
+    power_up();
+    reg_expect(REG_STATUS, 32'h300, 0, "STATUS before BIST");
+    request_bist(4'b1111, 1'b0);
+    wait_bist();
+    if (rcu_tb_pkg::bist_memories != 18) begin
+      fail($sformatf("BIST reached %0d of the 18 SRAMs", rcu_tb_pkg::bist_memories));
+    end
+    wait_idle_after_clear();
+
+    // a frame on the banks that BIST left behind
+    configure(6000, 47, 0, 30, 0);
+    start_frames(4'b1111);
+    wait_frame_emissions(6, 8000);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = FULL_LOAD;
+    wait_frame_emissions(20, 4000);
+
+    // BIST asked for while the frame runs goes after its report
+    request_bist(4'b1111, 1'b1);
+    wait_frame_emissions(30, 4000);
+    cycles(20);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = OFF;
+    wait_reports(1, 3000);
+    for (int ch = 0; ch < 4; ch++) check_counters(ch);
+    wait_bist();
+
+    // the next frame starts from empty banks again
+    wait_frame_emissions(6, 16000);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = FULL_LOAD;
+    wait_frame_emissions(30, 4000);
+    cycles(20);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = OFF;
+    wait_reports(2, 3000);
+    stop_frames();
+    for (int ch = 0; ch < 4; ch++) check_counters(ch);
+
+    // the core reset clears the BIST results
+    fire_core_reset(real'(random_range(0, 99)));
+    wait (rst_n == 1'b0);
+    wait (rst_n == 1'b1);
+    reg_expect(REG_STATUS, 32'h7F00, 0, "STATUS BIST bits after a core reset");
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_expect(channel_reg(ch, CH_STATUS), 32'h6, 0, $sformatf("channel %0d STATUS after a core reset", ch));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // reset agents, so that a reset can land in the middle of a transfer
+
+  event   core_reset_go;
+  event   port_reset_go;
+  real    core_reset_delay  = 0.0;
+  real    port_reset_delay  = 0.0;
+  bit     core_reset_busy   = 1'b0;
+  bit     port_reset_busy   = 1'b0;
+  logic   req_at_core_reset = 1'b0;
+  logic   ack_at_core_reset = 1'b0;
+
+  initial begin
+    forever begin
+      @(core_reset_go);
+      #(core_reset_delay);
+      rst_n = 1'b0;
+      #(16.0 * period_ns);
+      rst_n = 1'b1;
+      core_reset_busy = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(port_reset_go);
+      #(port_reset_delay);
+      reg_rst_n = 1'b0;
+      #(3.0 * REG_PERIOD_NS);
+      reg_rst_n = 1'b1;
+      port_reset_busy = 1'b0;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    req_at_core_reset = reg_req;
+    ack_at_core_reset = reg_ack;
+  end
+
+  task automatic fire_core_reset(real delay_ns);
+    core_reset_delay = delay_ns;
+    core_reset_busy  = 1'b1;
+    -> core_reset_go;
+  endtask
+
+  task automatic fire_port_reset(real delay_ns);
+    port_reset_delay = delay_ns;
+    port_reset_busy  = 1'b1;
+    -> port_reset_go;
+  endtask
+
+  // a delay that keeps clear of the register clock's edges
+  function automatic real reset_offset(int reg_cycles);
+    int unsigned part;
+    part = random_range(3, 42);
+    if (part >= 23) part += 5;
+    return real'(reg_cycles) * REG_PERIOD_NS + real'(part) + real'(random_range(0, 99)) / 100.0;
+  endfunction
+
+  task automatic wait_resets_done();
+    while (core_reset_busy || port_reset_busy) @(posedge port_clk);
+    repeat (4) @(posedge port_clk);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // frames in a controlled order
+
+  task automatic stop_frames();
+    reg_write(REG_CTRL, 32'h0);
+  endtask
+
+  // one frame with full load on the enabled channels, checked, then stopped
+  task automatic run_checked_frame(logic [3:0] enables, int count);
+    int reports_before;
+    reports_before = reports_done;
+    configure(count * 47 + 4000, 47, 0, count, 0);
+    start_frames(enables);
+    wait_frame_emissions(6, count * 47 + 8000);
+    for (int ch = 0; ch < 4; ch++) begin
+      if (enables[ch]) traffic[ch] = FULL_LOAD;
+    end
+    wait_frame_emissions(count, count * 60);
+    cycles(20);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = OFF;
+    wait_reports(reports_before + 1, 3000);
+    stop_frames();
+    for (int ch = 0; ch < 4; ch++) check_counters(ch);
+  endtask
+
+  function automatic longint cycle_at_age(int unsigned photon_time, int age);
+    longint target;
+    target = longint'(photon_time) + age;
+    return zero_cycle + (target * 11 + 79) / 80;
+  endfunction
+
+  task automatic add_photon(int ch, int unsigned photon_time, longint earliest, photon_kind_t kind = RUNNING);
+    scripted_t entry;
+    entry.earliest = earliest;
+    entry.data     = {8'd0, photon_time[23:0]};
+    entry.kind     = kind;
+    script[ch].push_back(entry);
+  endtask
+
+  task automatic wait_scripts_done(int timeout_cycles);
+    longint limit;
+    limit = cycle + timeout_cycles;
+    while ((script[0].size() + script[1].size() + script[2].size() + script[3].size() != 0
+            || pending[0] || pending[1] || pending[2] || pending[3]) && cycle < limit) begin
+      @(tick);
+    end
+    if (cycle >= limit) begin
+      fail("scripted photons not taken");
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // first update latency of one photon, from the transfer edge to the port B write
+
+  int worst_latency = 0;
+
+  task automatic check_latency(int ch, int unsigned range);
+    realtime from;
+    int      latency;
+    bit      found;
+    from  = accepted_at[ch];
+    found = 1'b0;
+    foreach (rcu_tb_pkg::bank_log[k]) begin
+      if (!found && rcu_tb_pkg::bank_log[k].at > from) begin
+        found   = 1'b1;
+        latency = int'((rcu_tb_pkg::bank_log[k].at - from) / period_ns + 0.5);
+        if (rcu_tb_pkg::bank_log[k].word != int'(range[10:3])
+            || (range[0] ? !rcu_tb_pkg::bank_log[k].high : !rcu_tb_pkg::bank_log[k].low)) begin
+          fail($sformatf("channel %0d: the first write after bin %0d went to word %0d", ch, range,
+                         rcu_tb_pkg::bank_log[k].word));
+        end
+        if (latency > 7) begin
+          fail($sformatf("channel %0d: first update written %0d cycles after acceptance", ch, latency));
+        end
+        if (latency > worst_latency) worst_latency = latency;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("channel %0d: no port B write for bin %0d", ch, range));
+    end
+    rcu_tb_pkg::bank_log.delete();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // resets
+
+  int repeated_writes = 0;
+  int cut_writes      = 0;
+  int lost_writes     = 0;
+
+  // a write with a reset landing in one of its cycles
+  task automatic reset_in_transfer(int kind, int offset);
+    logic [7:0]  address;
+    logic [31:0] mask;
+    logic [31:0] reset_value;
+    logic [31:0] value;
+    logic [31:0] old;
+    logic [31:0] got;
+    bit          acked;
+    bit          aborted;
+    bit          unseen;
+    int          waited;
+    bit          core;
+    bit          port;
+
+    core = kind != 1;
+    port = kind != 0;
+    if (offset % 2 == 0) begin
+      address     = channel_reg(2, CH_CFG);
+      mask        = 32'h007F;
+      reset_value = 32'h0;
+    end else begin
+      address     = REG_LFSR_SEED;
+      mask        = 32'hFFFF;
+      reset_value = 32'hACE1;
+    end
+    reg_read(address, old);
+    do begin
+      value = random() & mask;
+    end while (value == old || value == reset_value);
+
+    @(negedge port_clk);
+    reg_req   = 1'b1;
+    reg_we    = 1'b1;
+    reg_addr  = address;
+    reg_wdata = value;
+    if (core) fire_core_reset(reset_offset(offset));
+    if (port && kind == 1 && offset == 0) begin
+      // before the port's first edge sees the request
+      fire_port_reset(real'(random_range(3, 20)));
+    end else if (port) begin
+      fire_port_reset(reset_offset(offset));
+    end
+
+    // the master follows the protocol, and gives up when its own port is reset
+    acked   = 1'b0;
+    aborted = 1'b0;
+    unseen  = 1'b0;
+    waited  = 0;
+    forever begin
+      @(posedge port_clk);
+      waited++;
+      if (!reg_rst_n) begin
+        aborted = !acked || reg_req;
+        unseen  = waited == 1;
+        @(negedge port_clk);
+        reg_req = 1'b0;
+        break;
+      end
+      if (reg_req && reg_ack) begin
+        acked = 1'b1;
+        @(negedge port_clk);
+        reg_req = 1'b0;
+      end else if (!reg_req && !reg_ack) begin
+        break;
+      end
+      if (waited > 300) begin
+        fail($sformatf("write of 0x%02h with a reset in cycle %0d never completed", address, offset));
+        break;
+      end
+    end
+    wait_resets_done();
+    reg_req = 1'b0;
+
+    reg_read(address, got);
+    got &= mask;
+    case (kind)
+      0: begin
+        // held until acknowledged: repeated after the reset unless it was acknowledged before
+        if (req_at_core_reset && !ack_at_core_reset) repeated_writes++;
+        else cut_writes++;
+        if (got != ((req_at_core_reset && !ack_at_core_reset) ? value : reset_value)) begin
+          fail($sformatf("core reset in cycle %0d of a write (request %0d, acknowledge %0d when it fell): 0x%02h reads 0x%0h",
+                         offset, req_at_core_reset, ack_at_core_reset, address, got));
+        end
+      end
+      1: begin
+        if (aborted && got == (old & mask)) lost_writes++;
+        if (unseen ? got != (old & mask) : (got != value && !(aborted && got == (old & mask)))) begin
+          fail($sformatf("port reset in cycle %0d of a write: 0x%02h reads 0x%0h, wrote 0x%0h over 0x%0h",
+                         offset, address, got, value, old));
+        end
+      end
+      default: begin
+        if (got != reset_value) begin
+          fail($sformatf("both resets in cycle %0d of a write: 0x%02h reads 0x%0h", offset, address, got));
+        end
+      end
+    endcase
+    reg_write(address, value);
+    reg_expect(address, mask, value, "register written again after a reset");
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] threshold;
+
+    power_up();
+    offer_after_reset = 1'b1;
+    wait_idle_after_clear();
+
+    // core reset alone in mid-traffic
+    configure(6000, 47, 0, 40, 0);
+    start_frames(4'b1111);
+    wait_frame_emissions(6 + random_range(0, 20), 6000);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = FULL_LOAD;
+    cycles(random_range(5, 200));
+    fire_core_reset(real'(random_range(0, 99)) * period_ns / 100.0);
+    wait (rst_n == 1'b0);
+    wait (rst_n == 1'b1);
+    reg_write(channel_reg(1, CH_CFG), 32'h0011);
+    reg_expect(channel_reg(1, CH_CFG), 32'h7F7F, 32'h0011, "channel 1 CFG written in the first cycle after the core reset");
+    reg_write(channel_reg(1, CH_CFG), 32'h0000);
+    wait_idle_after_clear();
+    for (int ch = 0; ch < 4; ch++) check_counters(ch);
+
+    // ranges with the TDC aligned again
+    run_checked_frame(4'b1111, 30);
+
+    // port reset alone in mid-traffic, cutting a read
+    configure(6000, 47, 0, 40, 0);
+    start_frames(4'b1111);
+    wait_frame_emissions(8, 8000);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = FULL_LOAD;
+    reg_read(channel_reg(0, CH_THRESHOLD), threshold);
+    @(negedge port_clk);
+    reg_req  = 1'b1;
+    reg_we   = 1'b0;
+    reg_addr = channel_reg(0, CH_PHOTONS);
+    fire_port_reset(reset_offset(random_range(0, 5)));
+    while (reg_rst_n && !(reg_req && reg_ack)) @(posedge port_clk);
+    @(negedge port_clk);
+    reg_req = 1'b0;
+    wait (reg_rst_n == 1'b0);
+
+    // a request raised and dropped inside the port reset must not land
+    @(negedge port_clk);
+    reg_req   = 1'b1;
+    reg_we    = 1'b1;
+    reg_addr  = channel_reg(0, CH_THRESHOLD);
+    reg_wdata = 32'h2AAAA;
+    @(negedge port_clk);
+    reg_req = 1'b0;
+    wait (reg_rst_n == 1'b1);
+    reg_expect(channel_reg(0, CH_THRESHOLD), 32'h3FFFF, threshold,
+               "THRESHOLD read in the first cycle after a port reset that a write was held into");
+    wait_frame_emissions(40, 3000);
+    cycles(20);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = OFF;
+    wait_reports(reports_done + 1, 3000);
+    stop_frames();
+    for (int ch = 0; ch < 4; ch++) check_counters(ch);
+
+    // a reset in each cycle of a register write
+    for (int offset = 0; offset < 10; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        reset_in_transfer(kind, offset);
+      end
+    end
+    $display("writes cut by a core reset: %0d repeated after it, %0d done before it; %0d lost to a port reset",
+             repeated_writes, cut_writes, lost_writes);
+    wait_idle_after_clear();
+
+    // an acknowledge held across a core reset is not repeated
+    @(negedge port_clk);
+    reg_req   = 1'b1;
+    reg_we    = 1'b1;
+    reg_addr  = channel_reg(2, CH_CFG);
+    reg_wdata = 32'h0055;
+    while (!reg_ack) @(posedge port_clk);
+    fire_core_reset(reset_offset(0));
+    while (core_reset_busy) begin
+      @(posedge port_clk);
+      if (!reg_ack) fail("reg_ack dropped during a core reset while the request was held");
+    end
+    repeat (20) begin
+      @(posedge port_clk);
+      if (!reg_ack) fail("reg_ack dropped after a core reset while the request was held");
+    end
+    @(negedge port_clk);
+    reg_req = 1'b0;
+    repeat (8) @(posedge port_clk);
+    if (reg_ack) fail("reg_ack held after the request fell");
+    reg_expect(channel_reg(2, CH_CFG), 32'h7F7F, 32'h0, "CFG after a core reset cut an acknowledged write");
+    wait_idle_after_clear();
+
+    // both resets together in mid-traffic
+    configure(6000, 47, 0, 40, 0);
+    start_frames(4'b1111);
+    wait_frame_emissions(6 + random_range(0, 20), 8000);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = FULL_LOAD;
+    cycles(random_range(5, 200));
+    value = random_range(0, 99);
+    fire_core_reset(real'(value));
+    fire_port_reset(real'(value));
+    wait (rst_n == 1'b0);
+    wait (rst_n == 1'b1 && reg_rst_n == 1'b1);
+    reg_write(REG_EMIT_COUNT, 32'd30);
+    reg_expect(REG_EMIT_COUNT, 32'hFFFF, 30, "EMIT_COUNT written in the first cycle after both resets");
+    wait_idle_after_clear();
+    for (int ch = 0; ch < 4; ch++) check_counters(ch);
+    run_checked_frame(4'b1111, 30);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // histogram corners
+
+  task automatic test_bins();
+    int unsigned e;
+    int unsigned t;
+    int unsigned r;
+    longint      c;
+    logic [31:0] status;
+    int          polls;
+
+    power_up();
+    for (int ch = 0; ch < 4; ch++) reg_write(channel_reg(ch, CH_THRESHOLD), 1);
+    wait_idle_after_clear();
+
+    // one hypothesis a photon: emissions further apart than the range window
+    configure(4000, 300, 0, 8, 0);
+    start_frames(4'b1111);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = SCRIPT;
+    wait_frame_emissions(1, 8000);
+    e = emissions[$].at;
+
+    // before the frame's first emission: late
+    for (int ch = 0; ch < 4; ch++) add_photon(ch, e - 5 - ch, cycle_at_age(e - 5 - ch, 36));
+    wait_scripts_done(40);
+
+    // first update latency, one photon at a time
+    cycles(10);
+    rcu_tb_pkg::log_writes = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      rcu_tb_pkg::bank_log.delete();
+      t = now_tb() - 40;
+      add_photon(k % 4, t, cycle);
+      wait_scripts_done(20);
+      cycles(14);
+      check_latency(k % 4, t - e);
+    end
+    rcu_tb_pkg::log_writes = 1'b0;
+
+    wait_frame_emissions(2, 1000);
+    e = emissions[$].at;
+
+    // channel 0: one bin from 2, 3, 4 and 6 photons back to back
+    for (int g = 0; g < 4; g++) begin
+      r = 100 + 40 * g;
+      for (int n = 0; n < (g == 3 ? 6 : g + 2); n++) add_photon(0, e + r, cycle_at_age(e + r, 36));
+    end
+
+    // channel 1: both halves of one word, 1 to 4 cycles apart, in both orders
+    for (int d = 1; d <= 4; d++) begin
+      r = 300 + 60 * d;
+      c = cycle_at_age(e + r + 1, 36);
+      add_photon(1, e + r, c);
+      add_photon(1, e + r + 1, c + d);
+    end
+    for (int d = 1; d <= 4; d++) begin
+      r = 600 + 60 * d;
+      c = cycle_at_age(e + r + 1, 36);
+      add_photon(1, e + r + 1, c);
+      add_photon(1, e + r, c + d);
+    end
+    c = cycle_at_age(e + 1001, 36);
+    add_photon(1, e + 1000, c);
+    add_photon(1, e + 1001, c + 1);
+    add_photon(1, e + 1000, c + 2);
+
+    // channel 2: one bin twice, 1 to 4 cycles apart
+    for (int d = 1; d <= 4; d++) begin
+      r = 200 + 50 * d;
+      c = cycle_at_age(e + r, 36);
+      add_photon(2, e + r, c);
+      add_photon(2, e + r, c + d);
+    end
+
+    // channel 3: a burst over neighbouring words of all banks
+    c = cycle_at_age(e + 916, 36);
+    for (int n = 0; n < 16; n++) begin
+      c += random_range(0, 2);
+      add_photon(3, e + 900 + random_range(0, 15), c);
+    end
+    wait_scripts_done(400);
+
+    // far echoes of the last emission, accepted at the 250 ns limit
+    wait_frame_emissions(8, 3000);
+    e = emissions[$].at;
+    add_photon(0, e + 2048, cycle_at_age(e + 2048, 100));
+    for (int ch = 0; ch < 4; ch++) add_photon(ch, e + 2047, cycle_at_age(e + 2047, 235));
+    wait_scripts_done(400);
+
+    // photons during the sweep find no history
+    check_peaks_in_sweep(0, 1);
+    polls = 0;
+    do begin
+      reg_read(channel_reg(0, CH_STATUS), status);
+      polls++;
+    end while (!status[0] && polls < 20);
+    for (int ch = 0; ch < 4; ch++) add_photon(ch, now_tb() - 40, cycle);
+    wait_scripts_done(40);
+    wait_reports(1, 3000);
+    stop_frames();
+    for (int ch = 0; ch < 4; ch++) check_counters(ch);
+    $display("first update written %0d cycles after acceptance at most", worst_latency);
+
+    // all six hypotheses of a photon in one bank: emissions exactly 400 ns apart
+    configure(4000, 11 * ((emit_min + 10) / 11), 0, 12, 0);
+    start_frames(4'b1111);
+    for (int n = 6; n <= 11; n++) begin
+      wait_frame_emissions(n, 3000);
+      e = emissions[$].at;
+      for (int ch = 0; ch < 4; ch++) begin
+        int unsigned delta[6];
+        foreach (delta[k]) delta[k] = random_range(0, 47);
+        delta.sort();
+        c = cycle_at_age(e + delta[5], 36);
+        foreach (delta[k]) add_photon(ch, e + delta[k], c);
+        burst_start[ch] = accepted[ch];
+      end
+      // the input buffer takes four photons before ts_ready may fall
+      wait_scripts_done(100);
+      for (int ch = 0; ch < 4; ch++) begin
+        if (burst_span[ch] > 3) begin
+          fail($sformatf("channel %0d took %0d cycles for the first four photons of a burst", ch, burst_span[ch] + 1));
+        end
+      end
+    end
+    wait_scripts_done(400);
+    check_peaks_in_sweep(2, 3);
+    wait_reports(2, 3000);
+    stop_frames();
+    for (int ch = 0; ch < 4; ch++) check_counters(ch);
+
+    // emissions recorded ahead of the timebase: photons pass over one or two later entries
+    configure(4000, 47, 0, 16, 199);
+    start_frames(4'b1111);
+    traffic[2] = FULL_LOAD;
+    traffic[3] = FULL_LOAD;
+    for (int n = 4; n <= 14; n++) begin
+      wait_frame_emissions(n, 3000);
+      t = timebase_at(emissions[$ - 1].cycle) + 190;
+      c = cycle_at_age(t, 36);
+      if (c < emissions[$].cycle + 8) c = emissions[$].cycle + 8;
+      add_photon(0, t, c);
+      t = timebase_at(emissions[$].cycle) + 100;
+      add_photon(1, t, cycle_at_age(t, 36));
+    end
+    wait_frame_emissions(16, 3000);
+    cycles(20);
+    traffic[2] = OFF;
+    traffic[3] = OFF;
+    wait_scripts_done(400);
+    check_peaks_in_sweep(3, 0);
+    wait_reports(3, 3000);
+    stop_frames();
+    for (int ch = 0; ch < 4; ch++) check_counters(ch);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // a bin past 65,535
+
+  task automatic test_saturate();
+    power_up();
+    wait_idle_after_clear();
+
+    // Jittered emissions scatter a photon's other hypotheses, so the bin that
+    // every photon hits is the one largest peak, saturated or not.
+    configure(450000, 47, 16'h3F, 3700, 0);
+    start_frames(4'b0001);
+    wait_frame_emissions(6, 460000);
+    target_range[0] = 1000;
+    traffic[0]      = TARGET;
+    while (model.hist[0][1000] < 65535 && model.open) @(tick);
+    cycles(2000);
+    traffic[0] = OFF;
+    $display("bin 1000 of channel 0 saw %0d photons", target_hits[0]);
+    if (target_hits[0] < 65536) begin
+      fail($sformatf("only %0d photons on bin 1000 before the frame ended", target_hits[0]));
+    end
+    wait_reports(1, 460000);
+    if (received[0][0].bin < 999 || received[0][0].bin > 1001 || received[0][0].sum < 65535) begin
+      fail($sformatf("the saturated bin is not the largest peak (sum %0d at bin %0d)", received[0][0].sum, received[0][0].bin));
+    end
+    check_counters(0);
+    check_peak_registers(0);
+    $display("channel 0 peaks: %0d at %0d, %0d at %0d, %0d at %0d, %0d at %0d", received[0][0].sum, received[0][0].bin,
+             received[0][1].sum, received[0][1].bin, received[0][2].sum, received[0][2].bin, received[0][3].sum, received[0][3].bin);
+    check_register_map();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // test_mode: every register on scan_clk, the resets straight from the pins
+
+  task automatic test_scan_clock();
+    scan_clocked = 1'b1;
+    test_mode    = 1'b1;
+    period_ns    = scan_period_ns;
+    power_up();
+    if (zero_delay != 0) begin
+      fail($sformatf("with test_mode the core left reset %0d cycles after its pin", zero_delay));
+    end
+    check_id_and_defaults();
+    reg_write(channel_reg(1, CH_THRESHOLD), 9);
+    reg_expect(channel_reg(1, CH_THRESHOLD), 32'h3FFFF, 9, "THRESHOLD written on scan_clk");
+    wait_idle_after_clear();
+    run_checked_frame(4'b1111, 12);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // frame sequence: stopped channels, filter, enables between frames, point buffer full
+
+  task automatic test_frames();
+    logic [31:0] value;
+    int          accepted_before;
+    int          frames_before;
+    int          started;
+    longint      quiet;
+
+    power_up();
+    wait_idle_after_clear();
+
+    // channels 1 and 3 stopped; channel 2 filters pixels; some photons flagged lost
+    for (int ch = 0; ch < 4; ch++) reg_write(channel_reg(ch, CH_THRESHOLD), 3);
+    reg_write(channel_reg(2, CH_CFG), 32'h0F05);
+    pixel_random[2] = 1;
+    tdc_lost_every  = 5;
+    configure(6000, 20, 15, 24, 0);
+    start_frames(4'b0101);
+    wait_frame_emissions(6, 8000);
+    traffic[0] = FULL_LOAD;
+    traffic[2] = FULL_LOAD;
+
+    // photons to a stopped channel are taken and not counted
+    traffic[1] = SCRIPT;
+    accepted_before = accepted[1];
+    for (int n = 0; n < 10; n++) add_photon(1, now_tb() - 40, cycle + 5 * n, STOPPED);
+    wait_scripts_done(200);
+    if (accepted[1] - accepted_before != 10 || ts_ready[1] != 1'b1) begin
+      fail("a stopped channel did not take the photons offered to it");
+    end
+
+    // registers of a stopped channel
+    reg_write(channel_reg(3, CH_THRESHOLD), 7);
+    reg_expect(channel_reg(3, CH_THRESHOLD), 32'h3FFFF, 7, "THRESHOLD of a stopped channel");
+    reg_expect(channel_reg(3, CH_PHOTONS), '1, 0, "PHOTONS of a stopped channel");
+    reg_expect(channel_reg(3, CH_STATUS), 32'h1, 0, "STATUS of a stopped channel");
+    reg_expect(channel_reg(1, CH_PHOTONS), '1, 0, "PHOTONS of a stopped channel offered photons");
+
+    wait_frame_emissions(24, 3000);
+    cycles(20);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = OFF;
+    wait_reports(1, 3000);
+    for (int ch = 0; ch < 4; ch++) check_counters(ch);
+
+    // all channels from the next frame, the stopped ones cleared first
+    reg_write(REG_CTRL, {23'd0, 1'b0, 4'b1111, 2'b00, 1'b1, 1'b1});
+    pixel_random[2] = 0;
+    tdc_lost_every  = 0;
+    wait_frame_emissions(6, 8000);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = FULL_LOAD;
+    wait_frame_emissions(24, 3000);
+    cycles(20);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = OFF;
+    wait_reports(2, 3000);
+    stop_frames();
+    for (int ch = 0; ch < 4; ch++) check_counters(ch);
+
+    // short frames into a receiver that takes nothing: the point buffer fills
+    pt_ready_percent = 0;
+    delays_expected  = 1'b1;
+    frames_before  = frames_seen;
+    configure(400, 47, 0, 2, 0);
+    start_frames(4'b1111);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = SCRIPT;
+    while (frames_seen - frames_before < 34) begin
+      started = frames_seen;
+      while (frames_seen == started) @(tick);
+      for (int ch = 0; ch < 4; ch++) begin
+        int unsigned t;
+        t = emissions[0].at + echo_range[ch][frames_seen % 4];
+        for (int n = 0; n <= ch; n++) add_photon(ch, t, cycle_at_age(t, 36));
+      end
+    end
+    reg_read(REG_PT_LEVEL, value);
+    if (value[9:0] < 495 || value[9:0] > 512) begin
+      fail($sformatf("PT_LEVEL %0d with the receiver stalled for 34 frames", value[9:0]));
+    end
+    reg_read(REG_REPORT_DROPS, value);
+    if (value[15:0] == 0) begin
+      fail("no report dropped with the point buffer full");
+    end
+
+    // no more timer restarts, then drain
+    reg_write(REG_FRAME_PERIOD, 200000);
+    quiet = cycle;
+    while (cycle - quiet < 3000) begin
+      @(tick);
+      if (last_fire > quiet - tail_cycles) quiet = cycle;
+    end
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = OFF;
+    pt_ready_percent = 70;
+    quiet = cycle;
+    while (cycle - quiet < 1500) begin
+      @(tick);
+      if (pt_valid) quiet = cycle;
+    end
+    reg_expect(REG_PT_LEVEL, 32'h3FF, 0, "PT_LEVEL after the drain");
+    reg_expect(REG_FRAME_COUNT, 32'hFFFF, frames_seen, "FRAME_COUNT");
+    reg_expect(REG_REPORT_DROPS, 32'hFFFF, frames_seen - headers, "REPORT_DROPS");
+    reg_read(REG_LATE_STARTS, value);
+    if (value[15:0] < delayed_sum || value[15:0] > delayed_sum + frames_seen - (last_header - frame_base) || value[15:0] == 0) begin
+      fail($sformatf("LATE_STARTS %0d, headers counted %0d delayed starts", value[15:0], delayed_sum));
+    end
+    if (dropped_sum > frames_seen - headers) begin
+      fail($sformatf("headers count %0d dropped reports, %0d were", dropped_sum, frames_seen - headers));
+    end
+    $display("%0d frames, %0d reports, %0d dropped, %0d delayed starts", frames_seen, headers, frames_seen - headers, value[15:0]);
+    stop_frames();
+    for (int ch = 0; ch < 4; ch++) check_counters(ch);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // run selection
+
+  int unsigned watchdog_cycles = 200000;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    void'(random());
+    reg_phase_ns = 1.0 + real'(random() % 4800) / 100.0;
+    if (test_name == "saturate") begin
+      watchdog_cycles = 900000;
+    end
+
+    case (test_name)
+      "workload":    test_workload();
+      "idle":        test_idle();
+      "one_channel": test_one_channel();
+      "bist":        test_bist();
+      "resets":      test_resets();
+      "bins":        test_bins();
+      "frames":      test_frames();
+      "saturate":    test_saturate();
+      "scan_clock":  test_scan_clock();
+      default:       fail($sformatf("no test named %s", test_name));
+    endcase
+
+    check_models_present();
+    $display("slowest register access: %0d reg_clk edges from request to acknowledge", slowest_access);
+    if (rcu_tb_pkg::failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed", rcu_tb_pkg::failures);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    #(real'(watchdog_cycles) * period_ns);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    $finish;
+  end
+
+endmodule
