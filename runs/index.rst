@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup at the
+slow corner and hold at the fast corner, both from the flow's own timing after
+the stage reached, with 5% OCV and the locked uncertainty. Area is standard-cell
+area without fill, and cells are standard cells without fill and SRAMs.
+Overflow and DRC are global-route overflow and the router's own violation count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - :doc:`lanes_trial` N_LANES 6
+     - c6b025e
+     - ``rcu_channel``
+     - placed
+     - +1.058
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 15,230
+     - 283,776
+   * - :doc:`lanes_trial` N_LANES 7
+     - c6b025e, 7 lanes
+     - ``rcu_channel``
+     - placed
+     - +0.736
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 16,604
+     - 300,720
+   * - :doc:`lanes_trial` N_LANES 8
+     - c6b025e, 8 lanes
+     - ``rcu_channel``
+     - placed
+     - +0.983
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 18,066
+     - 320,225
+   * - :doc:`first_placement`
+     - 199ad4b
+     - ``rcu_channel``
+     - placed
+     - +0.798
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 16,518
+     - 300,486
+   * - :doc:`first_placement`
+     - 199ad4b
+     - ``elnath_rcu``
+     - placed
+     - +1.046
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,998
+     - 125,257
