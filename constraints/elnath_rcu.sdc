@@ -105,13 +105,14 @@ if {$sdc_scan} {
     set_output_delay {*}$sdc_shift -max 10.0 [get_ports {scan_out[*]}]
     set_output_delay {*}$sdc_shift -min 0.0 [get_ports {scan_out[*]}]
 }
-if {$sdc_mode eq "func"} {
+if {$sdc_functional} {
     # In func the chains carry no data. Their ends take the timestamp link's
     # 2.6 ns, so that every port is timed without an exception.
-    set_input_delay {*}$sdc_core -max 2.6 [get_ports {scan_in[*]}]
-    set_input_delay {*}$sdc_core -min 0.0 [get_ports {scan_in[*]}]
-    set_output_delay {*}$sdc_core -max 2.6 [get_ports {scan_out[*]}]
-    set_output_delay {*}$sdc_core -min 0.0 [get_ports {scan_out[*]}]
+    # The merged mode adds these to the shift budgets, so that repair sees both.
+    set_input_delay {*}$sdc_core -max 2.6 -add_delay [get_ports {scan_in[*]}]
+    set_input_delay {*}$sdc_core -min 0.0 -add_delay [get_ports {scan_in[*]}]
+    set_output_delay {*}$sdc_core -max 2.6 -add_delay [get_ports {scan_out[*]}]
+    set_output_delay {*}$sdc_core -min 0.0 -add_delay [get_ports {scan_out[*]}]
 }
 
 # asynchronous resets and the register port crossing

@@ -114,12 +114,13 @@ if {$sdc_scan} {
     set_output_delay {*}$sdc_shift -max 10.0 [get_ports {scan_out[*]}]
     set_output_delay {*}$sdc_shift -min 0.0 [get_ports {scan_out[*]}]
 }
-if {$sdc_mode eq "func"} {
+if {$sdc_functional} {
     # In func the chains carry no data. Their ends run between the partition's
     # edge and the top's pins like the timestamp link, and take its 4.1 ns, so
     # that every port is timed without an exception.
-    set_input_delay {*}$sdc_core -max 4.1 [get_ports {scan_in[*]}]
-    set_input_delay {*}$sdc_core -min 0.0 [get_ports {scan_in[*]}]
-    set_output_delay {*}$sdc_core -max 4.1 [get_ports {scan_out[*]}]
-    set_output_delay {*}$sdc_core -min 0.0 [get_ports {scan_out[*]}]
+    # The merged mode adds these to the shift budgets, so that repair sees both.
+    set_input_delay {*}$sdc_core -max 4.1 -add_delay [get_ports {scan_in[*]}]
+    set_input_delay {*}$sdc_core -min 0.0 -add_delay [get_ports {scan_in[*]}]
+    set_output_delay {*}$sdc_core -max 4.1 -add_delay [get_ports {scan_out[*]}]
+    set_output_delay {*}$sdc_core -min 0.0 -add_delay [get_ports {scan_out[*]}]
 }
