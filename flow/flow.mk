@@ -37,7 +37,39 @@ $(FLOW_BUILD)/%/3_pdn.odb: $(FLOW_BUILD)/%/2_floorplan.odb flow/%/pdn.tcl
 $(FLOW_BUILD)/%/4_place.odb: $(FLOW_BUILD)/%/3_pdn.odb flow/%/place.tcl
 	$(call flow_stage,$*,place)
 
-.PRECIOUS: $(FLOW_BUILD)/%/2_floorplan.odb $(FLOW_BUILD)/%/3_pdn.odb $(FLOW_BUILD)/%/4_place.odb
+$(FLOW_BUILD)/%/5_cts.odb: $(FLOW_BUILD)/%/4_place.odb flow/%/cts.tcl
+	$(call flow_stage,$*,cts)
+
+# The route stage also writes final.def, which sign-off reads.
+$(FLOW_BUILD)/%/6_route.odb $(FLOW_BUILD)/%/final.def: $(FLOW_BUILD)/%/5_cts.odb flow/%/route.tcl
+	$(call flow_stage,$*,route)
+
+.PRECIOUS: $(FLOW_BUILD)/%/2_floorplan.odb $(FLOW_BUILD)/%/3_pdn.odb $(FLOW_BUILD)/%/4_place.odb \
+	$(FLOW_BUILD)/%/5_cts.odb $(FLOW_BUILD)/%/6_route.odb $(FLOW_BUILD)/%/final.def
+
+# GDS: the routed DEF with the layouts of the kit's cells and SRAMs, and at
+# the top the partition's own GDS
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef
+FLOW_LEFS_rcu_channel := $(FLOW_LEFS) $(FLOW_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+FLOW_LEFS_elnath_rcu := $(FLOW_LEFS) $(FLOW_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	$(FLOW_BUILD)/rcu_channel/rcu_channel.lef
+FLOW_CELLS_rcu_channel := $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds \
+	$(FLOW_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+FLOW_CELLS_elnath_rcu := $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds \
+	$(FLOW_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+	$(FLOW_BUILD)/rcu_channel/final.gds
+# The SRAMs' bit-cell kits hold no shapes of their own.
+FLOW_GDS_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+KLAYOUT ?= klayout
+
+$(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.def flow/lib/gds.py
+	$(KLAYOUT) -zz -r flow/lib/gds.py -rd routed=$< -rd out=$@ \
+	  -rd map=$(FLOW_PLATFORM)/sg13g2.map -rd lefs="$(FLOW_LEFS_$*)" -rd cells="$(FLOW_CELLS_$*)" \
+	  -rd empty='$(FLOW_GDS_EMPTY)' > $(FLOW_BUILD)/$*/gds.log 2>&1 || { cat $(FLOW_BUILD)/$*/gds.log; exit 1; }
+	cat $(FLOW_BUILD)/$*/gds.log
+$(FLOW_BUILD)/elnath_rcu/final.gds: $(FLOW_BUILD)/rcu_channel/final.gds $(FLOW_BUILD)/rcu_channel/rcu_channel.lef
 
 # netlists and constraints of each level
 $(FLOW_BUILD)/rcu_channel/2_floorplan.odb: $(FLOW_NETLIST_rcu_channel)
@@ -45,13 +77,15 @@ $(FLOW_BUILD)/rcu_channel/4_place.odb: $(FLOW_SDC_rcu_channel)
 $(FLOW_BUILD)/elnath_rcu/2_floorplan.odb: $(FLOW_NETLIST_elnath_rcu) \
 	$(FLOW_BUILD)/rcu_channel/rcu_channel.lef $(FLOW_MODELS)
 $(FLOW_BUILD)/elnath_rcu/4_place.odb: $(FLOW_SDC_elnath_rcu) $(FLOW_MODELS)
+$(FLOW_BUILD)/elnath_rcu/5_cts.odb: $(FLOW_BUILD)/rcu_channel/rcu_channel_slow.latency
 
-# The partition's abstract and timing models come from its placed database,
+# The partition's abstract and timing models come from its routed database,
 # one corner a session.
-$(FLOW_BUILD)/rcu_channel/rcu_channel.lef: $(FLOW_BUILD)/rcu_channel/4_place.odb flow/rcu_channel/abstract.tcl
+$(FLOW_BUILD)/rcu_channel/rcu_channel.lef: $(FLOW_BUILD)/rcu_channel/6_route.odb flow/rcu_channel/abstract.tcl
 	$(call flow_stage,rcu_channel,abstract)
 
-$(FLOW_BUILD)/rcu_channel/rcu_channel_%.lib: $(FLOW_BUILD)/rcu_channel/4_place.odb \
+$(FLOW_BUILD)/rcu_channel/rcu_channel_%.lib $(FLOW_BUILD)/rcu_channel/rcu_channel_%.latency: \
+		$(FLOW_BUILD)/rcu_channel/6_route.odb \
 		flow/rcu_channel/timing_model.tcl $(FLOW_SDC_rcu_channel)
 	$(call flow_env,rcu_channel) FLOW_CORNER=$* \
 	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) \
@@ -62,6 +96,10 @@ $(FLOW_BUILD)/%/4_place.png: $(FLOW_BUILD)/%/4_place.odb flow/lib/picture.tcl
 	$(call flow_env,$*) FLOW_STAGE=4_place QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) flow/lib/picture.tcl
 
+$(FLOW_BUILD)/%/6_route.png: $(FLOW_BUILD)/%/6_route.odb flow/lib/picture.tcl
+	$(call flow_env,$*) FLOW_STAGE=6_route QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) flow/lib/picture.tcl
+
 # Floorplan and scan check of the placed level; CHECK_DEF=FILE checks another DEF.
 $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level)): check-floorplan-%: \
 		$(FLOW_BUILD)/%/4_place.odb scripts/check_floorplan.tcl
@@ -69,10 +107,17 @@ $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level)): check-floorplan-%: \
 	  scripts/check_floorplan.tcl
 
 .PHONY: $(foreach level,$(FLOW_LEVELS), \
-	floorplan-$(level) pdn-$(level) place-$(level) picture-$(level) check-floorplan-$(level)) \
-	abstract-rcu_channel
+	floorplan-$(level) pdn-$(level) place-$(level) cts-$(level) route-$(level) gds-$(level) final-$(level) \
+	picture-$(level) route-picture-$(level) check-floorplan-$(level)) \
+	abstract-rcu_channel views
 $(foreach level,$(FLOW_LEVELS),floorplan-$(level)): floorplan-%: $(FLOW_BUILD)/%/2_floorplan.odb
 $(foreach level,$(FLOW_LEVELS),pdn-$(level)): pdn-%: $(FLOW_BUILD)/%/3_pdn.odb
 $(foreach level,$(FLOW_LEVELS),place-$(level)): place-%: $(FLOW_BUILD)/%/4_place.odb
+$(foreach level,$(FLOW_LEVELS),cts-$(level)): cts-%: $(FLOW_BUILD)/%/5_cts.odb
+$(foreach level,$(FLOW_LEVELS),route-$(level)): route-%: $(FLOW_BUILD)/%/6_route.odb
+$(foreach level,$(FLOW_LEVELS),gds-$(level)): gds-%: $(FLOW_BUILD)/%/final.gds
+$(foreach level,$(FLOW_LEVELS),final-$(level)): final-%: $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.gds
 $(foreach level,$(FLOW_LEVELS),picture-$(level)): picture-%: $(FLOW_BUILD)/%/4_place.png
-abstract-rcu_channel: $(FLOW_BUILD)/rcu_channel/rcu_channel.lef $(FLOW_MODELS)
+$(foreach level,$(FLOW_LEVELS),route-picture-$(level)): route-picture-%: $(FLOW_BUILD)/%/6_route.png
+abstract-rcu_channel views: $(FLOW_BUILD)/rcu_channel/rcu_channel.lef $(FLOW_MODELS) \
+	$(FLOW_BUILD)/rcu_channel/rcu_channel_slow.latency

@@ -51,6 +51,10 @@ set south_strip 40.0
 set macro_halo_x 10.0
 set macro_halo_y 5.0
 
+# In the functional mode scan_en is held low, which reaches the partitions'
+# timing models as tied pins, and the timer warns of that.
+set sdc_tolerated {STA-3793}
+
 # layers
 set signal_layers Metal2-Metal5
 set pin_layer Metal2
@@ -70,3 +74,43 @@ set scan_map {
 set place_density 0.60
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
   sg13g2_fill_* sg13g2_decap_*}
+
+# Clock tree. The kit's Liberty limits fanout to 8, on clock nets too.
+set cts_cluster_size 8
+set cts_cluster_diameter 100
+set cts_max_skew 0.15
+
+# Channel trunks from the root gates to the middle of each partition's spine
+# edge, all of one length and with the same buffers
+set trunk_buffers 5
+set trunk_buffer sg13g2_buf_8
+set trunk_last_buffer sg13g2_buf_16
+
+# The top's own registers are delayed at their root to the partitions' mean
+# register latency, as the partition's views give it.
+set clock_delay_buffer sg13g2_buf_2
+set clock_balance_corner slow
+
+# The point buffer SRAMs are clocked ahead of the merger's registers, as
+# far as their gate's tree allows, which settles most of the hold on their
+# inputs.
+set sram_clock_pins {A_CLK A_BIST_CLK}
+set sram_clock_advance 0.35
+set sram_clock_corner fast
+set sram_clock_buffer sg13g2_buf_4
+
+# Repair margins after the tree. Hold into the SRAMs needs the wider margin,
+# and slew and load keep a share in hand for the sign-off extraction, which
+# reads higher than the flow's.
+set design_margin 15
+set setup_margin 0.3
+set hold_margin 0.1
+
+# Routing, as in the partition
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_slack_floor -0.05
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_time_limit 5400
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rc_rules $platform/rcx_patterns.rules

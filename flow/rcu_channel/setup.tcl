@@ -63,3 +63,39 @@ set scan_map {
 set place_density 0.60
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
   sg13g2_fill_* sg13g2_decap_*}
+
+# Clock tree. The kit's Liberty limits fanout to 8, on clock nets too, so
+# the leaf clusters take 8 sinks at most.
+set cts_cluster_size 8
+set cts_cluster_diameter 100
+set cts_max_skew 0.15
+
+# The SRAMs are clocked ahead of the bank registers, which settles hold on
+# their inputs at the fast corner and adds the same to the read path.
+set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set sram_clock_advance 0.35
+set sram_clock_corner fast
+set sram_clock_buffer sg13g2_buf_4
+set sram_trunk_buffers 6
+set sram_trunk_buffer sg13g2_buf_8
+set clock_delay_buffer sg13g2_buf_4
+
+# Repair margins after the tree. Hold into the SRAMs needs the wider margin,
+# and slew and load keep a share in hand for the sign-off extraction, which
+# reads higher than the flow's.
+set design_margin 15
+set setup_margin 0.3
+set hold_margin 0.1
+
+# Routing. Global-route capacity is cut most on Metal2, where the cells' pins
+# crowd, which takes detailed routing in far less time. Detailed routing
+# starts only from a global route without overflow and near the clock.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_slack_floor -0.05
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_time_limit 5400
+
+# Fill cells only: the kit's decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rc_rules $platform/rcx_patterns.rules
