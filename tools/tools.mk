@@ -29,3 +29,7 @@ EQUIV_BUDGET_S := 3600
 
 # sign-off
 SIGNOFF := signoff
+
+# simulation for the project's own checks, in four states with the kit's cell
+# models and without their timing
+CHECK_SIM := $(SIM) -nospecify --timescale 1ns/1ps
