@@ -11,6 +11,7 @@ DESIGNS := designs
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # hardened blocks that a level keeps as instances
 BLACKBOXES_rcu_channel :=

@@ -6,7 +6,7 @@ work, by working concrete cases through it and recomputing its budgets. The
 unit design that followed changed the architecture in places and was reviewed
 the same way. Each fault below is now fixed in the specification. Tests are
 named by the testbench runs (workload, idle, one_channel, bist, resets,
-corners), and "signoff timing", "power script" and "floorplan check" name the
+bins, frames, saturate, scan_clock), and "signoff timing", "power script" and "floorplan check" name the
 runs that cover a fault where no test does.
 
 Architecture plan
@@ -30,22 +30,22 @@ Architecture plan
      - A top register in front of the partition put the first write at seven cycles after the pin, and a two-cycle dispatcher at eight.
      - serious
      - The timestamp link runs straight from the pins to the partition. The first write is at six of seven.
-     - workload (latency assertion, RTL and netlists)
+     - bins (first write timed against the transfer edge at the pins, on RTL and netlists)
    * - R3
      - Four channels with six address bits each took all 256 words of ``reg_addr``.
      - minor
      - ``rb_addr[4:0]``, top at 0x00 to 0x7F, channel k at 0x80 + 0x20 k.
-     - corners (every channel's register window)
+     - workload and saturate (every channel's register window read back)
    * - R4
      - The tail ignored the 250 ns delivery allowance, so far echoes of the last emission were dropped.
      - minor
      - The tail adds the 250 ns (and the worst wait in the buffer and queue), 366 cycles at seven lanes.
-     - corners (far echo of the last emission accepted at the limit)
+     - bins (far echoes accepted at the 250 ns limit)
    * - R5
      - Nothing cleared the banks. Netlist simulation starts them at all ones, so the only peak was bin 1, and BIST backgrounds or a disabled channel's partial counts leaked into the next report.
      - serious
      - Clear pass after every reset release, after BIST and before a newly enabled channel joins. Channel enables change only at frame boundaries with the channel drained.
-     - resets (random and all-ones start), bist (frame after BIST), corners (channel enabled between frames)
+     - gatesim of the sign-off command (random and all-ones starts), bist (frame after BIST), frames (channel enabled between frames)
    * - R6
      - The timebase starts from a synchronizer whose release cycle varies, so the TDC count could be a cycle (7 or 8 ns, about 1.1 m) off.
      - serious
@@ -94,12 +94,12 @@ Unit design
      - Forwarding keyed on word and half. When bin 100 is updated and bin 101 (same word) three cycles later, the read meets the write at one edge and the SRAM returns an undefined word. The half-keyed forward misses, so bin 101 is incremented from undefined data.
      - serious
      - Forward the whole 32-bit word, matched on the word address, newest first, for updates one to three cycles ahead. Only the selected half is incremented.
-     - workload, corners (both halves of one word at one, two and three cycles apart)
+     - bins (both halves of one word one to four cycles apart; the bench's SRAM model returns inverted data when a read meets a write of the same word)
    * - R12
      - ``tb_zero`` at every timebase wrap. 2^24 ns is 2,306,867.2 cycles, so at four wraps in five the TDC would zero its count up to 8 ns (1.2 m) off.
      - serious
      - ``tb_zero`` only when the timebase and the modulo-11 accumulator are both 0, after reset release and every fifth wrap (11,534,336 cycles).
-     - corners (``tb_zero`` against the reference timebase across five wraps)
+     - not in the bench, whose runs are far shorter than the 11.5 million cycles of five wraps; ``make check-timebase`` runs the timebase alone across five wraps against a reference
    * - R13
      - ``reg_rst_n`` during a write that had already crossed cleared the address and data flops under the core's access, so the core wrote a wrong register or value.
      - serious
@@ -109,7 +109,7 @@ Unit design
      - History of ``N_LANES + 1`` with two entries compared. A photon accepted at 250 ns that waits 26 cycles (189 ns, at six lanes) behind a full one-bank queue finds two newer emissions and is dropped as late.
      - serious
      - ``N_LANES + 2`` entries, three newest compared, late only if none of the three qualifies.
-     - corners (photon at the delivery limit behind a full one-bank queue), workload
+     - bins (photons behind one and two later history entries). Still open: no run delivers a photon at the 250 ns limit behind a full one-bank queue
    * - R15
      - Output budgets counted from the ``clk`` pin. Outputs leave about 3.7 ns (4.9 ns with derates) after the pin edge against 3.85 ns allowed, and inputs fail hold by the insertion delay.
      - serious

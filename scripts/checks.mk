@@ -1,0 +1,108 @@
+# Project checks that sign-off does not make: scan shift, unknown control
+# outputs after reset and the clock gating share. Included from the root
+# Makefile after tools/tools.mk, whose CHECK_SIM runs the simulations.
+
+BUILD ?= build
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TCLSH ?= tclsh
+
+# Final netlists; a stage's netlist can stand in on the command line, for
+# example CHECK_NETLIST_rcu_channel=build/rcu_channel/4_place.v.
+CHECK_NETLIST_rcu_channel ?= $(BUILD)/rcu_channel/6_route.v
+CHECK_NETLIST_elnath_rcu ?= $(BUILD)/elnath_rcu/6_route.v
+CHECK_CHAINS_rcu_channel ?= $(BUILD)/rcu_channel/scan_chains.txt
+CHECK_CHAINS_elnath_rcu ?= $(BUILD)/elnath_rcu/scan_chains.txt
+
+# kit models and Liberty of the cells and SRAMs
+CHECK_MODELS := $(addprefix -v $(CHECK_KIT)/,sg13g2_stdcell/verilog/sg13g2_udp.v \
+	sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+CHECK_LIBERTY := $(addprefix $(CHECK_KIT)/,sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+	sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib)
+CLOCK_GATING_TARGET := 90
+
+# Runs a simulation into a log and passes only on exit 0 with the pass line.
+# $(call check_run,LOG,PASS_LINE,ARGUMENTS)
+check_run = mkdir -p $(CHECKS_BUILD) && \
+	{ test -n '$(strip $(CHECK_SIM))' || { echo "FAIL: CHECK_SIM is not set"; exit 1; }; \
+	  $(CHECK_SIM) $(3) > $(1) 2>&1; status=$$?; \
+	  grep -iv 'warning' $(1) | tail -40; \
+	  if [ $$status -ne 0 ] || ! grep -qx '$(2)' $(1); then \
+	    echo "FAIL: $(1) (exit $$status, no line '$(2)')"; exit 1; fi; }
+
+.PHONY: checks check-scan-rcu_channel check-scan-elnath_rcu check-xprop \
+	check-xprop-rcu_channel-rtl check-xprop-rcu_channel-netlist \
+	check-xprop-elnath_rcu-rtl check-xprop-elnath_rcu-netlist \
+	check-gating-rcu_channel check-gating-elnath_rcu
+checks: check-scan-rcu_channel check-scan-elnath_rcu check-xprop check-gating-rcu_channel check-gating-elnath_rcu
+
+# scan shift, chain lengths from the stitching listings
+SCAN_BENCH := tests/scan/scan_shifter.sv
+
+check-scan-rcu_channel: $(CHECK_NETLIST_rcu_channel) $(CHECK_CHAINS_rcu_channel) $(SCAN_BENCH) tests/scan/tb_scan_channel.sv
+	lengths=$$($(TCLSH) scripts/scan_lengths.tcl $(CHECK_CHAINS_rcu_channel) $(CHECK_NETLIST_rcu_channel)) && \
+	$(call check_run,$(CHECKS_BUILD)/scan_rcu_channel.log,SCAN PASS: 4 chains,\
+	  $(CHECK_MODELS) $(CHECK_NETLIST_rcu_channel) $(SCAN_BENCH) tests/scan/tb_scan_channel.sv \
+	  --top tb_scan_channel $$lengths)
+
+check-scan-elnath_rcu: $(CHECK_NETLIST_elnath_rcu) $(CHECK_CHAINS_elnath_rcu) \
+		$(CHECK_NETLIST_rcu_channel) $(CHECK_CHAINS_rcu_channel) $(SCAN_BENCH) tests/scan/tb_scan_top.sv
+	lengths=$$($(TCLSH) scripts/scan_lengths.tcl $(CHECK_CHAINS_elnath_rcu) $(CHECK_NETLIST_elnath_rcu) \
+	  $(CHECK_CHAINS_rcu_channel) $(CHECK_NETLIST_rcu_channel)) && \
+	$(call check_run,$(CHECKS_BUILD)/scan_elnath_rcu.log,SCAN PASS: 20 chains,\
+	  $(CHECK_MODELS) $(CHECK_NETLIST_rcu_channel) $(CHECK_NETLIST_elnath_rcu) $(SCAN_BENCH) \
+	  tests/scan/tb_scan_top.sv --top tb_scan_top $$lengths)
+
+# unknown control outputs after reset, on RTL and on the final netlists
+check-xprop: check-xprop-rcu_channel-rtl check-xprop-rcu_channel-netlist \
+	check-xprop-elnath_rcu-rtl check-xprop-elnath_rcu-netlist
+
+check-xprop-rcu_channel-rtl: tests/xprop/tb_xprop_channel.sv
+	$(call check_run,$(CHECKS_BUILD)/xprop_rcu_channel_rtl.log,XPROP PASS,\
+	  $(CHECK_MODELS) $(call design_files,rcu_channel) $< --top tb_xprop_channel)
+
+check-xprop-rcu_channel-netlist: tests/xprop/tb_xprop_channel.sv $(CHECK_NETLIST_rcu_channel)
+	$(call check_run,$(CHECKS_BUILD)/xprop_rcu_channel_netlist.log,XPROP PASS,\
+	  $(CHECK_MODELS) $(CHECK_NETLIST_rcu_channel) $< --top tb_xprop_channel)
+
+check-xprop-elnath_rcu-rtl: tests/xprop/tb_xprop_top.sv
+	$(call check_run,$(CHECKS_BUILD)/xprop_elnath_rcu_rtl.log,XPROP PASS,\
+	  $(CHECK_MODELS) $(call design_files,elnath_rcu) $< --top tb_xprop_top)
+
+check-xprop-elnath_rcu-netlist: tests/xprop/tb_xprop_top.sv $(CHECK_NETLIST_elnath_rcu) $(CHECK_NETLIST_rcu_channel)
+	$(call check_run,$(CHECKS_BUILD)/xprop_elnath_rcu_netlist.log,XPROP PASS,\
+	  $(CHECK_MODELS) $(CHECK_NETLIST_rcu_channel) $(CHECK_NETLIST_elnath_rcu) $< --top tb_xprop_top)
+
+# Clock gating share. The target holds for the partition and the whole chip;
+# the top's own flops are printed for information.
+check-gating-rcu_channel: $(CHECK_NETLIST_rcu_channel) scripts/clock_gating.tcl
+	mkdir -p $(CHECKS_BUILD)
+	$(TCLSH) scripts/clock_gating.tcl -liberty '$(CHECK_LIBERTY)' -target $(CLOCK_GATING_TARGET) \
+	  -partition $(CHECK_NETLIST_rcu_channel) -ungated $(CHECKS_BUILD)/ungated_rcu_channel.txt
+
+check-gating-elnath_rcu: $(CHECK_NETLIST_elnath_rcu) $(CHECK_NETLIST_rcu_channel) scripts/clock_gating.tcl
+	mkdir -p $(CHECKS_BUILD)
+	$(TCLSH) scripts/clock_gating.tcl -liberty '$(CHECK_LIBERTY)' -target $(CLOCK_GATING_TARGET) \
+	  -partition $(CHECK_NETLIST_rcu_channel) -top $(CHECK_NETLIST_elnath_rcu) \
+	  -ungated $(CHECKS_BUILD)/ungated_elnath_rcu.txt
+
+# Timebase and tb_zero across five timebase periods (11.5 million cycles),
+# far longer than any run of the testbench.
+TIMEBASE_BUILD := $(BUILD)/timebase
+TIMEBASE_SOURCES := rtl/rcu_pkg.sv rtl/rcu_emitter.sv tests/timebase/tb_timebase.sv
+
+.PHONY: check-timebase
+check-timebase: $(TIMEBASE_SOURCES)
+	mkdir -p $(TIMEBASE_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_timebase \
+	  -Mdir $(TIMEBASE_BUILD)/obj $(TIMEBASE_SOURCES) > $(TIMEBASE_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(TIMEBASE_BUILD)/build.log; exit 1; }
+	$(TIMEBASE_BUILD)/obj/Vtb_timebase > $(TIMEBASE_BUILD)/run.log 2>&1; status=$$?; \
+	  grep -v '^\[' $(TIMEBASE_BUILD)/run.log | head -20; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'TIMEBASE PASS' $(TIMEBASE_BUILD)/run.log; then \
+	    echo "FAIL: $(TIMEBASE_BUILD)/run.log"; exit 1; fi
