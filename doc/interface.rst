@@ -321,7 +321,9 @@ and holds them until it sees ``reg_ack``. The block raises ``reg_ack`` when
 the access is done, with ``reg_rdata`` valid for a read. The master then
 lowers ``reg_req``, and the block lowers ``reg_ack`` after that. The master
 may raise the next request once it has seen ``reg_ack`` low. An access takes
-four to six ``reg_clk`` cycles from request to acknowledge.
+at most eight ``reg_clk`` cycles from request to acknowledge. An access to a
+channel register runs a handshake on the internal bus and takes up to two
+cycles more than one to a top register.
 
 Addresses are 32-bit word addresses. Reads of an unused address return 0 and
 writes to it do nothing. Every access is idempotent, so an access cut off by a
