@@ -222,7 +222,7 @@ proc build_trunk {net x0 y0 x1 y1 count buffer_master last_master name} {
       set y $y1
     }
     set master [expr {$i == $count ? $last_master : $buffer_master}]
-    set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_$i]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_buffer_$i]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block ${name}_$i]
     $net setSigType CLOCK

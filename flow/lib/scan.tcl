@@ -86,6 +86,35 @@ proc is_tie_cell {inst} {
   return 1
 }
 
+# Removes the tie cells and buffers that drive nothing any more, from net
+# back towards its source, with the nets that they leave empty.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      return
+    }
+    set driver [[lindex $iterms 0] getInst]
+    if {[[lindex $iterms 0] isInputSignal]} {
+      return
+    }
+    set source "NULL"
+    if {![is_tie_cell $driver]} {
+      set inputs [lmap iterm [$driver getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+      }]
+      if {[llength $inputs] != 1 || [llength [$driver getITerms]] > 4} {
+        return
+      }
+      set source [[lindex $inputs 0] getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $source
+  }
+}
+
 # Orders flops along a U inside one band: westward through the lower half,
 # eastward back through the upper half, in columns that alternate up and down,
 # so both chain ends lie near the east (port) edge.
@@ -196,22 +225,12 @@ proc stitch_scan_chains {chains column_width buffer_master listing} {
       incr index
     }
 
-    # The RTL ties scan_out low; its tie cell goes, and a buffer drives the port.
+    # The RTL ties scan_out low; the tie cell, and any buffers that synthesis
+    # put after it, go, and a buffer drives the port.
     set port [$block findBTerm "scan_out\[$k\]"]
     set old [$port getNet]
     $port disconnect
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-      set ties [lmap iterm [$old getITerms] {
-        if {![is_tie_cell [$iterm getInst]]} break
-        $iterm getInst
-      }]
-      if {[llength $ties] == [llength [$old getITerms]]} {
-        foreach tie $ties {
-          odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $old
-      }
-    }
+    remove_dead_drivers $old
     set out [odb::dbNet_create $block "scan${k}_out"]
     $port connect $out
     set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "scan${k}_out_buf"]
