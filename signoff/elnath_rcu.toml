@@ -2,6 +2,9 @@
 include = "signoff/elnath_rcu.limits.toml"
 design = "designs/elnath_rcu.json"
 
+# four partitions and a 7.4 mm2 die: every tool gets twice its time-out
+patience = 2
+
 [files]
 synth = "build/elnath_rcu/synth/elnath_rcu.v"
 def = "build/elnath_rcu/final.def"
@@ -142,3 +145,34 @@ reason = "scan flops, chains and the test enables of inferred clock gates are ad
 [[fault]]
 patch = "tests/faults/bist_stuck_bit.patch"
 fails = "bench"
+
+# activity for power and IR, the workload's full-load window, with the supply
+# entering at the TopMetal2 taps on the north and south edges
+[power]
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
+sources.VDD = [
+    ["TopMetal2", 373.49, 46.68],
+    ["TopMetal2", 1120.46, 46.68],
+    ["TopMetal2", 1867.44, 46.68],
+    ["TopMetal2", 2614.42, 46.68],
+    ["TopMetal2", 3361.39, 46.68],
+    ["TopMetal2", 373.49, 1926.68],
+    ["TopMetal2", 1120.46, 1926.68],
+    ["TopMetal2", 1867.44, 1926.68],
+    ["TopMetal2", 2614.42, 1926.68],
+    ["TopMetal2", 3361.39, 1926.68],
+]
+sources.VSS = [
+    ["TopMetal2", 373.49, 26.68],
+    ["TopMetal2", 1120.46, 26.68],
+    ["TopMetal2", 1867.44, 26.68],
+    ["TopMetal2", 2614.42, 26.68],
+    ["TopMetal2", 3361.39, 26.68],
+    ["TopMetal2", 373.49, 1946.68],
+    ["TopMetal2", 1120.46, 1946.68],
+    ["TopMetal2", 1867.44, 1946.68],
+    ["TopMetal2", 2614.42, 1946.68],
+    ["TopMetal2", 3361.39, 1946.68],
+]

@@ -89,7 +89,20 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode is read at the top only, by the clock muxes, root gates and reset bypass"
 
+# The widest channel register, THRESHOLD, takes 18 bits, so the upper write
+# bits of the 32-bit internal bus reach no register.
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"]
+reason = "no channel register is wider than 18 bits; the internal bus is 32 bits wide for reads"
+
 # project faults
 [[fault]]
 patch = "tests/faults/bist_stuck_bit.patch"
 fails = "bench"
+
+# activity for power and IR, the workload's full-load window
+[power]
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
