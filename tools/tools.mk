@@ -26,6 +26,8 @@ EQUIV_VERSION := $(shell $(EQUIV) --version)
 EQUIV_SCRIPT := tools/eqcheck/prove.sh
 EQUIV_JOB = tools/eqcheck/$(1).yaml
 EQUIV_BUDGET_S := 3600
+EQUIV_PLACED_SCRIPT := tools/eqcheck/prove_placed.sh
+EQUIV_PLACED_JOB = tools/eqcheck/$(1)_placed.yaml
 
 # sign-off
 SIGNOFF := signoff
@@ -33,3 +35,8 @@ SIGNOFF := signoff
 # simulation for the project's own checks, in four states with the kit's cell
 # models and without their timing
 CHECK_SIM := $(SIM) -nospecify --timescale 1ns/1ps
+
+# gate-level simulation of the final netlists for power, with activity dumps
+POWER_SIM_THREADS := 2
+POWER_SIM := poppy verilate -j $(POWER_SIM_THREADS) --binary --timing --trace --trace-underscore \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --timescale 1ns/1ps --x-assign unique --x-initial unique -O1
