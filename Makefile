@@ -12,16 +12,24 @@ DESIGNS := designs
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/timing.mk
+include scripts/power.mk
 
 # hardened blocks that a level keeps as instances
 BLACKBOXES_rcu_channel :=
 BLACKBOXES_elnath_rcu := rcu_channel
 
-# The top's early run times the partition by its abstract and its timing
-# model at each corner, which the flow writes.
-EARLY_VIEWS_elnath_rcu := $(addprefix $(BUILD)/rcu_channel/rcu_channel,.lef _slow.lib _typ.lib _fast.lib)
+# Early checks: the partition on its placed layout, the top on its
+# synthesized netlist. The top's run times the partition by its abstract and
+# its timing model at each corner, which the flow writes.
+EARLY_INPUT_rcu_channel := $(BUILD)/rcu_channel/4_place.def
+EARLY_NEEDS_rcu_channel := $(BUILD)/rcu_channel/4_place.odb
+EARLY_INPUT_elnath_rcu := $(BUILD)/elnath_rcu/synth/elnath_rcu.v
+EARLY_NEEDS_elnath_rcu := $(EARLY_INPUT_elnath_rcu) \
+	$(addprefix $(BUILD)/rcu_channel/rcu_channel,.lef _slow.lib _typ.lib _fast.lib)
+SIGNOFF_CORES := 4
 
-.PHONY: all ci lock synth equiv lint bench early place FORCE
+.PHONY: all lock synth equiv lint bench early place FORCE
 all: synth
 
 # A stamp holds a hash of the content of its inputs and of the words given,
@@ -74,8 +82,8 @@ lint-$(1): $(BUILD)/kit.vlt
 bench-$(1):
 	$(SIGNOFF) run signoff/$(1).toml --only design,bench
 
-early-$(1): $(BUILD)/$(1)/synth/$(1).v $(EARLY_VIEWS_$(1))
-	$(SIGNOFF) run signoff/$(1).toml --early $$< --out $(BUILD)/$(1)/early
+early-$(1): $(EARLY_NEEDS_$(1))
+	$(SIGNOFF) run signoff/$(1).toml --early $(EARLY_INPUT_$(1)) -j $(SIGNOFF_CORES) --out $(BUILD)/$(1)/early
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -91,6 +99,7 @@ LINT_MODELS := $(addprefix -v ,$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
 $(BUILD)/kit.vlt:
+	mkdir -p $(BUILD)
 	printf '`verilator_config\nlint_off -file "%s/*"\n' '$(KIT)' > $@
 
 lock:
@@ -103,8 +112,66 @@ bench: $(foreach level,$(LEVELS),bench-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 
-# continuous integration: lock, design and bench, the partition through
-# placement, and the proofs of both netlists
-ci: lock lint bench synth equiv early place-rcu_channel
+# placed and scan-stitched partition against its RTL, in functional mode
+$(BUILD)/rcu_channel/equiv_placed.pass: $(BUILD)/rcu_channel/4_place.odb $(BUILD)/rcu_channel/synth/rcu_channel.v \
+		$(call EQUIV_PLACED_JOB,rcu_channel) $(EQUIV_PLACED_SCRIPT)
+	rm -f $@
+	SYNTH_REF='$(SYNTH_REF)' EQUIV='$(EQUIV)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+	  $(EQUIV_PLACED_SCRIPT) rcu_channel $(BUILD)/rcu_channel/4_place.v $(BUILD)/rcu_channel/synth/run/hints \
+	  $(BUILD)/rcu_channel/synth/sources.f $(BUILD)/rcu_channel/equiv_placed
+	touch $@
+
+.PHONY: equiv-placed-rcu_channel
+equiv-placed-rcu_channel: $(BUILD)/rcu_channel/equiv_placed.pass
+
+# Continuous integration. Two steps run at a time, each on three threads:
+# sign-off's bench and mutants at each level, and the implementation steps.
+# The implementation steps share the build folder, so they run one after
+# the other. A failed step skips only the steps that need it, and the run
+# then fails. Each step logs to build/ci/STEP.log and prints its time.
+CI := $(BUILD)/ci
+CI_CORES := 3
+CI_BENCH_CHECKS := lock,design,bench
+CI_IMPLEMENTATION := lint synth-rcu_channel place-rcu_channel check-floorplan-rcu_channel \
+	equiv-placed-rcu_channel early-rcu_channel equiv-rcu_channel synth-elnath_rcu equiv-elnath_rcu \
+	abstract-rcu_channel early-elnath_rcu
+CI_SIMULATION := $(foreach level,$(LEVELS),bench-$(level) mutants-$(level))
+
+# $(call ci_step,NAME,COMMAND)
+ci_step = +@mkdir -p $(CI); start=$$(date +%s); \
+	{ $(2); } > $(CI)/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ]; then \
+	  printf 'ci: %-28s passed in %4d s\n' $(1) $$seconds | tee -a $(CI)/steps.txt; \
+	else \
+	  printf 'ci: %-28s FAILED in %4d s, log %s\n' $(1) $$seconds $(CI)/$(1).log | tee -a $(CI)/steps.txt; \
+	  tail -n 40 $(CI)/$(1).log; exit $$status; \
+	fi
+
+# $(call ci_chain,STEPS): each step after the one before it
+ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): ci-$(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+
+.PHONY: ci $(addprefix ci-,$(CI_IMPLEMENTATION) $(CI_SIMULATION))
+
+# The top's mutants take longest, so they come first.
+ci:
+	@rm -rf $(CI); mkdir -p $(CI); touch $(CI)/steps.txt; start=$$(date +%s); \
+	$(MAKE) --no-print-directory --keep-going -j 2 \
+	  ci-mutants-elnath_rcu ci-$(lastword $(CI_IMPLEMENTATION)) ci-mutants-rcu_channel; status=$$?; \
+	passed=$$(grep -c ' passed ' $(CI)/steps.txt); failed=$$(grep -c ' FAILED ' $(CI)/steps.txt); \
+	echo "ci: wall time $$(( $$(date +%s) - start )) s"; \
+	echo "ci: $$passed passed, $$failed failed, $$(( $(words $(CI_IMPLEMENTATION) $(CI_SIMULATION)) - passed - failed )) skipped"; \
+	exit $$status
+
+$(addprefix ci-,$(CI_IMPLEMENTATION)): ci-%:
+	$(call ci_step,$*,$(MAKE) --no-print-directory SYNTH_THREADS=$(CI_CORES) EQUIV_THREADS=$(CI_CORES) \
+	  FLOW_THREADS=$(CI_CORES) SIGNOFF_CORES=$(CI_CORES) $*)
+$(call ci_chain,$(CI_IMPLEMENTATION))
+
+$(foreach level,$(LEVELS),ci-bench-$(level)): ci-bench-%:
+	$(call ci_step,bench-$*,$(SIGNOFF) run signoff/$*.toml --only $(CI_BENCH_CHECKS) -j $(CI_CORES) --out $(CI)/$*/bench)
+
+$(foreach level,$(LEVELS),ci-mutants-$(level)): ci-mutants-%: ci-bench-%
+	$(call ci_step,mutants-$*,$(SIGNOFF) run signoff/$*.toml --only mutants -j $(CI_CORES) --out $(CI)/$*/mutants)
 
 FORCE:
