@@ -132,7 +132,7 @@ equiv-placed-rcu_channel: $(BUILD)/rcu_channel/equiv_placed.pass
 CI := $(BUILD)/ci
 CI_CORES := 3
 CI_BENCH_CHECKS := lock,design,bench
-CI_IMPLEMENTATION := lint synth-rcu_channel place-rcu_channel check-floorplan-rcu_channel \
+CI_IMPLEMENTATION := lint check-timebase synth-rcu_channel place-rcu_channel check-floorplan-rcu_channel \
 	equiv-placed-rcu_channel early-rcu_channel equiv-rcu_channel synth-elnath_rcu equiv-elnath_rcu \
 	abstract-rcu_channel early-elnath_rcu
 CI_SIMULATION := $(foreach level,$(LEVELS),bench-$(level) mutants-$(level))
