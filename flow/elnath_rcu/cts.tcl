@@ -111,7 +111,11 @@ set core_registers [lmap cell $core_registers {
   if {[$inst findITerm Q] eq "NULL"} continue
   set inst
 }]
-set core_time [delay_clock_root [$mux findITerm X] $gate_pins $core_registers $partition_time \
+set ungated_registers [lmap inst $core_registers {
+  if {[clock_source_cell [$inst findITerm CLK]] ne $mux} continue
+  set inst
+}]
+set core_time [delay_clock_root [$mux findITerm X] $gate_pins $ungated_registers $partition_time \
   $clock_balance_corner clk $clock_delay_buffer]
 
 # In shift both test muxes pass scan_clk, and chains run between the two
@@ -130,12 +134,40 @@ set merger_registers [lmap inst $core_registers {
   set inst
 }]
 set merger_time [mean_clock_arrival_of $merger_registers CLK $sram_clock_corner]
+
+# The SRAMs stand some 700 um south of their gate, and that wire on the
+# gate's own output slowed every merger register by about 1 ns. Their clock
+# therefore leaves the gate through a buffer of its own beside it.
+set root [odb::dbNet_create $block merger_sram_clock]
+$root setSigType CLOCK
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster $sram_branch_buffer] merger_sram_clock_buffer]
+[$branch findITerm A] connect [[$sram_gate findITerm GCLK] getNet]
+[$branch findITerm X] connect $root
+$branch setLocation {*}[iterm_centre [$sram_gate findITerm GCLK]]
+$branch setPlacementStatus PLACED
 foreach inst $srams {
   set buffer [attach_clock_buffer $inst $sram_clock_pins $sram_clock_buffer]
-  set root [[$sram_gate findITerm GCLK] getNet]
   [$buffer findITerm A] connect $root
   choose_clock_tap $buffer [get_pins [$inst getName]/[lindex $sram_clock_pins 0]] $root \
     [expr {$merger_time - $sram_clock_advance}] $merger_time $sram_clock_corner
+}
+
+# The tree builder balances the emitter's and merger's root gates against
+# the ungated branch only coarsely, and the SRAM branch adds to the merger's
+# gate. Each gate therefore moves up the delay chain, where that brings its
+# registers nearer to the ungated ones, to keep every register on a port
+# path near the mean.
+set register_gates [lsort -unique [lmap inst $core_registers {
+  set gate [clock_source_cell [$inst findITerm CLK]]
+  if {$gate eq $mux} continue
+  set gate
+}]]
+foreach gate $register_gates {
+  set gated_registers [lmap inst $core_registers {
+    if {[clock_source_cell [$inst findITerm CLK]] ne $gate} continue
+    set inst
+  }]
+  advance_clock_gate $gate $gated_registers $core_time $clock_balance_corner clk
 }
 detailed_placement
 

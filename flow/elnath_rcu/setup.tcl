@@ -98,6 +98,7 @@ set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_clock_advance 0.35
 set sram_clock_corner fast
 set sram_clock_buffer sg13g2_buf_4
+set sram_branch_buffer sg13g2_buf_8
 
 # Repair margins after the tree. Hold into the SRAMs needs the wider margin,
 # and slew and load keep a share in hand for the sign-off extraction, which

@@ -274,3 +274,43 @@ proc clock_source_cell {iterm} {
     set iterm [$driver findITerm A]
   }
 }
+
+# Moves the clock input of a gate up the buffers ahead of it, one at a time,
+# while the mean arrival of its registers comes nearer to target (ns, in
+# scene, for clock). Returns that arrival.
+proc advance_clock_gate {gate registers target scene clock} {
+  set input [$gate findITerm CLK]
+  estimate_parasitics -placement
+  set time [mean_clock_arrival_of $registers CLK $scene $clock]
+  set steps 0
+  while {$time > $target} {
+    set net [$input getNet]
+    set driver [clock_net_driver $net]
+    if {$driver eq "" || ![is_tree_buffer [$driver getMaster]] || [is_inverter [$driver getMaster]]} break
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    set earlier [mean_clock_arrival_of $registers CLK $scene $clock]
+    if {abs($earlier - $target) >= abs($time - $target)} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set time $earlier
+    incr steps
+  }
+  puts [format "clock: %s %d buffers earlier, on %s, registers at %.3f ns for %.3f ns (%s, %s)" \
+    [$gate getName] $steps [[$input getNet] getName] $time $target $clock $scene]
+  return $time
+}
+
+# The instance that drives a net, or empty at a port
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
