@@ -99,7 +99,25 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     end
   end
 
-  assign A_DOUT = poisoned ? ~core_dout : core_dout;
+  // injected read fault, for the BIST's failure path
+  string       where;
+  int          channel;
+  int          bank;
+  logic [31:0] stuck = '0;
+
+  initial begin
+    where   = $sformatf("%m");
+    channel = rcu_tb_pkg::digit_after(where, "u_chan");
+    bank    = rcu_tb_pkg::digit_after(where, "u_bank");
+  end
+
+  always @(posedge A_CLK) begin
+    int position;
+    position = rcu_tb_pkg::stuck_bit(where);
+    stuck <= (position >= 0 && A_BIST_EN) ? (32'd1 << position) : '0;
+  end
+
+  assign A_DOUT = (poisoned ? ~core_dout : core_dout) | stuck;
 
   // enables only with an access
   logic idle_last   = 1'b0;
@@ -170,7 +188,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         if (A_MEN) rcu_tb_pkg::bank_reads++;
         if (B_MEN) rcu_tb_pkg::bank_writes++;
         if (B_MEN && B_WEN && rcu_tb_pkg::log_writes) begin
-          rcu_tb_pkg::bank_log.push_back('{$realtime, int'(B_ADDR), |B_BM[15:0], |B_BM[31:16]});
+          rcu_tb_pkg::bank_log.push_back('{$realtime, channel, bank, int'(B_ADDR), |B_BM[15:0], |B_BM[31:16]});
         end
       end
       primed = rcu_tb_pkg::PRIMED;
@@ -203,6 +221,22 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   input  wire [63:0] A_BIST_BM
 );
 
+  wire [63:0] core_dout;
+
+  // injected read fault, for the BIST's failure path
+  string       where;
+  logic [63:0] stuck = '0;
+
+  initial where = $sformatf("%m");
+
+  always @(posedge A_CLK) begin
+    int position;
+    position = rcu_tb_pkg::stuck_bit(where);
+    stuck <= (position >= 0 && A_BIST_EN) ? (64'd1 << position) : '0;
+  end
+
+  assign A_DOUT = core_dout | stuck;
+
   SRAM_1P_behavioral_bm_bist #(
     .P_DATA_WIDTH (64),
     .P_ADDR_WIDTH (8)
@@ -215,7 +249,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     .A_REN       (A_REN),
     .A_CLK       (A_CLK),
     .A_DLY       (A_DLY),
-    .A_DOUT      (A_DOUT),
+    .A_DOUT      (core_dout),
     .A_BIST_EN   (A_BIST_EN),
     .A_BIST_ADDR (A_BIST_ADDR),
     .A_BIST_DIN  (A_BIST_DIN),

@@ -27,6 +27,8 @@ package rcu_tb_pkg;
 
   typedef struct {
     realtime at;
+    int      channel;
+    int      bank;
     int      word;
     bit      low;
     bit      high;
@@ -40,6 +42,39 @@ package rcu_tb_pkg;
     int          address;
     logic [63:0] data;
   } bist_op_t;
+
+  // A memory whose name contains fault_memory reads fault_bit as 1 during
+  // BIST while fault_on is set. The second memory target is for the point
+  // buffer.
+  bit    fault_on      = 1'b0;
+  string fault_memory  = "";
+  int    fault_bit     = 0;
+  string fault_memory2 = "";
+  int    fault_bit2    = 0;
+
+  function automatic int find(string text, string key);
+    if (key.len() == 0) return -1;
+    for (int i = 0; i + key.len() <= text.len(); i++) begin
+      if (text.substr(i, i + key.len() - 1) == key) return i;
+    end
+    return -1;
+  endfunction
+
+  // the digit after key in a hierarchical name, or -1
+  function automatic int digit_after(string text, string key);
+    int at;
+    at = find(text, key);
+    if (at < 0 || at + key.len() >= text.len()) return -1;
+    return int'(text.getc(at + key.len())) - int'("0");
+  endfunction
+
+  // bit of the read data that a memory of this name has stuck at 1, or -1
+  function automatic int stuck_bit(string where);
+    if (!fault_on) return -1;
+    if (find(where, fault_memory) >= 0) return fault_bit;
+    if (find(where, fault_memory2) >= 0) return fault_bit2;
+    return -1;
+  endfunction
 
   int marches_solid   = 0;
   int marches_checker = 0;

@@ -181,6 +181,12 @@ module tb_elnath_rcu;
   int unsigned emit_jitter  = 16'h3F;
   int unsigned emit_offset  = 0;
 
+  // an EMIT_BASE write in a running frame: the interval it lands in may use either value
+  bit          base_writing = 1'b0;
+  int unsigned base_before  = 47;
+  int unsigned base_next    = 47;
+  longint      base_written = -1;
+
   // frames as seen on laser_trig
   int unsigned frame_emit_count = 0;
   longint      last_fire        = -1;
@@ -216,6 +222,17 @@ module tb_elnath_rcu;
                                     '{222, 877, 1111, 2040}};
   int unsigned target_range[4] = '{default: 0};
   int unsigned target_hits[4]  = '{default: 0};
+  int          hypotheses[4]   = '{default: 0};
+
+  // photon at the delivery limit behind a full one-bank queue (link 0)
+  bit          limit_watch    = 1'b0;
+  bit          limit_filling  = 1'b0;
+  bit          limit_armed    = 1'b0;
+  bit          limit_sent     = 1'b0;
+  longint      limit_fill_end = 0;
+  int unsigned limit_fill_time = 0;
+  int unsigned limit_time     = 0;
+  int          limit_index    = 0;
   int unsigned tdc_lost_every = 0;
   int unsigned pixel_random[4] = '{default: 0};
   bit          pending[4]     = '{default: 1'b0};
@@ -291,6 +308,12 @@ module tb_elnath_rcu;
 
   // -------------------------------------------------------------------------
   // expected reports
+
+  function automatic bit interval_allowed(longint interval, int unsigned base);
+    longint least;
+    least = base > emit_min ? base : emit_min;
+    return interval >= least && interval <= least + emit_jitter;
+  endfunction
 
   task automatic take_snapshot();
     if (model.frame > 0 && !snapshot_done) begin
@@ -430,6 +453,11 @@ module tb_elnath_rcu;
     emit_base      = 47;
     emit_jitter    = 16'h3F;
     emit_offset    = 0;
+    base_writing   = 1'b0;
+    base_written   = -1;
+    limit_watch    = 1'b0;
+    limit_filling  = 1'b0;
+    limit_armed    = 1'b0;
     frame_emit_count = 0;
     last_fire      = -1;
     frames_seen    = 0;
@@ -467,7 +495,7 @@ module tb_elnath_rcu;
       end
     end
     case (kind)
-      RUNNING:   void'(model.photon(ch, data));
+      RUNNING:   hypotheses[ch] = model.photon(ch, data);
       LATE_ONLY: begin
         model.photons[ch]++;
         model.late[ch]++;
@@ -558,8 +586,19 @@ module tb_elnath_rcu;
           longint least;
           interval = fired.cycle - last_fire;
           least    = emit_base > emit_min ? emit_base : emit_min;
-          if (interval < least || interval > least + emit_jitter) begin
+          if ((interval < least || interval > least + emit_jitter)
+              && !(base_writing && interval_allowed(interval, base_next))
+              && !(last_fire < base_written && interval_allowed(interval, base_before))) begin
             fail($sformatf("emission interval %0d cycles, expected %0d to %0d", interval, least, least + emit_jitter));
+          end
+
+          // first interval at the lane minimum: fill the queue behind the emission before it
+          if (limit_watch && interval == emit_min) begin
+            limit_watch     = 1'b0;
+            limit_filling   = 1'b1;
+            limit_index     = emissions.size();
+            limit_fill_end  = cycle + 16;
+            limit_fill_time = (fired.at - 20) & TIME_MASK;
           end
         end
         model.emission(fired.at);
@@ -598,6 +637,18 @@ module tb_elnath_rcu;
       pt_hold_data  = pt_data;
     end else begin
       pt_hold_valid = 1'b0;
+    end
+
+    // fillers of the limit case, then the photon at the limit when ts_ready next rises
+    if (limit_filling && cycle >= limit_fill_end) begin
+      limit_filling = 1'b0;
+      limit_armed   = 1'b1;
+    end
+    if (limit_filling && !pending[0] && aligned && rst_n) begin
+      next_data[0]    = {8'd0, limit_fill_time[23:0]};
+      pending_kind[0] = RUNNING;
+      pending[0]      = 1'b1;
+      offered_at[0]   = cycle;
     end
 
     // next offers
@@ -662,6 +713,16 @@ module tb_elnath_rcu;
 
   // inputs change half a cycle after the edge
   always @(negedge core_clk) begin
+    // ts_ready is known for the coming edge here, so the photon is taken at exactly 250 ns
+    if (limit_armed && !pending[0] && ts_ready[0] && rst_n && aligned) begin
+      limit_time      = (timebase_at(cycle + 1) - 250) & TIME_MASK;
+      next_data[0]    = {8'd0, limit_time[23:0]};
+      pending_kind[0] = RUNNING;
+      pending[0]      = 1'b1;
+      offered_at[0]   = cycle;
+      limit_armed     = 1'b0;
+      limit_sent      = 1'b1;
+    end
     for (int ch = 0; ch < 4; ch++) begin
       ts_valid[ch] <= pending[ch];
       if (pending[ch]) begin
@@ -718,7 +779,16 @@ module tb_elnath_rcu;
 
   task automatic reg_write(logic [7:0] address, logic [31:0] data);
     logic [31:0] ignored;
+    if (address == REG_EMIT_BASE) begin
+      base_before  = emit_base;
+      base_next    = data[15:0];
+      base_writing = 1'b1;
+    end
     reg_access(1'b1, address, data, ignored);
+    if (address == REG_EMIT_BASE) begin
+      base_writing = 1'b0;
+      base_written = cycle;
+    end
     case (address)
       REG_CTRL:        chan_en     = data[7:4];
       REG_EMIT_COUNT:  emit_count  = data[15:0];
@@ -914,6 +984,16 @@ module tb_elnath_rcu;
     if (status[15] || status[2:0] != 0) begin
       fail($sformatf("STATUS 0x%08h: the clear pass did not end", status));
     end
+    check_channels_idle(4'b1111, "after the clear pass");
+  endtask
+
+  // channel STATUS busy is clear once no sweep, clear pass or BIST runs
+  task automatic check_channels_idle(logic [3:0] channels, string when);
+    for (int ch = 0; ch < 4; ch++) begin
+      if (channels[ch]) begin
+        reg_expect(channel_reg(ch, CH_STATUS), 32'h1, 32'h0, $sformatf("channel %0d STATUS busy %s", ch, when));
+      end
+    end
   endtask
 
   task automatic configure(int unsigned period, int unsigned base, int unsigned jitter, int unsigned count,
@@ -991,6 +1071,12 @@ module tb_elnath_rcu;
                received[first][0].bin}, $sformatf("channel %0d PEAK0 during a sweep", first));
     reg_expect(channel_reg(second, CH_PEAK0), '1, {received[second][0].found, 2'd0, received[second][0].sum,
                received[second][0].bin}, $sformatf("channel %0d PEAK0 during a sweep", second));
+    for (int ch = 0; ch < 4; ch++) begin
+      if (ch != first && ch != second) begin
+        reg_expect(channel_reg(ch, CH_PEAK0), '1, {received[ch][0].found, 2'd0, received[ch][0].sum,
+                   received[ch][0].bin}, $sformatf("channel %0d PEAK0 during a sweep", ch));
+      end
+    end
   endtask
 
   // every SRAM enable is an update, a sweep access or a point record
@@ -1182,7 +1268,7 @@ module tb_elnath_rcu;
   endtask
 
   // BIST_DONE falls when a BIST starts and rises when it ends
-  task automatic wait_bist();
+  task automatic wait_bist(logic [3:0] channel_fails = 4'b0000, bit buffer_fail = 1'b0);
     logic [31:0] status;
     int          polls;
     polls = 0;
@@ -1199,11 +1285,13 @@ module tb_elnath_rcu;
     if (!status[8]) begin
       fail($sformatf("BIST_DONE not set, STATUS 0x%08h", status));
     end
-    if (status[9] || status[14:10] != 0) begin
-      fail($sformatf("BIST failed, STATUS 0x%08h", status));
+    if (status[9] != (channel_fails != 0 || buffer_fail) || status[13:10] != channel_fails || status[14] != buffer_fail) begin
+      fail($sformatf("BIST result in STATUS 0x%08h, expected channel fails %b and point buffer fail %0d",
+                     status, channel_fails, buffer_fail));
     end
     for (int ch = 0; ch < 4; ch++) begin
-      reg_expect(channel_reg(ch, CH_STATUS), 32'h6, 32'h2, $sformatf("channel %0d STATUS after BIST", ch));
+      reg_expect(channel_reg(ch, CH_STATUS), 32'h6, {29'd0, channel_fails[ch], 2'b10},
+                 $sformatf("channel %0d STATUS after BIST", ch));
     end
     if (rcu_tb_pkg::marches_checker - marches_at_request != 18) begin
       fail($sformatf("%0d of the 18 SRAMs went through march C- on a solid and a checkerboard background",
@@ -1214,8 +1302,16 @@ module tb_elnath_rcu;
   task automatic test_bist();
     power_up();
     reg_expect(REG_STATUS, 32'h300, 0, "STATUS before BIST");
+
+    // a read bit stuck in one bank of channel 0 and in one point buffer SRAM
+    rcu_tb_pkg::fault_memory  = "u_chan0.u_bank2";
+    rcu_tb_pkg::fault_bit     = 21;
+    rcu_tb_pkg::fault_memory2 = "u_merger.g_mem[1]";
+    rcu_tb_pkg::fault_bit2    = 40;
+    rcu_tb_pkg::fault_on      = 1'b1;
     request_bist(4'b1111, 1'b0);
-    wait_bist();
+    wait_bist(4'b0001, 1'b1);
+    rcu_tb_pkg::fault_on = 1'b0;
     if (rcu_tb_pkg::bist_memories != 18) begin
       fail($sformatf("BIST reached %0d of the 18 SRAMs", rcu_tb_pkg::bist_memories));
     end
@@ -1343,6 +1439,7 @@ module tb_elnath_rcu;
     for (int ch = 0; ch < 4; ch++) traffic[ch] = OFF;
     wait_reports(reports_before + 1, 3000);
     stop_frames();
+    check_channels_idle(enables, "after its report");
     for (int ch = 0; ch < 4; ch++) check_counters(ch);
   endtask
 
@@ -1384,7 +1481,7 @@ module tb_elnath_rcu;
     from  = accepted_at[ch];
     found = 1'b0;
     foreach (rcu_tb_pkg::bank_log[k]) begin
-      if (!found && rcu_tb_pkg::bank_log[k].at > from) begin
+      if (!found && rcu_tb_pkg::bank_log[k].at > from && rcu_tb_pkg::bank_log[k].channel == ch) begin
         found   = 1'b1;
         latency = int'((rcu_tb_pkg::bank_log[k].at - from) / period_ns + 0.5);
         if (rcu_tb_pkg::bank_log[k].word != int'(range[10:3])
@@ -1721,6 +1818,9 @@ module tb_elnath_rcu;
       reg_read(channel_reg(0, CH_STATUS), status);
       polls++;
     end while (!status[0] && polls < 20);
+    if (!status[0]) begin
+      fail("channel 0 STATUS busy never set during the sweep");
+    end
     for (int ch = 0; ch < 4; ch++) add_photon(ch, now_tb() - 40, cycle);
     wait_scripts_done(40);
     wait_reports(1, 3000);
@@ -1778,6 +1878,152 @@ module tb_elnath_rcu;
     check_peaks_in_sweep(3, 0);
     wait_reports(3, 3000);
     stop_frames();
+    check_channels_idle(4'b1111, "after its report");
+    for (int ch = 0; ch < 4; ch++) check_counters(ch);
+
+    // peak list insertions at every depth, two frames with swapped patterns
+    peak_order_frame(4, 0);
+    peak_order_frame(5, 1);
+
+    one_bank_queue_frame(6);
+  endtask
+
+  // Spikes of one-hypothesis photons; a spike at bin x makes a peak at x - 1,
+  // and spikes at x and x + 2 make two peaks in one aligned group of four bins.
+  // Pattern 0 inserts D, then C and B together, then A: moves 0 to 2, 0 to 1,
+  // 1 to 2 and 2 to 3. Pattern 1 inserts C, D, then A and B together: moves 0
+  // to 2 and 1 to 3.
+  task automatic peak_order_frame(int reports, int swap);
+    int unsigned e;
+    int unsigned spike[2][5] = '{'{301, 601, 603, 1001, 0}, '{401, 801, 1201, 1203, 0}};
+    int          count[2][5] = '{'{5, 6, 3, 12, 0}, '{7, 5, 9, 4, 0}};
+    configure(4000, 300, 0, 2, 0);
+    start_frames(4'b1111);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = SCRIPT;
+    wait_frame_emissions(1, 8000);
+    e = emissions[$].at;
+    for (int s = 0; s < 4; s++) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        int pattern;
+        pattern = (ch + swap) % 2;
+        for (int n = 0; n < count[pattern][s]; n++) begin
+          add_photon(ch, e + spike[pattern][s], cycle_at_age(e + spike[pattern][s], 36));
+        end
+      end
+    end
+    wait_scripts_done(3000);
+    wait_reports(reports, 4000);
+    stop_frames();
+    check_channels_idle(4'b1111, "after its report");
+    for (int ch = 0; ch < 4; ch++) begin
+      check_counters(ch);
+      check_peak_registers(ch);
+    end
+  endtask
+
+  // Emissions 320 ns apart put every hypothesis of a photon into one bank.
+  task automatic one_bank_queue_frame(int reports);
+    int unsigned e;
+    int unsigned t;
+    int          valid;
+    int          expected;
+    int          least;
+    realtime     first[4];
+    realtime     limit_write;
+    longint      c_probe;
+    longint      accept_cycle;
+    longint      write_cycle;
+    int          words[$];
+
+    configure(20000, 44, 0, 24, 0);
+    start_frames(4'b1111);
+    for (int ch = 0; ch < 4; ch++) traffic[ch] = SCRIPT;
+    wait_frame_emissions(lanes, 8000);
+    e = emissions[$].at;
+
+    // Admission at exactly N_LANES free entries: two photons fill bank 0's
+    // queue, and a third one for bank 1 enters once N_LANES entries are free.
+    valid = 0;
+    for (int k = 0; k < lanes; k++) begin
+      if (((e + 8 - emissions[$ - k].at) & TIME_MASK) < BINS) valid++;
+    end
+    // At least N_LANES entries must be free of 2 * N_LANES, and the worst
+    // wait of the specification lets a photon in once the one ahead of it has
+    // drained, so the bank 1 write trails bank 0's by 2V - N to V + 1 cycles.
+    least    = 2 * valid - lanes;
+    if (least < 2) least = 2;
+    expected = valid + 1;
+    rcu_tb_pkg::bank_log.delete();
+    rcu_tb_pkg::log_writes = 1'b1;
+    c_probe = cycle_at_age(e + 18, 36);
+    add_photon(0, e + 8, c_probe);
+    add_photon(0, e + 8, c_probe);
+    add_photon(0, e + 18, c_probe);
+    wait_scripts_done(100);
+    cycles(60);
+    rcu_tb_pkg::log_writes = 1'b0;
+    foreach (first[b]) first[b] = -1.0;
+    foreach (rcu_tb_pkg::bank_log[k]) begin
+      if (rcu_tb_pkg::bank_log[k].channel == 0 && first[rcu_tb_pkg::bank_log[k].bank] < 0.0) begin
+        first[rcu_tb_pkg::bank_log[k].bank] = rcu_tb_pkg::bank_log[k].at;
+      end
+    end
+    if (first[0] < 0.0 || first[1] < 0.0) begin
+      fail("channel 0: no bank 0 or bank 1 write for the admission probe");
+    end else if (int'((first[1] - first[0]) / period_ns + 0.5) < least
+                 || int'((first[1] - first[0]) / period_ns + 0.5) > expected) begin
+      fail($sformatf("channel 0: the bank 1 photon behind two %0d-hypothesis bank 0 photons was first written %0d cycles after them, expected %0d to %0d",
+                     valid, int'((first[1] - first[0]) / period_ns + 0.5), least, expected));
+    end
+    rcu_tb_pkg::bank_log.delete();
+
+    // R14: the lane minimum from here, a full one-bank queue behind the last
+    // 320 ns emission, and a photon taken 250 ns after its time behind it
+    wait_frame_emissions(lanes + 2, 3000);
+    limit_sent  = 1'b0;
+    limit_watch = 1'b1;
+    traffic[0]  = OFF;
+    reg_write(REG_EMIT_BASE, 0);
+    while (!limit_sent && model.open) @(tick);
+    rcu_tb_pkg::log_writes = 1'b1;
+    while (pending[0]) @(tick);
+    accept_cycle = cycle;
+    if (!limit_sent) begin
+      fail("the photon at the delivery limit was never offered");
+    end
+    wait_frame_emissions(limit_index + 2, 200);
+    cycles(80);
+    rcu_tb_pkg::log_writes = 1'b0;
+
+    // its first bin update shows when it met the history
+    for (int k = 0; k < lanes && k < limit_index; k++) begin
+      t = (limit_time - emissions[limit_index - 1 - k].at) & TIME_MASK;
+      if (t < BINS) words.push_back(int'(t[10:3]) + 256 * int'(t[2:1]));
+    end
+    limit_write = -1.0;
+    foreach (rcu_tb_pkg::bank_log[k]) begin
+      if (limit_write < 0.0 && rcu_tb_pkg::bank_log[k].channel == 0 && rcu_tb_pkg::bank_log[k].at > accepted_at[0]) begin
+        foreach (words[w]) begin
+          if (words[w] == rcu_tb_pkg::bank_log[k].word + 256 * rcu_tb_pkg::bank_log[k].bank) limit_write = rcu_tb_pkg::bank_log[k].at;
+        end
+      end
+    end
+    rcu_tb_pkg::bank_log.delete();
+    write_cycle = accept_cycle + longint'((limit_write - accepted_at[0]) / period_ns + 0.5);
+    $display("R14: photon at %0d ns taken 250 ns later with %0d valid hypotheses, first written %0d cycles after it; emissions at %0d, %0d and %0d ns, the last fired %0d cycles before that write",
+             limit_time, hypotheses[0], write_cycle - accept_cycle, emissions[limit_index - 1].at,
+             emissions[limit_index].at, emissions[limit_index + 1].at, write_cycle - emissions[limit_index + 1].cycle);
+    if (hypotheses[0] <= 0) begin
+      fail($sformatf("R14 case: the model counts %0d hypotheses for the photon at the limit", hypotheses[0]));
+    end
+    if (limit_write < 0.0) begin
+      fail("R14 case: no update written for the photon at the limit");
+    end
+
+    wait_frame_emissions(24, 4000);
+    wait_reports(reports, 4000);
+    stop_frames();
+    check_channels_idle(4'b1111, "after its report");
     for (int ch = 0; ch < 4; ch++) check_counters(ch);
   endtask
 
