@@ -59,7 +59,7 @@ Architecture plan
    * - R8
      - A sweep reading and clearing every cycle in all channels drew 130.8 mW of SRAM power, about 1.5 times full load.
      - serious
-     - Reads and clears alternate, so the sweep draws full load's SRAM power and takes about 530 cycles.
+     - Each word is read, cleared in the next cycle and left alone in a third, so the SRAMs make two accesses in three cycles and the sweep's datapath switches a third less. The sweep takes about 790 cycles. Alternating reads and clears (about 530 cycles) matched full load's SRAM power but drew 134.2 mW against 128.0 mW at full load on the routed netlists. With the empty third cycle the sweep draws 100.0 mW against 126.8 mW.
      - power script (sweep window beside full load)
    * - R9
      - A core sized from first synthesis (1,380 x 920 um) would end near 59 to 60% after scan, tree and repair, and ``N_LANES`` would be set from the wrong count.
@@ -109,7 +109,7 @@ Unit design
      - History of ``N_LANES + 1`` with two entries compared. A photon accepted at 250 ns that waits 26 cycles (189 ns, at six lanes) behind a full one-bank queue finds two newer emissions and is dropped as late.
      - serious
      - ``N_LANES + 2`` entries, three newest compared, late only if none of the three qualifies.
-     - bins (photons behind one and two later history entries). Still open: no run delivers a photon at the 250 ns limit behind a full one-bank queue
+     - bins (photons behind one and two later history entries, and a photon taken exactly 250 ns after its time behind a full one-bank queue, with two newer emissions at the lane minimum)
    * - R15
      - Output budgets counted from the ``clk`` pin. Outputs leave about 3.7 ns (4.9 ns with derates) after the pin edge against 3.85 ns allowed, and inputs fail hold by the insertion delay.
      - serious

@@ -196,13 +196,18 @@ At frame end the sequencer starts the sweep in every enabled channel, after
 the tail described under Top. The channel invalidates its history, waits for
 its queue and pipelines to drain, and then reads word 0 to 255 of all four
 banks together into the bank read registers (128 bits, eight bins). It clears
-the same word through port B in the next cycle. Reads and clears alternate, so
-each bank makes one access a cycle on average, the same SRAM load as full load.
-Reading and clearing in each cycle would double full load's SRAM power in all
-channels at once (130.8 mW against 16.4 mW a channel at full load, typical
-Liberty, *estimate*), and full load is the peak that the grid is signed off
-for. A sweep takes 512 cycles of reads and clears plus the drain, the read
-latency and four peak words, about 530 cycles (3.9 us).
+the same word through port B in the next cycle and leaves the third cycle
+empty, so each bank makes two accesses in three cycles. Full load is the peak
+that the grid is signed off for, and the sweep runs in all channels at once,
+so it must stay below full load. Reading and clearing in every cycle would
+double full load's SRAM power (130.8 mW against 16.4 mW a channel at full
+load, typical Liberty, *estimate*). Alternating reads and clears matches full
+load's SRAM power, but the sweep's datapath then switches more than the
+channel does at full load, and the routed netlists drew 134.2 mW in the sweep
+against 128.0 mW at full load. The empty third cycle takes a third off both
+the SRAM accesses and the datapath's switching. A sweep takes 768 cycles of
+reads, clears and empty cycles plus the drain, the read latency and four peak
+words, about 790 cycles (5.7 us).
 
 The matched sum is ``s[b] = h[b-1] + h[b] + h[b+1]``, 18 bits wide, with
 ``h[-1] = h[2048] = 0``. A bin is a peak when ``s[b] > s[b-1]``,
@@ -396,7 +401,7 @@ wait and the queue and pipeline drain, 366 cycles at seven lanes. All enabled
 channels then sweep, and the merger writes one header and four points per
 enabled channel. With the reset values (16 emissions, ``EMIT_BASE`` 47 and a
 jitter mask of 0x3F), a frame takes about 1,260 cycles of emissions, 366 of
-tail and 530 of sweep, well inside the 20,000-cycle frame period. The next
+tail and 790 of sweep, well inside the 20,000-cycle frame period. The next
 frame starts when the timer expires and the report is written, and a late
 report delays the start and is counted.
 

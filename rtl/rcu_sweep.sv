@@ -1,8 +1,9 @@
 // Frame-end sweep and clear pass.
 // A report sweep invalidates the history, waits for the pipeline to drain, then reads word w of all four banks
-// (bins 8w to 8w+7) and clears it in the next cycle. Each group of eight bins passes a capture
-// register, the 3-bin matched sum and the peak test, and each half group merges its peaks into a sorted list
-// of the four largest, which leaves as four peak words. A clear pass only writes zeros, one word per cycle.
+// (bins 8w to 8w+7), clears it in the next cycle and leaves the third cycle empty. Each group of eight
+// bins passes a capture register, the 3-bin matched sum and the peak test, and each half group merges its
+// peaks into a sorted list of the four largest, which leaves as four peak words. A clear pass only writes
+// zeros, one word per cycle.
 module rcu_sweep
   import rcu_pkg::*;
 (
@@ -53,12 +54,10 @@ module rcu_sweep
   // cycles after the last clear until its write has reached every bank
   localparam int CLEAR_TAIL = 4;
 
-  // last scan slot: read of word w in slot 2w, its clear in slot 2w+1, an empty flush step in slot 512
-  localparam int LAST_SLOT = 2 * 256;
-
   state_t      state;
   logic        report;
   logic [9:0]  slot;
+  logic [1:0]  phase;
   logic [1:0]  rank;
   logic        step_issue;
   logic        start;
@@ -74,6 +73,7 @@ module rcu_sweep
       state      <= IDLE;
       report     <= 1'b0;
       slot       <= '0;
+      phase      <= '0;
       rank       <= '0;
       hist_clear <= 1'b0;
       swp_read   <= 1'b0;
@@ -109,23 +109,38 @@ module rcu_sweep
         end
 
         DRAIN: begin
-          slot <= '0;
+          slot  <= '0;
+          phase <= '0;
           if (pipe_idle) begin
             state <= report ? SCAN : WIPE;
           end
         end
 
-        // The bank samples a read at the SRAM two edges after its slot and writes a clear at port B two
-        // edges after its slot, so a clear lands one edge after the read of its word.
+        // Word w is read in phase 0, cleared in phase 1 and left alone in phase 2. With reads and clears
+        // alternating, the SRAMs already drew full load's power and the datapath pushed all four channels
+        // past full load, the peak that the grid is signed off for, so every third cycle stays empty.
+        // The bank samples a read at the SRAM and writes a clear at port B two edges after its cycle, so a
+        // clear lands one edge after the read of its word. Slot 256 is an empty flush step.
         SCAN: begin
-          slot       <= slot + 10'd1;
-          swp_read   <= !slot[0] && !slot[9];
-          swp_clear  <= slot[0];
-          swp_word   <= slot[8:1];
-          step_issue <= !slot[0];
-          if (slot == 10'(LAST_SLOT)) begin
-            state <= COLLECT;
-          end
+          case (phase)
+            2'd0: begin
+              phase      <= 2'd1;
+              swp_read   <= !slot[8];
+              swp_word   <= slot[7:0];
+              step_issue <= 1'b1;
+              if (slot[8]) begin
+                state <= COLLECT;
+              end
+            end
+            2'd1: begin
+              phase     <= 2'd2;
+              swp_clear <= 1'b1;
+            end
+            default: begin
+              phase <= 2'd0;
+              slot  <= slot + 10'd1;
+            end
+          endcase
         end
 
         WIPE: begin
