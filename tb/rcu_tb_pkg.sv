@@ -68,11 +68,33 @@ package rcu_tb_pkg;
     return int'(text.getc(at + key.len())) - int'("0");
   endfunction
 
+  // Whether the parts of key, split at '|', occur in text in that order.
+  // A netlist escapes flattened names, so a memory is named by its parts.
+  function automatic bit names(string text, string key);
+    int    from;
+    int    at;
+    string part;
+    if (key.len() == 0) return 1'b0;
+    from = 0;
+    part = "";
+    for (int i = 0; i <= key.len(); i++) begin
+      if (i == key.len() || key.getc(i) == "|") begin
+        at = find(text.substr(from, text.len() - 1), part);
+        if (at < 0) return 1'b0;
+        from = from + at + part.len();
+        part = "";
+      end else begin
+        part = {part, string'(key.getc(i))};
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // bit of the read data that a memory of this name has stuck at 1, or -1
   function automatic int stuck_bit(string where);
     if (!fault_on) return -1;
-    if (find(where, fault_memory) >= 0) return fault_bit;
-    if (find(where, fault_memory2) >= 0) return fault_bit2;
+    if (names(where, fault_memory)) return fault_bit;
+    if (names(where, fault_memory2)) return fault_bit2;
     return -1;
   endfunction
 

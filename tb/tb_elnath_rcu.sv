@@ -1304,9 +1304,9 @@ module tb_elnath_rcu;
     reg_expect(REG_STATUS, 32'h300, 0, "STATUS before BIST");
 
     // a read bit stuck in one bank of channel 0 and in one point buffer SRAM
-    rcu_tb_pkg::fault_memory  = "u_chan0.u_bank2";
+    rcu_tb_pkg::fault_memory  = "u_chan0|u_bank2|u_mem";
     rcu_tb_pkg::fault_bit     = 21;
-    rcu_tb_pkg::fault_memory2 = "u_merger.g_mem[1]";
+    rcu_tb_pkg::fault_memory2 = "u_merger|g_mem|1|u_mem";
     rcu_tb_pkg::fault_bit2    = 40;
     rcu_tb_pkg::fault_on      = 1'b1;
     request_bist(4'b1111, 1'b0);
