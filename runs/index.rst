@@ -76,3 +76,39 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - n/a
      - 6,998
      - 125,257
+   * - :doc:`first_signoff`, whole run 3
+     - 95ab87d
+     - ``rcu_channel``
+     - signed off
+     - +0.781
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 18,144
+     - 315,905
+   * - :doc:`first_signoff`, flow's timing
+     - 449a16d
+     - ``elnath_rcu``
+     - routed, GDS
+     - +1.246
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 8,616
+     - 138,058
+   * - :doc:`first_signoff`, flow's timing
+     - 4b2c734
+     - ``rcu_channel``
+     - routed, GDS
+     - +0.659
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 18,009
+     - 316,702
+
+Rows marked "whole run" carry the sign-off command's figures; the others the
+flow's own timing. The top's cells include its 732 antenna diodes.
