@@ -18,8 +18,32 @@ chip's clock tree must therefore deliver ``clk`` to the registers that talk to
 the block (the TDC array's link registers, the packet interface and the laser
 driver) with the same latency as the block's own registers. The planned figure
 is about 3.7 ns before derates (0.6 ns to the root, 0.9 ns through the root
-gate and trunk, 2.2 ns inside the channel). The figure for each corner is taken
-from the final layout and is given with the timing model in the run records.
+gate and trunk, 2.2 ns inside the channel). On the routed layout of commit
+4b2c734 the mean arrival of ``clk`` at the block's registers, late and with
+5% derates, measured from the ``clk`` pin through the hierarchy by the flat
+timing script, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean (ns)
+     - Earliest (ns)
+     - Latest (ns)
+   * - slow, 1.08 V, 125 C
+     - 3.57
+     - 3.45
+     - 3.76
+   * - typical, 1.2 V, 25 C
+     - 2.26
+     - 2.19
+     - 2.38
+   * - fast, 1.32 V, -40 C
+     - 1.52
+     - 1.47
+     - 1.63
+
+These figures change with each layout until the design is signed off.
 The same holds for ``reg_clk`` with the block's small ``reg_clk`` tree, where
 the 20 ns budgets leave plenty of slack, and for ``scan_clk`` in shift mode.
 
@@ -129,7 +153,7 @@ stalls, so the chip may leave the TDC channel running or stop it to save power.
 A stopped channel's registers can still be read and written, and the access
 opens its clock while it is pending. A channel that is enabled at a frame start
 after being stopped runs a clear pass first, which delays that frame's start by
-at most about 530 cycles (3.9 us).
+at most about 270 cycles (2.0 us).
 
 Resets
 ------
@@ -146,7 +170,7 @@ lengths are counted in cycles of a running clock.
      - What the chip sees
    * - ``rst_n``
      - 16 ``clk`` cycles (116 ns)
-     - ``tsN_ready`` and ``pt_valid`` 0 during reset, ``tsN_ready`` 1 within four cycles after it, then a clear pass, which ends within about 530 cycles (3.9 us), before the first frame
+     - ``tsN_ready`` and ``pt_valid`` 0 during reset, ``tsN_ready`` 1 within four cycles after it, then a clear pass, which ends within about 270 cycles (2.0 us), before the first frame
    * - ``reg_rst_n``
      - 3 ``reg_clk`` cycles (150 ns)
      - ``reg_ack`` 0 and no request taken during reset, a core access already running completes
