@@ -113,7 +113,15 @@ The project's power check then found the report sweep of all four channels at
 134.2 mW against 128.0 mW at full load (104.8%), against design review R8. The
 sweep now takes one word every three cycles (commit 4b2c734) and draws
 100.0 mW (78.8%), in 791 cycles instead of 535. That changed the RTL after
-the partition's PASS, so the partition was run again on commit 4b2c734; see
-the README for its outcome.
+the partition's PASS, so the partition was run again. The first try failed
+gate simulation only, because the testbench named the SRAM with its injected
+BIST fault by an RTL path that the netlist escapes (fixed in 796c81c). On
+commit ac69c48 the partition passed again::
+
+    SIGNOFF PASS rcu_channel: 29 passed; not applicable: frozen, rebuilt, levels, goals, record
+
+with setup +0.655 ns, hold +0.056 ns, utilization 52.9%, 18,009 placed cells,
+22.2 mW and 0.055% drop, 0 DRC violations, 100% of all mutants and 85% of
+control mutants caught. That run wrote the figures in runs/signoff.csv.
 
 .. image:: rcu_channel_routed.png

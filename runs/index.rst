@@ -110,5 +110,17 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 18,009
      - 316,702
 
+   * - :doc:`first_signoff`, whole run 4
+     - ac69c48
+     - ``rcu_channel``
+     - signed off
+     - +0.655
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 18,009
+     - 316,702
+
 Rows marked "whole run" carry the sign-off command's figures; the others the
 flow's own timing. The top's cells include its 732 antenna diodes.
