@@ -2,9 +2,10 @@ First sign-off runs
 ===================
 
 Both levels went through the flow to GDS and were given to the sign-off
-command whole. The partition reached SIGNOFF PASS on its third run. The top's
-first run was stopped in DRC after one clock check had failed; its fix is in,
-and its second run had not finished when this record was written.
+command whole. The partition reached SIGNOFF PASS on its third run, and again
+on its fourth after the sweep change. The top's first run was stopped in DRC
+after one clock check had failed. With the fix in, its second run, without
+DRC, passed every group that it ran.
 
 Partition, first run (commit cca5612 with the working tree of 00:30)
 ---------------------------------------------------------------------
@@ -125,3 +126,20 @@ with setup +0.655 ns, hold +0.056 ns, utilization 52.9%, 18,009 placed cells,
 control mutants caught. That run wrote the figures in runs/signoff.csv.
 
 .. image:: rcu_channel_routed.png
+
+Top, second run (commit ac69c48)
+--------------------------------
+
+Run with every group but DRC, coverage, mutants, faults and record, after the
+partition's fourth run had passed. Port skew now passes at every corner and
+mode, and LVS and the levels check accept the partition by its own PASS. The
+only failures were the pending rows for those items, which then had nothing
+under them and were removed::
+
+    fail pending/port_skew/*: nothing fails under the pending row ...
+    fail pending/inside/rcu_channel: nothing fails under the pending row ...
+    fail pending/*: nothing fails under the pending row elnath_rcu:levels ...
+
+Setup slack +1.270 ns at slow, hold +0.072 ns at fast, 93.8 mW by the sign-off
+command's power. The top's DRC ran apart from it and had not finished after
+an hour.

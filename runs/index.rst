@@ -122,5 +122,17 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 18,009
      - 316,702
 
+   * - :doc:`first_signoff`, run 2 without DRC
+     - ac69c48
+     - ``elnath_rcu``
+     - all but DRC pass
+     - +1.270
+     - 0
+     - +0.072
+     - 0
+     - n/a
+     - 8,616
+     - 138,058
+
 Rows marked "whole run" carry the sign-off command's figures; the others the
 flow's own timing. The top's cells include its 732 antenna diodes.
