@@ -69,7 +69,7 @@ Architecture plan
    * - R10
      - SRAM inputs need 0.33 to 0.40 ns of hold at the fast corner, and a register next to the pin gives 0.12 ns, so about 84 inputs a bank failed with balanced clocks.
      - minor
-     - SRAMs clocked about 0.35 ns early, which also widens the read path's margin.
+     - SRAMs clocked 0.32 ns early at the fast corner, which also widens the read path's margin.
      - signoff timing (hold at the fast corner)
 
 The insertion delay was recomputed at 4.3 to 4.9 ns with derates, under the

@@ -515,14 +515,17 @@ sinks to them, and skew through the hierarchy stays within 0.7 ns.
 1.1 ns is left for wire and skew. At the fast corner the SRAM inputs need 0.33
 to 0.35 ns of hold on ``A_ADDR`` and 0.39 to 0.40 ns on ``B_DIN`` and ``B_BM``,
 against about 0.12 ns from a register next to the pin. Each SRAM's clock pins
-are therefore driven from a shorter branch of the partition tree, about 0.35 ns
-ahead of the bank registers. That gives the 84 inputs of a bank about 0.47 ns
-of hold, enough without delay cells in the crowded pin channels, and adds
-0.35 ns to the read path's margin. It costs the input paths, which have about
-5 ns to spare. On ``B_DIN`` the hold margin after the 50 ps uncertainty is only
-about 0.02 ns, and hold repair covers whatever the final layout takes from it.
-Where the skew check counts the SRAM clock pins with the registers, this offset
-uses half of the 0.7 ns limit.
+are therefore driven from a shorter branch of the partition tree, 0.32 ns
+ahead of the bank registers at the fast corner. That settles hold on the 84
+inputs of a bank, and hold repair adds a few buffers where ``B_DIN`` and
+``B_BM`` fall short after the 50 ps uncertainty. The lead costs the input
+paths, which have about 5 ns to spare, and adds to the read path's margin.
+Because the lead is a difference of buffer delays, it grows with them, to
+about 0.5 ns at typical and 0.75 ns at slow. The skew check counts the SRAM
+clock pins with the registers after taking off the 0.32 ns lead, so at the
+slow corner the extra growth must fit within the 0.7 ns limit together with
+the register spread. With a lead of 0.35 ns at the fast corner, that window
+came to 0.78 ns at slow.
 
 Crossings
 ~~~~~~~~~

@@ -15,7 +15,7 @@ STA ?= sta
 # limits from the requirements and the SRAMs' designed clock lead
 CLOCK_INSERTION_MAX_NS := 5.1
 CLOCK_SKEW_MAX_NS := 0.7
-SRAM_CLOCK_LEAD_NS := 0.35
+SRAM_CLOCK_LEAD_NS := 0.32
 
 # Liberty and RC of each corner. The SRAMs' fast view is at -55 C.
 FLAT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2

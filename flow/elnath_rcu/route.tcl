@@ -69,6 +69,15 @@ read_constraints func
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# In shift mode the register port's flops run on scan_clk, whose branch
+# through the port mux is later than the mean arrival that the port budgets
+# count from, so their data inputs get a hold repair of their own.
+read_constraints shift
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $hold_margin
+read_constraints func
+set_propagated_clock [all_clocks]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

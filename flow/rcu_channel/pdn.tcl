@@ -19,7 +19,7 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch 30.24 -offset 9.45
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 60.0 -offset 20.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 60.0 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -73,7 +73,7 @@ set cts_max_skew 0.15
 # The SRAMs are clocked ahead of the bank registers, which settles hold on
 # their inputs at the fast corner and adds the same to the read path.
 set sram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
-set sram_clock_advance 0.35
+set sram_clock_advance 0.32
 set sram_clock_corner fast
 set sram_clock_buffer sg13g2_buf_4
 set sram_trunk_buffers 6
