@@ -124,14 +124,83 @@ $(BUILD)/rcu_channel/equiv_placed.pass: $(BUILD)/rcu_channel/4_place.odb $(BUILD
 .PHONY: equiv-placed-rcu_channel
 equiv-placed-rcu_channel: $(BUILD)/rcu_channel/equiv_placed.pass
 
+# Sign-off of both levels from their sources. Each level is built to GDS,
+# the partition is signed off first and the top after it, since the top's
+# LVS takes the partition from the partition's passing run. The project's own
+# checks then read the final layouts and sign-off's outputs. SIGNOFF_FLAGS
+# can add --record. A failed check stops nothing else, and the target fails
+# at the end if any did.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOG := $(BUILD)/signoff/signoff.txt
+OWN_CHECKS := check-timebase check-scan-rcu_channel check-scan-elnath_rcu check-xprop \
+	check-gating-rcu_channel check-gating-elnath_rcu \
+	check-final-floorplan-rcu_channel check-final-floorplan-elnath_rcu \
+	check-flat-timing check-clock-tree check-power check-power-peak check-ir \
+	check-current-rcu_channel check-current-elnath_rcu
+
+.PHONY: signoff signoff-rcu_channel signoff-elnath_rcu own-checks handoff \
+	$(foreach level,$(LEVELS),check-final-floorplan-$(level))
+signoff:
+	@mkdir -p $(BUILD)/signoff; rm -f $(SIGNOFF_LOG); status=0; \
+	$(MAKE) --no-print-directory signoff-elnath_rcu || status=1; \
+	$(MAKE) --no-print-directory --keep-going own-checks || status=1; \
+	echo "own checks: $$(grep -c ' passed$$' $(SIGNOFF_LOG)) passed, $$(grep -c ' FAILED$$' $(SIGNOFF_LOG)) failed"; \
+	cat $(SIGNOFF_LOG); exit $$status
+
+signoff-rcu_channel: final-rcu_channel views
+	$(SIGNOFF) run signoff/rcu_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/rcu_channel.txt
+	@printf 'sign-off rcu_channel: %s\n' "$$(tail -1 $(BUILD)/signoff/rcu_channel.txt)" >> $(SIGNOFF_LOG)
+
+signoff-elnath_rcu: signoff-rcu_channel final-elnath_rcu
+	$(SIGNOFF) run signoff/elnath_rcu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/elnath_rcu.txt
+	@printf 'sign-off elnath_rcu: %s\n' "$$(tail -1 $(BUILD)/signoff/elnath_rcu.txt)" >> $(SIGNOFF_LOG)
+
+own-checks: $(addprefix own-,$(OWN_CHECKS))
+own-%:
+	@if $(MAKE) --no-print-directory $* > $(BUILD)/signoff/$*.log 2>&1; then \
+	  echo "own check $* passed" | tee -a $(SIGNOFF_LOG); \
+	else \
+	  echo "own check $* FAILED" | tee -a $(SIGNOFF_LOG); tail -n 20 $(BUILD)/signoff/$*.log; exit 1; \
+	fi
+
+# utilization and channels of the final layout
+$(foreach level,$(LEVELS),check-final-floorplan-$(level)): check-final-floorplan-%: final-%
+	$(MAKE) --no-print-directory check-floorplan-$* CHECK_DEF=$(BUILD)/$*/final.def
+
+# Hand-off views of each level in build/handoff/LEVEL/views: GDS, netlist,
+# parasitics at each corner, constraints, and for the partition its abstract
+# and timing models
+HANDOFF := $(BUILD)/handoff
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/views.txt)
+$(HANDOFF)/rcu_channel/views.txt: views
+$(HANDOFF)/%/extracted.max.spef $(HANDOFF)/%/extracted.nom.spef $(HANDOFF)/%/extracted.min.spef &: \
+		$(BUILD)/%/final.def scripts/flat_extract.tcl
+	mkdir -p $(HANDOFF)/$*
+	FLAT_DEF=$(BUILD)/$*/final.def FLAT_LEFS="$(FLAT_LEFS_$*)" FLAT_RULES=$(FLAT_RULES) \
+	  FLAT_SPEF=$(HANDOFF)/$*/extracted $(PNR) -exit -no_splash -threads 1 \
+	  -log $(HANDOFF)/$*/extract.log scripts/flat_extract.tcl > /dev/null
+	for rc in max nom min; do mv $(HANDOFF)/$*/extracted.$$rc $(HANDOFF)/$*/extracted.$$rc.spef; done
+
+$(HANDOFF)/%/views.txt: final-% $(HANDOFF)/%/extracted.max.spef
+	mkdir -p $(HANDOFF)/$*/views && cd $(HANDOFF)/$*/views && rm -f *
+	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/views/$*.gds
+	cp $(BUILD)/$*/6_route.v $(HANDOFF)/$*/views/$*.v
+	cp constraints/$*.sdc $(HANDOFF)/$*/views/$*.sdc
+	for pair in slow:max typ:nom fast:min; do \
+	  cp $(HANDOFF)/$*/extracted.$${pair#*:}.spef $(HANDOFF)/$*/views/$*_$${pair%:*}.spef; done
+	if [ $* = rcu_channel ]; then \
+	  cp $(BUILD)/rcu_channel/rcu_channel.lef $(BUILD)/rcu_channel/rcu_channel_{slow,typ,fast}.lib $(HANDOFF)/$*/views/; fi
+	cd $(HANDOFF)/$*/views && sha256sum * > ../views.txt
+	cat $@
+
 # Continuous integration. Two steps run at a time, each on three threads:
-# sign-off's bench and mutants at each level, and the implementation steps.
+# sign-off's bench with its coverage and mutants at each level, and the implementation steps.
 # The implementation steps share the build folder, so they run one after
 # the other. A failed step skips only the steps that need it, and the run
 # then fails. Each step logs to build/ci/STEP.log and prints its time.
 CI := $(BUILD)/ci
 CI_CORES := 3
-CI_BENCH_CHECKS := lock,design,bench
+CI_BENCH_CHECKS := lock,design,bench,coverage
 CI_IMPLEMENTATION := lint check-timebase synth-rcu_channel place-rcu_channel check-floorplan-rcu_channel \
 	equiv-placed-rcu_channel early-rcu_channel equiv-rcu_channel synth-elnath_rcu equiv-elnath_rcu \
 	abstract-rcu_channel early-elnath_rcu

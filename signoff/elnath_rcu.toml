@@ -153,26 +153,33 @@ workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
 sources.VDD = [
-    ["TopMetal2", 373.49, 46.68],
-    ["TopMetal2", 1120.46, 46.68],
-    ["TopMetal2", 1867.44, 46.68],
-    ["TopMetal2", 2614.42, 46.68],
-    ["TopMetal2", 3361.39, 46.68],
-    ["TopMetal2", 373.49, 1926.68],
-    ["TopMetal2", 1120.46, 1926.68],
-    ["TopMetal2", 1867.44, 1926.68],
-    ["TopMetal2", 2614.42, 1926.68],
-    ["TopMetal2", 3361.39, 1926.68],
+    ["TopMetal2", 373.58, 46.68],
+    ["TopMetal2", 1120.75, 46.68],
+    ["TopMetal2", 1867.92, 46.68],
+    ["TopMetal2", 2615.09, 46.68],
+    ["TopMetal2", 3362.26, 46.68],
+    ["TopMetal2", 373.58, 1926.68],
+    ["TopMetal2", 1120.75, 1926.68],
+    ["TopMetal2", 1867.92, 1926.68],
+    ["TopMetal2", 2615.09, 1926.68],
+    ["TopMetal2", 3362.26, 1926.68],
 ]
 sources.VSS = [
-    ["TopMetal2", 373.49, 26.68],
-    ["TopMetal2", 1120.46, 26.68],
-    ["TopMetal2", 1867.44, 26.68],
-    ["TopMetal2", 2614.42, 26.68],
-    ["TopMetal2", 3361.39, 26.68],
-    ["TopMetal2", 373.49, 1946.68],
-    ["TopMetal2", 1120.46, 1946.68],
-    ["TopMetal2", 1867.44, 1946.68],
-    ["TopMetal2", 2614.42, 1946.68],
-    ["TopMetal2", 3361.39, 1946.68],
+    ["TopMetal2", 373.58, 26.68],
+    ["TopMetal2", 1120.75, 26.68],
+    ["TopMetal2", 1867.92, 26.68],
+    ["TopMetal2", 2615.09, 26.68],
+    ["TopMetal2", 3362.26, 26.68],
+    ["TopMetal2", 373.58, 1946.68],
+    ["TopMetal2", 1120.75, 1946.68],
+    ["TopMetal2", 1867.92, 1946.68],
+    ["TopMetal2", 2615.09, 1946.68],
+    ["TopMetal2", 3362.26, 1946.68],
 ]
+
+# The kit's main rules only, as at a release over 10,000 cells. On the merged
+# GDS the extra rules take hours (the latch-up rule alone ran 55 minutes of
+# the first attempt). They run in the partition's sign-off, on the GDS that
+# the top places four times.
+[decks]
+extra_rules = false
