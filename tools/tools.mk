@@ -15,6 +15,7 @@ SYNTH_LOG_CHECK := grep -E 'FLOW-040|PROOF-001'
 
 # place and route; flow/flow.mk adds -threads from FLOW_THREADS
 PNR := laypnr
+PNR_VERSION := $(shell $(PNR) -version)
 FLOW_THREADS := $(PNR_THREADS)
 
 # simulation
