@@ -27,22 +27,31 @@ flow_stage = mkdir -p $(FLOW_BUILD)/$(1) && $(call flow_env,$(1)) \
 	$(PNR) -exit -no_splash -threads $(FLOW_THREADS) \
 	  -log $(FLOW_BUILD)/$(1)/$(2).log flow/$(1)/$(2).tcl
 
-# stages
-$(FLOW_BUILD)/%/2_floorplan.odb: flow/%/floorplan.tcl flow/%/setup.tcl $(FLOW_LIB)
-	$(call flow_stage,$*,floorplan)
+# Stages. The route stage also writes final.def, which sign-off reads. Each
+# stage has a stamp of the content of its inputs: its script,
+# the level's settings, the shared procedures, the stage before it and the
+# netlist, constraints and partition views that it reads. A stage is redone
+# when that content changes, not when a date does.
+FLOW_NEEDS_2_floorplan_rcu_channel := $(FLOW_NETLIST_rcu_channel)
+FLOW_NEEDS_4_place_rcu_channel := $(FLOW_SDC_rcu_channel)
+FLOW_NEEDS_2_floorplan_elnath_rcu := $(FLOW_NETLIST_elnath_rcu) $(FLOW_BUILD)/rcu_channel/rcu_channel.lef $(FLOW_MODELS)
+FLOW_NEEDS_4_place_elnath_rcu := $(FLOW_SDC_elnath_rcu) $(FLOW_MODELS)
+FLOW_NEEDS_5_cts_elnath_rcu := $(FLOW_BUILD)/rcu_channel/rcu_channel_slow.latency
 
-$(FLOW_BUILD)/%/3_pdn.odb: $(FLOW_BUILD)/%/2_floorplan.odb flow/%/pdn.tcl
-	$(call flow_stage,$*,pdn)
+# $(call flow_stage_rules,LEVEL,STAGE,SCRIPT,STAGE BEFORE,OTHER OUTPUTS)
+define flow_stage_rules
+$(FLOW_BUILD)/$(1)/$(2).sha: FORCE $(if $(4),$(FLOW_BUILD)/$(1)/$(4).odb) $(FLOW_NEEDS_$(2)_$(1))
+	@$$(call content_stamp,$$@,flow/$(1)/$(3).tcl flow/$(1)/setup.tcl $(FLOW_LIB) \
+	  $(if $(4),$(FLOW_BUILD)/$(1)/$(4).odb) $(FLOW_NEEDS_$(2)_$(1)),$$(PNR_VERSION) $(FLOW_THREADS))
 
-$(FLOW_BUILD)/%/4_place.odb: $(FLOW_BUILD)/%/3_pdn.odb flow/%/place.tcl
-	$(call flow_stage,$*,place)
-
-$(FLOW_BUILD)/%/5_cts.odb: $(FLOW_BUILD)/%/4_place.odb flow/%/cts.tcl
-	$(call flow_stage,$*,cts)
-
-# The route stage also writes final.def, which sign-off reads.
-$(FLOW_BUILD)/%/6_route.odb $(FLOW_BUILD)/%/final.def: $(FLOW_BUILD)/%/5_cts.odb flow/%/route.tcl
-	$(call flow_stage,$*,route)
+$(FLOW_BUILD)/$(1)/$(2).odb $(5) &: $(FLOW_BUILD)/$(1)/$(2).sha
+	$$(call flow_stage,$(1),$(3))
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage_rules,$(level),2_floorplan,floorplan,)) \
+	$(eval $(call flow_stage_rules,$(level),3_pdn,pdn,2_floorplan)) \
+	$(eval $(call flow_stage_rules,$(level),4_place,place,3_pdn)) \
+	$(eval $(call flow_stage_rules,$(level),5_cts,cts,4_place)) \
+	$(eval $(call flow_stage_rules,$(level),6_route,route,5_cts,$(FLOW_BUILD)/$(level)/final.def)))
 
 .PRECIOUS: $(FLOW_BUILD)/%/2_floorplan.odb $(FLOW_BUILD)/%/3_pdn.odb $(FLOW_BUILD)/%/4_place.odb \
 	$(FLOW_BUILD)/%/5_cts.odb $(FLOW_BUILD)/%/6_route.odb $(FLOW_BUILD)/%/final.def
@@ -70,14 +79,6 @@ $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.def flow/lib/gds.py
 	  -rd empty='$(FLOW_GDS_EMPTY)' > $(FLOW_BUILD)/$*/gds.log 2>&1 || { cat $(FLOW_BUILD)/$*/gds.log; exit 1; }
 	cat $(FLOW_BUILD)/$*/gds.log
 $(FLOW_BUILD)/elnath_rcu/final.gds: $(FLOW_BUILD)/rcu_channel/final.gds $(FLOW_BUILD)/rcu_channel/rcu_channel.lef
-
-# netlists and constraints of each level
-$(FLOW_BUILD)/rcu_channel/2_floorplan.odb: $(FLOW_NETLIST_rcu_channel)
-$(FLOW_BUILD)/rcu_channel/4_place.odb: $(FLOW_SDC_rcu_channel)
-$(FLOW_BUILD)/elnath_rcu/2_floorplan.odb: $(FLOW_NETLIST_elnath_rcu) \
-	$(FLOW_BUILD)/rcu_channel/rcu_channel.lef $(FLOW_MODELS)
-$(FLOW_BUILD)/elnath_rcu/4_place.odb: $(FLOW_SDC_elnath_rcu) $(FLOW_MODELS)
-$(FLOW_BUILD)/elnath_rcu/5_cts.odb: $(FLOW_BUILD)/rcu_channel/rcu_channel_slow.latency
 
 # The partition's abstract and timing models come from its routed database,
 # one corner a session.
