@@ -14,6 +14,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
 include scripts/power.mk
+include scripts/antenna.mk
 
 # hardened blocks that a level keeps as instances
 BLACKBOXES_rcu_channel :=
@@ -136,7 +137,7 @@ OWN_CHECKS := check-timebase check-scan-rcu_channel check-scan-elnath_rcu check-
 	check-gating-rcu_channel check-gating-elnath_rcu \
 	check-final-floorplan-rcu_channel check-final-floorplan-elnath_rcu \
 	check-flat-timing check-clock-tree check-power check-power-peak check-ir \
-	check-current-rcu_channel check-current-elnath_rcu
+	check-current-rcu_channel check-current-elnath_rcu check-antenna-rcu_channel check-antenna-elnath_rcu
 
 .PHONY: signoff signoff-rcu_channel signoff-elnath_rcu own-checks handoff \
 	$(foreach level,$(LEVELS),check-final-floorplan-$(level))
