@@ -200,9 +200,11 @@ proc check_layers {supply_top} {
   }
   foreach net [$::block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN} || [$net getWire] eq "NULL"} continue
-    foreach shape [odb::getWireShapes [$net getWire]] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > [routing_level Metal5]} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > [routing_level Metal5]} {
         lappend above [$net getName]
         break
       }
@@ -252,7 +254,8 @@ proc cells_in {xl yl xh yh} {
 proc cell_area_in {xl yl xh yh} {
   set area 0.0
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *fill* [$master getName]] || [string match *decap* [$master getName]]} continue
     set box [$inst getBBox]
     set dx [expr {min([$box xMax], $xh) - max([$box xMin], $xl)}]
     set dy [expr {min([$box yMax], $yh) - max([$box yMin], $yl)}]
