@@ -153,33 +153,27 @@ workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
 sources.VDD = [
-    ["TopMetal2", 373.58, 46.68],
-    ["TopMetal2", 1120.75, 46.68],
-    ["TopMetal2", 1867.92, 46.68],
-    ["TopMetal2", 2615.09, 46.68],
-    ["TopMetal2", 3362.26, 46.68],
-    ["TopMetal2", 373.58, 1926.68],
-    ["TopMetal2", 1120.75, 1926.68],
-    ["TopMetal2", 1867.92, 1926.68],
-    ["TopMetal2", 2615.09, 1926.68],
-    ["TopMetal2", 3362.26, 1926.68],
+    ["TopMetal2", 373.58, 44.14],
+    ["TopMetal2", 1120.75, 44.14],
+    ["TopMetal2", 1867.92, 44.14],
+    ["TopMetal2", 2615.08, 44.14],
+    ["TopMetal2", 3362.25, 44.14],
+    ["TopMetal2", 373.58, 1964.14],
+    ["TopMetal2", 1120.75, 1964.14],
+    ["TopMetal2", 1867.92, 1964.14],
+    ["TopMetal2", 2615.08, 1964.14],
+    ["TopMetal2", 3362.25, 1964.14],
 ]
 sources.VSS = [
-    ["TopMetal2", 373.58, 26.68],
-    ["TopMetal2", 1120.75, 26.68],
-    ["TopMetal2", 1867.92, 26.68],
-    ["TopMetal2", 2615.09, 26.68],
-    ["TopMetal2", 3362.26, 26.68],
-    ["TopMetal2", 373.58, 1946.68],
-    ["TopMetal2", 1120.75, 1946.68],
-    ["TopMetal2", 1867.92, 1946.68],
-    ["TopMetal2", 2615.09, 1946.68],
-    ["TopMetal2", 3362.26, 1946.68],
+    ["TopMetal2", 373.58, 24.14],
+    ["TopMetal2", 1120.75, 24.14],
+    ["TopMetal2", 1867.92, 24.14],
+    ["TopMetal2", 2615.08, 24.14],
+    ["TopMetal2", 3362.25, 24.14],
+    ["TopMetal2", 373.58, 1944.14],
+    ["TopMetal2", 1120.75, 1944.14],
+    ["TopMetal2", 1867.92, 1944.14],
+    ["TopMetal2", 2615.08, 1944.14],
+    ["TopMetal2", 3362.25, 1944.14],
 ]
 
-# The kit's main rules only, as at a release over 10,000 cells. On the merged
-# GDS the extra rules take hours (the latch-up rule alone ran 55 minutes of
-# the first attempt). They run in the partition's sign-off, on the GDS that
-# the top places four times.
-[decks]
-extra_rules = false
