@@ -34,12 +34,14 @@ SIGNOFF_CORES := 4
 all: synth
 
 # A stamp holds a hash of the content of its inputs and of the words given,
-# and is rewritten only when that hash changes. Stages that depend on a stamp
-# are therefore redone when their inputs change, not when their dates do.
+# and is rewritten only when that hash changes. Stages that depend on a
+# stamp are therefore redone when their inputs change, not when their dates
+# do. Each writer has a temporary file of its own, so that makes running side
+# by side can share a stamp.
 # $(call content_stamp,STAMP,FILES,WORDS)
 content_stamp = mkdir -p $(dir $(1)) && \
-	{ echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new && \
-	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	{ echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new.$$$$ && \
+	if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 
 # RTL files of a level, as its design file lists them
 design_files = $(if $(wildcard $(DESIGNS)/$(1).json),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json),$(error $(DESIGNS)/$(1).json is missing))
@@ -125,43 +127,55 @@ $(BUILD)/rcu_channel/equiv_placed.pass: $(BUILD)/rcu_channel/4_place.odb $(BUILD
 .PHONY: equiv-placed-rcu_channel
 equiv-placed-rcu_channel: $(BUILD)/rcu_channel/equiv_placed.pass
 
-# Sign-off of both levels from their sources. Each level is built to GDS,
-# the partition is signed off first and the top after it, since the top's
-# LVS takes the partition from the partition's passing run. The project's own
-# checks then read the final layouts and sign-off's outputs. SIGNOFF_FLAGS
-# can add --record. A failed check stops nothing else, and the target fails
-# at the end if any did.
+# Sign-off of both levels from their sources. Both levels are built to GDS
+# first. The partition is then signed off and the top after it, since the
+# top's LVS takes the partition from the partition's passing run. Beside
+# them run the project's own checks that read only the layouts; the checks
+# that read sign-off's netlists, parasitics and currents follow at the end.
+# A "+" joins checks that share build steps into one group, run in order.
+# SIGNOFF_FLAGS can add --record. A failed check stops nothing else, and the
+# target fails at the end if any did.
+comma := ,
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff/signoff.txt
-OWN_CHECKS := check-timebase check-scan-rcu_channel check-scan-elnath_rcu check-xprop \
-	check-gating-rcu_channel check-gating-elnath_rcu \
-	check-final-floorplan-rcu_channel check-final-floorplan-elnath_rcu \
-	check-flat-timing check-clock-tree check-power check-power-peak check-ir \
-	check-current-rcu_channel check-current-elnath_rcu check-antenna-rcu_channel check-antenna-elnath_rcu
+OWN_LAYOUT_CHECKS := check-timebase \
+	check-scan-rcu_channel+check-scan-elnath_rcu+check-xprop+check-gating-rcu_channel+check-gating-elnath_rcu \
+	check-final-floorplan-rcu_channel+check-final-floorplan-elnath_rcu \
+	check-antenna-rcu_channel+check-antenna-elnath_rcu
+OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree check-power+check-power-peak \
+	check-ir+check-current-rcu_channel+check-current-elnath_rcu
 
-.PHONY: signoff signoff-rcu_channel signoff-elnath_rcu own-checks handoff \
+.PHONY: signoff signoff-levels signoff-rcu_channel signoff-elnath_rcu own-layout-checks own-signoff-checks handoff \
 	$(foreach level,$(LEVELS),check-final-floorplan-$(level))
 signoff:
 	@mkdir -p $(BUILD)/signoff; rm -f $(SIGNOFF_LOG); status=0; \
-	$(MAKE) --no-print-directory signoff-elnath_rcu || status=1; \
-	$(MAKE) --no-print-directory --keep-going own-checks || status=1; \
+	$(MAKE) --no-print-directory final-rcu_channel views final-elnath_rcu || exit 1; \
+	$(MAKE) --no-print-directory --keep-going -j 3 signoff-levels own-layout-checks || status=1; \
+	$(MAKE) --no-print-directory --keep-going -j 3 own-signoff-checks || status=1; \
 	echo "own checks: $$(grep -c ' passed$$' $(SIGNOFF_LOG)) passed, $$(grep -c ' FAILED$$' $(SIGNOFF_LOG)) failed"; \
 	cat $(SIGNOFF_LOG); exit $$status
 
+signoff-levels: signoff-elnath_rcu
+
 signoff-rcu_channel: final-rcu_channel views
-	$(SIGNOFF) run signoff/rcu_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/rcu_channel.txt
-	@printf 'sign-off rcu_channel: %s\n' "$$(tail -1 $(BUILD)/signoff/rcu_channel.txt)" >> $(SIGNOFF_LOG)
+	@mkdir -p $(BUILD)/signoff
+	set -o pipefail; $(SIGNOFF) run signoff/rcu_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  | tee $(BUILD)/signoff/rcu_channel.txt; status=$$?; \
+	printf 'sign-off rcu_channel: %s\n' "$$(tail -1 $(BUILD)/signoff/rcu_channel.txt)" >> $(SIGNOFF_LOG); exit $$status
 
 signoff-elnath_rcu: signoff-rcu_channel final-elnath_rcu
-	$(SIGNOFF) run signoff/elnath_rcu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff/elnath_rcu.txt
-	@printf 'sign-off elnath_rcu: %s\n' "$$(tail -1 $(BUILD)/signoff/elnath_rcu.txt)" >> $(SIGNOFF_LOG)
+	set -o pipefail; $(SIGNOFF) run signoff/elnath_rcu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  | tee $(BUILD)/signoff/elnath_rcu.txt; status=$$?; \
+	printf 'sign-off elnath_rcu: %s\n' "$$(tail -1 $(BUILD)/signoff/elnath_rcu.txt)" >> $(SIGNOFF_LOG); exit $$status
 
-own-checks: $(addprefix own-,$(OWN_CHECKS))
+own-layout-checks: $(addprefix own-,$(OWN_LAYOUT_CHECKS))
+own-signoff-checks: $(addprefix own-,$(OWN_SIGNOFF_CHECKS))
 own-%:
-	@if $(MAKE) --no-print-directory $* > $(BUILD)/signoff/$*.log 2>&1; then \
-	  echo "own check $* passed" | tee -a $(SIGNOFF_LOG); \
+	@mkdir -p $(BUILD)/signoff; \
+	if $(MAKE) --no-print-directory $(subst +, ,$*) > $(BUILD)/signoff/$*.log 2>&1; then \
+	  echo "own check $(subst +,$(comma) ,$*) passed" | tee -a $(SIGNOFF_LOG); \
 	else \
-	  echo "own check $* FAILED" | tee -a $(SIGNOFF_LOG); tail -n 20 $(BUILD)/signoff/$*.log; exit 1; \
+	  echo "own check $(subst +,$(comma) ,$*) FAILED" | tee -a $(SIGNOFF_LOG); tail -n 20 $(BUILD)/signoff/$*.log; exit 1; \
 	fi
 
 # utilization and channels of the final layout
