@@ -196,6 +196,8 @@ $(HANDOFF)/%/extracted.max.spef $(HANDOFF)/%/extracted.nom.spef $(HANDOFF)/%/ext
 	  -log $(HANDOFF)/$*/extract.log scripts/flat_extract.tcl > /dev/null
 	for rc in max nom min; do mv $(HANDOFF)/$*/extracted.$$rc $(HANDOFF)/$*/extracted.$$rc.spef; done
 
+.PRECIOUS: $(HANDOFF)/%/extracted.max.spef $(HANDOFF)/%/extracted.nom.spef $(HANDOFF)/%/extracted.min.spef
+
 $(HANDOFF)/%/views.txt: final-% $(HANDOFF)/%/extracted.max.spef
 	mkdir -p $(HANDOFF)/$*/views && cd $(HANDOFF)/$*/views && rm -f *
 	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/views/$*.gds
