@@ -71,6 +71,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=resets +seed=3",
+      "+test=resets +seed=4 +verilator+rand+reset+2",
       "+test=bins",
       "+test=frames",
       "+test=saturate",

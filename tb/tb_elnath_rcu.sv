@@ -1888,14 +1888,14 @@ module tb_elnath_rcu;
     one_bank_queue_frame(6);
   endtask
 
-  // Spikes of one-hypothesis photons; a spike at bin x makes a peak at x - 1,
-  // and spikes at x and x + 2 make two peaks in one aligned group of four bins.
-  // Pattern 0 inserts D, then C and B together, then A: moves 0 to 2, 0 to 1,
-  // 1 to 2 and 2 to 3. Pattern 1 inserts C, D, then A and B together: moves 0
-  // to 2 and 1 to 3.
+  // Spikes of one-hypothesis photons; a spike at bin x makes a peak at x - 1.
+  // The sweep merges the peaks of bins 8w - 2 to 8w + 1 together, so spikes at
+  // 8w - 1 and 8w + 1 put two peaks into the list at once. Pattern 0 inserts
+  // D, then C and B together, then A: moves 0 to 2, 0 to 1, 1 to 2 and 2 to 3.
+  // Pattern 1 inserts C, D, then A and B together: moves 0 to 2 and 1 to 3.
   task automatic peak_order_frame(int reports, int swap);
     int unsigned e;
-    int unsigned spike[2][5] = '{'{301, 601, 603, 1001, 0}, '{401, 801, 1201, 1203, 0}};
+    int unsigned spike[2][5] = '{'{301, 599, 601, 1001, 0}, '{401, 801, 1199, 1201, 0}};
     int          count[2][5] = '{'{5, 6, 3, 12, 0}, '{7, 5, 9, 4, 0}};
     configure(4000, 300, 0, 2, 0);
     start_frames(4'b1111);
@@ -2057,6 +2057,27 @@ module tb_elnath_rcu;
     $display("channel 0 peaks: %0d at %0d, %0d at %0d, %0d at %0d, %0d at %0d", received[0][0].sum, received[0][0].bin,
              received[0][1].sum, received[0][1].bin, received[0][2].sum, received[0][2].bin, received[0][3].sum, received[0][3].bin);
     check_register_map();
+
+    // Spikes at bins 1403 and 1405 make peaks at 1402 and 1404, which the
+    // sweep merges into the list together. The second one's sum has bit 14
+    // set, and this frame has no other photons near them.
+    stop_frames();
+    configure(130000, 47, 16'h3F, 1100, 0);
+    start_frames(4'b0001);
+    wait_frame_emissions(6, 130000);
+    target_range[0] = 1405;
+    traffic[0]      = TARGET;
+    while (model.hist[0][1405] < 16000 && model.open) @(tick);
+    target_range[0] = 1403;
+    while (model.hist[0][1403] < 1500 && model.open) @(tick);
+    traffic[0] = OFF;
+    wait_reports(2, 130000);
+    if (received[0][0].bin != 1404 || received[0][0].sum < 16384 || received[0][1].bin != 1402) begin
+      fail($sformatf("the merged pair is not the two largest peaks (sum %0d at bin %0d, sum %0d at bin %0d)",
+                     received[0][0].sum, received[0][0].bin, received[0][1].sum, received[0][1].bin));
+    end
+    check_counters(0);
+    check_peak_registers(0);
   endtask
 
   // -------------------------------------------------------------------------
@@ -2188,6 +2209,10 @@ module tb_elnath_rcu;
     $display("%0d frames, %0d reports, %0d dropped, %0d delayed starts", frames_seen, headers, frames_seen - headers, value[15:0]);
     stop_frames();
     for (int ch = 0; ch < 4; ch++) check_counters(ch);
+
+    // channel 3 alone, so its first peak word is offered while the merger waits for it
+    pt_ready_percent = 100;
+    run_checked_frame(4'b1000, 8);
   endtask
 
   // -------------------------------------------------------------------------
