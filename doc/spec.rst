@@ -936,3 +936,18 @@ other three stopped. If C is one channel at full load, T the top and L a
 stopped channel's leakage, the one-channel target reads C + T + 3L <= 0.4 (4C +
 T), which is T <= C - 5L. The top must therefore stay well under one channel's
 power.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4b2c734, the last RTL change, which made the sweep
+take one word every three cycles after the power check found the sweep above
+full load (design review R8). Every later sign-off run has used that RTL. From
+the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and the change records that reason in its commit message and in
+the run records. Layout, constraints, testbench and scripts may still change.
+
+The partition outline was set from the first routed layout, where the cells
+came to 52.9% of the core against the planned 53%. It is 1,422.72 by
+956.34 um (1,360,604 um2), and the partition's sign-off configuration holds it
+as a goal on ``die_area_um2``.
