@@ -134,5 +134,53 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 8,616
      - 138,058
 
+   * - :doc:`second_signoff`, whole run
+     - 71c00bc
+     - ``rcu_channel``
+     - signed off
+     - +0.566
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 18,119
+     - 317,409
+
+   * - :doc:`second_signoff`, whole run
+     - 71c00bc
+     - ``elnath_rcu``
+     - all but DRC pass
+     - +1.062
+     - 0
+     - +0.067
+     - 0
+     - 66 markers, 2 rules
+     - 8,751
+     - 139,714
+
+   * - :doc:`second_signoff`, final whole run
+     - c0dd1df
+     - ``rcu_channel``
+     - signed off
+     - +0.566
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 18,119
+     - 317,409
+
+   * - :doc:`second_signoff`, final whole run
+     - c0dd1df
+     - ``elnath_rcu``
+     - signed off
+     - +1.003
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 8,749
+     - 139,360
+
 Rows marked "whole run" carry the sign-off command's figures; the others the
 flow's own timing. The top's cells include its 732 antenna diodes.
