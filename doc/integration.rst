@@ -18,10 +18,10 @@ chip's clock tree must therefore deliver ``clk`` to the registers that talk to
 the block (the TDC array's link registers, the packet interface and the laser
 driver) with the same latency as the block's own registers. The planned figure
 is about 3.7 ns before derates (0.6 ns to the root, 0.9 ns through the root
-gate and trunk, 2.2 ns inside the channel). On the routed layout of commit
-4b2c734 the mean arrival of ``clk`` at the block's registers, late and with
-5% derates, measured from the ``clk`` pin through the hierarchy by the flat
-timing script, is:
+gate and trunk, 2.2 ns inside the channel). On the signed-off layout of
+commit c0dd1df the mean arrival of ``clk`` at the block's registers, late and
+with 5% derates, measured from the ``clk`` pin through the hierarchy by the
+flat timing script, is:
 
 .. list-table::
    :header-rows: 1
@@ -31,21 +31,21 @@ timing script, is:
      - Earliest (ns)
      - Latest (ns)
    * - slow, 1.08 V, 125 C
-     - 3.57
-     - 3.45
-     - 3.76
+     - 3.34
+     - 3.25
+     - 3.49
    * - typical, 1.2 V, 25 C
-     - 2.26
-     - 2.19
-     - 2.38
+     - 2.12
+     - 2.06
+     - 2.21
    * - fast, 1.32 V, -40 C
-     - 1.52
-     - 1.47
-     - 1.63
+     - 1.43
+     - 1.38
+     - 1.53
 
-These figures change with each layout until the design is signed off.
-The same holds for ``reg_clk`` with the block's small ``reg_clk`` tree, where
-the 20 ns budgets leave plenty of slack, and for ``scan_clk`` in shift mode.
+A new layout of the block changes these figures, and the notes then give the
+new ones. The same requirement holds for ``reg_clk``, whose small tree and
+20 ns budgets leave plenty of slack, and for ``scan_clk`` in shift mode.
 
 If the outside registers were clocked with no latency instead, the block's
 outputs would reach them about 3.7 ns later in the cycle (up to 4.9 ns with
