@@ -237,3 +237,15 @@ The own checks on the same layouts:
 .. image:: elnath_rcu_routed.png
 
 .. image:: rcu_channel_routed.png
+
+Rebuild from a clean checkout
+-----------------------------
+
+A fresh clone of commit d157ebb, with an empty build folder and an empty
+HOME, ran ``make signoff`` in 52 minutes: synthesis, both flows to GDS, both
+sign-off runs and the own checks. Its layouts gave the same figures, so the
+record check, which compares them with ``runs/signoff.csv``, passed too::
+
+    sign-off rcu_channel: SIGNOFF PASS rcu_channel: 31 passed; not applicable: frozen, rebuilt, levels
+    sign-off elnath_rcu: SIGNOFF PASS elnath_rcu: 32 passed; not applicable: frozen, rebuilt
+    own checks: 7 passed, 0 failed
