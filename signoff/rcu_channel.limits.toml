@@ -22,3 +22,8 @@ uncertainty_ns = [0.05, 0.22]
 name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
+
+# outline at RTL freeze: 1,422.72 x 956.34 um, the 3:2 partition at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1360605

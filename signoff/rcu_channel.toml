@@ -96,12 +96,6 @@ what = "unread_input"
 names = ["rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"]
 reason = "no channel register is wider than 18 bits; the internal bus is 32 bits wide for reads"
 
-# Outline fixed from the first routed layout, which came to 52.9% of the
-# core against the planned 53%
-[[goal]]
-figure = "die_area_um2"
-max = 1360605
-
 # project faults
 [[fault]]
 patch = "tests/faults/bist_stuck_bit.patch"
