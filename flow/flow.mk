@@ -11,7 +11,8 @@ FLOW_NETLIST_elnath_rcu ?= build/elnath_rcu/synth/elnath_rcu.v
 FLOW_SDC_rcu_channel ?= constraints/rcu_channel.sdc
 FLOW_SDC_elnath_rcu ?= constraints/elnath_rcu.sdc
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+FLOW_ECO_LIB := flow/lib/eco.tcl flow/lib/extract.tcl
+FLOW_LIB := $(filter-out $(FLOW_ECO_LIB),$(wildcard flow/lib/*.tcl))
 FLOW_CORNERS := slow typ fast
 FLOW_MODELS := $(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/rcu_channel/rcu_channel_$(corner).lib)
 
@@ -27,7 +28,7 @@ flow_stage = mkdir -p $(FLOW_BUILD)/$(1) && $(call flow_env,$(1)) \
 	$(PNR) -exit -no_splash -threads $(FLOW_THREADS) \
 	  -log $(FLOW_BUILD)/$(1)/$(2).log flow/$(1)/$(2).tcl
 
-# Stages. The route stage also writes final.def, which sign-off reads. Each
+# Stages. Each
 # stage has a stamp of the content of its inputs: its script,
 # the level's settings, the shared procedures, the stage before it and the
 # netlist, constraints and partition views that it reads. A stage is redone
@@ -47,14 +48,32 @@ $(FLOW_BUILD)/$(1)/$(2).sha: FORCE $(if $(4),$(FLOW_BUILD)/$(1)/$(4).odb) $(FLOW
 $(FLOW_BUILD)/$(1)/$(2).odb $(5) &: $(FLOW_BUILD)/$(1)/$(2).sha
 	$$(call flow_stage,$(1),$(3))
 endef
+# The ECO stage works on the routed database in two sessions: the first
+# extracts its parasitics at the slow and fast corners, the second repairs
+# and routes again. It writes the final database, DEF and netlist, from
+# which the GDS, the views and sign-off are made.
+define eco_stage_rules
+$(FLOW_BUILD)/$(1)/7_eco.sha: FORCE $(FLOW_BUILD)/$(1)/6_route.odb
+	@$$(call content_stamp,$$@,flow/$(1)/eco.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $(FLOW_ECO_LIB) \
+	  $(FLOW_BUILD)/$(1)/6_route.odb,$$(PNR_VERSION) $(FLOW_THREADS))
+
+$(FLOW_BUILD)/$(1)/7_eco.odb $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v &: \
+		$(FLOW_BUILD)/$(1)/7_eco.sha
+	$(call flow_env,$(1)) $(PNR) -exit -no_splash -threads $(FLOW_THREADS) \
+	  -log $(FLOW_BUILD)/$(1)/extract.log flow/lib/extract.tcl
+	$$(call flow_stage,$(1),eco)
+endef
+
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage_rules,$(level),2_floorplan,floorplan,)) \
 	$(eval $(call flow_stage_rules,$(level),3_pdn,pdn,2_floorplan)) \
 	$(eval $(call flow_stage_rules,$(level),4_place,place,3_pdn)) \
 	$(eval $(call flow_stage_rules,$(level),5_cts,cts,4_place)) \
-	$(eval $(call flow_stage_rules,$(level),6_route,route,5_cts,$(FLOW_BUILD)/$(level)/final.def)))
+	$(eval $(call flow_stage_rules,$(level),6_route,route,5_cts)) \
+	$(eval $(call eco_stage_rules,$(level))))
 
 .PRECIOUS: $(FLOW_BUILD)/%/2_floorplan.odb $(FLOW_BUILD)/%/3_pdn.odb $(FLOW_BUILD)/%/4_place.odb \
-	$(FLOW_BUILD)/%/5_cts.odb $(FLOW_BUILD)/%/6_route.odb $(FLOW_BUILD)/%/final.def
+	$(FLOW_BUILD)/%/5_cts.odb $(FLOW_BUILD)/%/6_route.odb $(FLOW_BUILD)/%/7_eco.odb \
+	$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v
 
 # GDS: the routed DEF with the layouts of the kit's cells and SRAMs, and at
 # the top the partition's own GDS
@@ -80,13 +99,13 @@ $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.def flow/lib/gds.py
 	cat $(FLOW_BUILD)/$*/gds.log
 $(FLOW_BUILD)/elnath_rcu/final.gds: $(FLOW_BUILD)/rcu_channel/final.gds $(FLOW_BUILD)/rcu_channel/rcu_channel.lef
 
-# The partition's abstract and timing models come from its routed database,
+# The partition's abstract and timing models come from its final database,
 # one corner a session.
-$(FLOW_BUILD)/rcu_channel/rcu_channel.lef: $(FLOW_BUILD)/rcu_channel/6_route.odb flow/rcu_channel/abstract.tcl
+$(FLOW_BUILD)/rcu_channel/rcu_channel.lef: $(FLOW_BUILD)/rcu_channel/final.odb flow/rcu_channel/abstract.tcl
 	$(call flow_stage,rcu_channel,abstract)
 
 $(FLOW_BUILD)/rcu_channel/rcu_channel_%.lib $(FLOW_BUILD)/rcu_channel/rcu_channel_%.latency: \
-		$(FLOW_BUILD)/rcu_channel/6_route.odb \
+		$(FLOW_BUILD)/rcu_channel/final.odb \
 		flow/rcu_channel/timing_model.tcl $(FLOW_SDC_rcu_channel)
 	$(call flow_env,rcu_channel) FLOW_CORNER=$* \
 	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) \
@@ -97,8 +116,8 @@ $(FLOW_BUILD)/%/4_place.png: $(FLOW_BUILD)/%/4_place.odb flow/lib/picture.tcl
 	$(call flow_env,$*) FLOW_STAGE=4_place QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) flow/lib/picture.tcl
 
-$(FLOW_BUILD)/%/6_route.png: $(FLOW_BUILD)/%/6_route.odb flow/lib/picture.tcl
-	$(call flow_env,$*) FLOW_STAGE=6_route QT_QPA_PLATFORM=offscreen \
+$(FLOW_BUILD)/%/7_eco.png: $(FLOW_BUILD)/%/7_eco.odb flow/lib/picture.tcl
+	$(call flow_env,$*) FLOW_STAGE=7_eco QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) flow/lib/picture.tcl
 
 # Floorplan and scan check of the placed level; CHECK_DEF=FILE checks another DEF.
@@ -109,16 +128,19 @@ $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level)): check-floorplan-%: \
 
 .PHONY: $(foreach level,$(FLOW_LEVELS), \
 	floorplan-$(level) pdn-$(level) place-$(level) cts-$(level) route-$(level) gds-$(level) final-$(level) \
-	picture-$(level) route-picture-$(level) check-floorplan-$(level)) \
+	picture-$(level) route-picture-$(level) eco-$(level) final-picture-$(level) check-floorplan-$(level)) \
 	abstract-rcu_channel views
 $(foreach level,$(FLOW_LEVELS),floorplan-$(level)): floorplan-%: $(FLOW_BUILD)/%/2_floorplan.odb
 $(foreach level,$(FLOW_LEVELS),pdn-$(level)): pdn-%: $(FLOW_BUILD)/%/3_pdn.odb
 $(foreach level,$(FLOW_LEVELS),place-$(level)): place-%: $(FLOW_BUILD)/%/4_place.odb
 $(foreach level,$(FLOW_LEVELS),cts-$(level)): cts-%: $(FLOW_BUILD)/%/5_cts.odb
 $(foreach level,$(FLOW_LEVELS),route-$(level)): route-%: $(FLOW_BUILD)/%/6_route.odb
+$(foreach level,$(FLOW_LEVELS),eco-$(level)): eco-%: $(FLOW_BUILD)/%/final.odb
 $(foreach level,$(FLOW_LEVELS),gds-$(level)): gds-%: $(FLOW_BUILD)/%/final.gds
-$(foreach level,$(FLOW_LEVELS),final-$(level)): final-%: $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.gds
+$(foreach level,$(FLOW_LEVELS),final-$(level)): final-%: $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.def \
+	$(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.gds
 $(foreach level,$(FLOW_LEVELS),picture-$(level)): picture-%: $(FLOW_BUILD)/%/4_place.png
 $(foreach level,$(FLOW_LEVELS),route-picture-$(level)): route-picture-%: $(FLOW_BUILD)/%/6_route.png
+$(foreach level,$(FLOW_LEVELS),final-picture-$(level)): final-picture-%: $(FLOW_BUILD)/%/7_eco.png
 abstract-rcu_channel views: $(FLOW_BUILD)/rcu_channel/rcu_channel.lef $(FLOW_MODELS) \
 	$(FLOW_BUILD)/rcu_channel/rcu_channel_slow.latency

@@ -9,8 +9,8 @@ TCLSH ?= tclsh
 
 # Final netlists; a stage's netlist can stand in on the command line, for
 # example CHECK_NETLIST_rcu_channel=build/rcu_channel/4_place.v.
-CHECK_NETLIST_rcu_channel ?= $(BUILD)/rcu_channel/6_route.v
-CHECK_NETLIST_elnath_rcu ?= $(BUILD)/elnath_rcu/6_route.v
+CHECK_NETLIST_rcu_channel ?= $(BUILD)/rcu_channel/final.v
+CHECK_NETLIST_elnath_rcu ?= $(BUILD)/elnath_rcu/final.v
 CHECK_CHAINS_rcu_channel ?= $(BUILD)/rcu_channel/scan_chains.txt
 CHECK_CHAINS_elnath_rcu ?= $(BUILD)/elnath_rcu/scan_chains.txt
 

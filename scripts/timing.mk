@@ -42,7 +42,7 @@ flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(FLAT_PVT_$(2)).spef
 $(foreach level,$(FLAT_LEVELS),$(eval FLAT_LAYOUT_$(level) := $(call flat_netlist,$(level)) \
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(level),$(corner)))))
 else ifeq ($(FLAT_SOURCE),flow)
-flat_netlist = $(BUILD)/$(1)/6_route.v
+flat_netlist = $(BUILD)/$(1)/final.v
 flat_spef = $(FLAT)/$(1)/extracted.$(FLAT_RC_$(2)).spef
 $(foreach level,$(FLAT_LEVELS),$(eval FLAT_LAYOUT_$(level) := $(call flat_netlist,$(level)) $(BUILD)/$(level)/final.def))
 $(foreach level,$(FLAT_LEVELS),$(eval FLAT_EXTRACTED_$(level) := $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(level),$(corner)))))

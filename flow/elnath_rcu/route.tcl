@@ -112,7 +112,6 @@ puts "route: $antennas antenna violations, $wiring wiring faults"
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 save_stage 6_route
-write_def $results/final.def
 write_verilog $results/6_route.v
 
 # timing on extracted wires

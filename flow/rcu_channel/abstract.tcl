@@ -1,6 +1,6 @@
 # Abstract of the routed partition, for the top
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 6_route
+load_stage 7_eco
 set block [ord::get_db_block]
 
 # The partition routes its own signals on Metal1 to Metal5, so the top may

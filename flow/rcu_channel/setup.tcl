@@ -99,3 +99,10 @@ set route_time_limit 5400
 # Fill cells only: the kit's decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rc_rules $platform/rcx_patterns.rules
+
+# ECO on the routed database. Hold is repaired to 0.12 ns at the fast corner
+# on the flow's extraction, which leaves 0.1 ns at sign-off. Antennas are
+# repaired to 20% under the limit, for 10% under it by the stricter deck.
+set eco_hold_margin 0.12
+set eco_antenna_margin 20
+set eco_antenna_rounds 3

@@ -6,7 +6,7 @@ set corner $::env(FLOW_CORNER)
 # corner's clock-to-output. The model is written without the input driver,
 # whose delay the top's own cells carry. The merged mode keeps the scan arcs,
 # which the functional mode's case analysis would drop.
-load_stage 6_route $corner
+load_stage 7_eco $corner
 set ::env(SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
 read_constraints flow
