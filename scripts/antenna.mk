@@ -18,17 +18,23 @@ antenna_gds = $(or $(ANTENNA_GDS),$(BUILD)/$(1)/final.gds)
 # 20,000. A partition pin whose driver is reached only through the top's
 # wiring therefore passes. The copy counts a layer's area wherever no
 # diffusion is joined at or below that layer, and holds every gate to the
-# limits without a diode. Each edit must match once, or the copy would be
+# limits without a diode. The ratio limits Ant.a to Ant.f are then taken
+# at ANTENNA_LIMIT_SHARE of the kit's, so that a pass leaves that margin on
+# every net. Each edit must match as often as planned, or the copy would be
 # the kit's deck again.
+ANTENNA_LIMIT_SHARE := 0.9
 $(ANTENNA_DECK): $(ANTENNA_KIT_DECKS)/antenna.drc scripts/antenna.mk
 	mkdir -p $(@D)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s/drc_rules\['Ant_\([a-f]\)'\]\.to_f/(drc_rules['Ant_\1'].to_f * $(ANTENNA_LIMIT_SHARE))/" \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" $< > $@.new
 	for edit in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' \
 	    "script_dir = '$(ANTENNA_KIT_DECKS)'"; do \
 	  if [ "$$(grep -cF -- "$$edit" $<)" != 0 ] || [ "$$(grep -cF -- "$$edit" $@.new)" != 1 ]; then \
 	    echo "FAIL: edit of $< did not give exactly one '$$edit'"; rm -f $@.new; exit 1; fi; \
 	done
+	if [ "$$(grep -c "to_f \* $(ANTENNA_LIMIT_SHARE))" $@.new)" != 6 ]; then \
+	  echo "FAIL: edit of $< did not scale the six ratio limits"; rm -f $@.new; exit 1; fi
 	mv $@.new $@
 
 # Runs the deck on a copy of the layout and writes DIR/antenna.rpt, which
@@ -63,8 +69,8 @@ check-antenna-bad: $(ANTENNA_DECK) tests/cases/antenna_bad.py
 	status=$$?; \
 	report=$(ANTENNA_BAD)/run/antenna.rpt; \
 	if [ $$status = 1 ] && grep -qE '^FAIL: [1-9][0-9]* antenna markers$$' $$report && \
-	    grep -qE '^Ant\.b_Metal2 +[0-9.]+ +200 +0\.500 +0\.250 +antenna_bad$$' $$report && \
-	    grep -qE '^Ant\.b_Metal2 +[0-9.]+ +200 +9\.500 +20\.250 +antenna_bad$$' $$report; then \
+	    grep -qE '^Ant\.b_Metal2 +[0-9.]+ +180 +0\.500 +0\.250 +antenna_bad$$' $$report && \
+	    grep -qE '^Ant\.b_Metal2 +[0-9.]+ +180 +9\.500 +20\.250 +antenna_bad$$' $$report; then \
 	  echo "PASS: the check fails both gates of antenna_bad"; \
 	else \
 	  echo "FAIL: expected Ant.b_Metal2 markers on both gates of antenna_bad, the check exited $$status"; exit 1; \
