@@ -4,10 +4,91 @@ Elnath-RCU integration notes
 Elnath-RCU sits between the SPAD TDC array and the point-cloud packet
 interface. It takes four timestamp links, fires the laser through
 ``laser_trig``, and sends point records once a frame. The chip sees one hard
-macro of about 3,820 x 2,040 um, delivered as GDS, LEF, Liberty timing
-models, a netlist, SPEF and the SDC. Ports, formats and registers are given in
-the interface specification (Elnath-RCU interface).
-These notes cover what the chip around the block must do.
+macro of 3,735.84 x 1,988.28 um, the die area of the top's final DEF.
+``make handoff`` writes its views (GDS, netlist, SPEF at three corners, the
+SDC, and the abstract and timing models). Ports, formats and registers are
+given in the interface specification (Elnath-RCU interface). These notes cover
+what the chip around the block must do.
+
+Unless a figure names another run, the layout figures come from the
+signed-off layout of commit c0dd1df: the top's final DEF (SHA-256 eaca23b2...)
+and GDS (7ca988b2...) and the partition's GDS (ba41979b...) and abstract
+(aa68ae1e...), which are the inputs that its sign-off report lists.
+
+Outline and pins
+----------------
+
+The block is four copies of the channel partition ``rcu_channel`` around a
+vertical spine that holds the top's own logic and its two point buffer SRAMs.
+The spine runs from x = 1,442.88 to 2,292.96 um, and every signal pin of the
+block sits on the spine's stretch of the north or south edge, so the chip's
+wiring to the block converges on the middle of those two edges.
+
+Every signal pin is a 0.2 x 0.72 um Metal2 rectangle on the die edge, with
+0.96 um between neighbours and bit 0 at the west end of its bus. The table
+gives the pin centres from the top's final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - x (um)
+   * - ``ts0_data[31:0]``, ``ts0_ready``, ``ts0_valid``
+     - north
+     - 1,460.64 to 1,492.32
+   * - ``laser_trig``, ``reg_ack``, ``reg_addr[7:0]``, ``reg_clk``, ``reg_rdata[31:0]``, ``reg_req``, ``reg_rst_n``, ``reg_wdata[31:0]``, ``reg_we``, ``tb_zero``
+     - north
+     - 1,821.60 to 1,896.48
+   * - ``ts1_data[31:0]``, ``ts1_ready``, ``ts1_valid``
+     - north
+     - 2,244.00 to 2,275.68
+   * - ``ts2_data[31:0]``, ``ts2_ready``, ``ts2_valid``
+     - south
+     - 1,460.64 to 1,492.32
+   * - ``pt_data[63:0]``, ``pt_ready``, ``pt_valid``
+     - south
+     - 1,795.68 to 1,858.08
+   * - ``clk``, ``rst_n``, ``scan_clk``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``, ``test_mode``
+     - south
+     - 1,890.72 to 1,932.96
+   * - ``ts3_data[31:0]``, ``ts3_ready``, ``ts3_valid``
+     - south
+     - 2,244.00 to 2,275.68
+
+Within each group the pins run from west to east in the order listed. ``VDD`` and
+``VSS`` are the TopMetal2 supply taps given under Supply.
+
+The signals route on Metal2 to Metal5 over the whole die, and the grid takes
+TopMetal1 and TopMetal2, so no layer over the block is free for the chip's
+wiring.
+
+The partitions are placed as follows. Their own pins are Metal3 rectangles on
+the edge that faces the spine, and the chip never connects to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Origin (um)
+     - Orientation
+   * - ``u_chan0``
+     - north-west
+     - 20.16, 1,009.26
+     - R0
+   * - ``u_chan1``
+     - north-east
+     - 2,292.96, 1,009.26
+     - MY
+   * - ``u_chan2``
+     - south-west
+     - 20.16, 22.68
+     - R0
+   * - ``u_chan3``
+     - south-east
+     - 2,292.96, 22.68
+     - MY
 
 Clock latency at the boundary
 -----------------------------
@@ -18,10 +99,10 @@ chip's clock tree must therefore deliver ``clk`` to the registers that talk to
 the block (the TDC array's link registers, the packet interface and the laser
 driver) with the same latency as the block's own registers. The planned figure
 is about 3.7 ns before derates (0.6 ns to the root, 0.9 ns through the root
-gate and trunk, 2.2 ns inside the channel). On the signed-off layout of
-commit c0dd1df the mean arrival of ``clk`` at the block's registers, late and
-with 5% derates, measured from the ``clk`` pin through the hierarchy by the
-flat timing script, is:
+gate and trunk, 2.2 ns inside the channel). On the signed-off layout the
+arrival of ``clk`` at the block's 11,433 core registers, late and with the
+SDC's 5% derates, measured from the ``clk`` pin through the hierarchy by the
+clock tree check of ``make signoff`` on c0dd1df, is:
 
 .. list-table::
    :header-rows: 1
@@ -57,43 +138,24 @@ derates), and the block's inputs would fail hold by about as much.
    * - Ports
      - Clock
      - Outside share (ns)
-     - Pins
-   * - ``tsN_valid``, ``tsN_data`` (in)
+   * - ``tsN_valid``, ``tsN_data`` (in), ``tsN_ready`` (out)
      - ``clk``
      - 2.6
-     - ``ts0``, ``ts1`` north, ``ts2``, ``ts3`` south
-   * - ``tsN_ready`` (out)
-     - ``clk``
-     - 2.6
-     - as the link
    * - ``tb_zero`` (out)
      - ``clk``
      - 2.6
-     - north
    * - ``pt_valid``, ``pt_data`` (out), ``pt_ready`` (in)
      - ``clk``
      - 3.2
-     - south
    * - ``laser_trig`` (out)
      - ``clk``
      - 3.6
-     - north
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` (in), ``reg_ack``, ``reg_rdata`` (out)
      - ``reg_clk``
      - 20
-     - north
    * - ``scan_in`` (in), ``scan_out`` (out)
      - ``scan_clk``
      - 10
-     - south
-   * - ``clk``, ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``
-     -
-     -
-     - south
-   * - ``reg_clk``, ``reg_rst_n``
-     -
-     -
-     - north
 
 Inputs are timed with an ``sg13g2_buf_4`` driver and outputs with a 10 fF load.
 ``clk`` is 137.5 MHz, ``reg_clk`` 20 MHz and asynchronous to it, and
@@ -115,9 +177,9 @@ because a period of 2^24 ns is 2,306,867.2 cycles. Only at every fifth wrap
 does a cycle start exactly at zero. At the other wraps the first cycle of the
 new period starts up to 8 ns past zero, and a TDC aligned there would measure
 all ranges up to 1.2 m short. Between pulses the TDC keeps counting, and it
-stays aligned as long as it counts on the block's ``clk``. The block releases its reset through a synchronizer, so the
-release cycle cannot be predicted from the chip's reset and ``tb_zero`` is the
-only reference.
+stays aligned as long as it counts on the block's ``clk``. The block releases
+its reset through a synchronizer, so the release cycle cannot be predicted
+from the chip's reset and ``tb_zero`` is the only reference.
 
 Timestamp delivery
 ------------------
@@ -159,8 +221,8 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through
-two-flop synchronizers inside the block. Each may be used alone. The minimum
-lengths are counted in cycles of a running clock.
+two-flop synchronizers inside the block. The minimum lengths are counted in
+cycles of a running clock, so each clock must run while its reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -175,12 +237,19 @@ lengths are counted in cycles of a running clock.
      - 3 ``reg_clk`` cycles (150 ns)
      - ``reg_ack`` 0 and no request taken during reset, a core access already running completes
 
+The order is free. At power-up the chip can assert both, start both clocks,
+and release the resets in either order or together once each has had its
+length. Each reset may also be used alone later. No request is acknowledged
+while either domain is in reset, so software sees no difference between the
+orders. It waits for ``STATUS`` bit 15 (clear pass running) to fall before it
+starts the first frame.
+
 A register access that is pending when the core reset is asserted is not lost.
 It runs again after the reset ends and is acknowledged then. An access that was
 already acknowledged is not repeated. Accesses are idempotent, so software
 needs no special case for a core reset. SRAM contents are undefined after a
 core reset, and the block clears them itself. With ``test_mode`` at 1 both
-synchronizers are bypassed and the tester drives the resets directly.
+synchronizers are bypassed and the tester drives the resets.
 
 Register port
 -------------
@@ -195,41 +264,314 @@ The register port is a four-phase handshake on ``reg_clk``:
 #. The block lowers ``reg_ack``, after which the master may raise the next
    request.
 
-An access takes about four ``reg_clk`` cycles from request to acknowledge.
-Addresses are 32-bit words. The top's registers take 0x00 to 0x7F and channel
-k takes 32 words from 0x80 + 0x20 k. Unused addresses read 0 and ignore writes.
+The registers and their fields are given in the interface specification
+(Elnath-RCU interface, Register port, under Top registers and Channel
+registers), which also bounds the length of an access. Addresses are 32-bit
+words on the 8-bit ``reg_addr``:
 
-A typical start after reset is to wait for ``STATUS`` bit 15 (clear pass
-running) to fall, write ``FRAME_PERIOD``, the ``EMIT_*`` registers and each
-channel's ``CFG`` and ``THRESHOLD``, and then write ``CTRL`` with ``RUN``,
-``LASER_EN`` and the wanted ``CHAN_EN`` bits. Memory BIST of all 18 SRAMs is
-requested by writing ``BIST_REQ`` from 0 to 1. It waits for the running
-frame's report, takes about 37 us (*estimate*), sets ``BIST_DONE`` and
-``BIST_FAIL`` in ``STATUS``, and is followed by a clear pass.
+.. list-table::
+   :header-rows: 1
+
+   * - Addresses
+     - Contents
+   * - 0x00 to 0x0D
+     - top registers, ``ID`` to ``PT_LEVEL``
+   * - 0x0E to 0x7F
+     - unused
+   * - 0x80 + 0x20 k + 0x00 to 0x0B
+     - registers of channel k (0 to 3), ``CFG`` to ``PEAK3``
+   * - 0x80 + 0x20 k + 0x0C to 0x1F
+     - unused
+
+Unused addresses read 0 and ignore writes.
+
+A typical start after reset is to wait for ``STATUS`` bit 15 to fall, write
+``FRAME_PERIOD``, the ``EMIT_*`` registers and each channel's ``CFG`` and
+``THRESHOLD``, and then write ``CTRL`` with ``RUN``, ``LASER_EN`` and the
+wanted ``CHAN_EN`` bits.
 
 Supply
 ------
 
 The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAM
 arrays. Supply enters on TopMetal2 at five taps per rail on each of the north
-and south edges of the die, 20 taps in all, and their positions are in the
-LEF. The chip grid must connect to all of them. The block's own static drop is
-signed off at 1.6% at full load (2% at 1.25 times full-load power), counted
-from the taps, so the chip grid's drop up to the taps comes on top of it.
+and south edges, 20 taps in all. The chip grid must connect to every tap.
 
-Full load is about 90 mW (*estimate*, from typical SRAM data), which at 1.2 V
-is about 75 mA a rail, or 7.5 mA a tap if the taps share it evenly. Idle, with
-the laser disabled, is far lower, because the channels, the emission generator
-and the merger stop at their root gates. The sweep at frame end and the clear
-passes stay below full-load power. Measured figures for idle, one channel and
-full load are given with the final runs.
+The grid of each level, from the power grid scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+   * - partition
+     - Metal1 rails
+     - horizontal
+     - 0.44
+     - 7.56 (rows of 3.78)
+   * - partition
+     - Metal5
+     - horizontal
+     - 1.6
+     - 30.24
+   * - partition
+     - TopMetal1 (its supply pins)
+     - vertical
+     - 3.2
+     - 60
+   * - top, spine and channels
+     - Metal1 rails, Metal5
+     - horizontal
+     - 0.44, 1.6
+     - as the partition
+   * - top, spine and channels
+     - TopMetal1
+     - vertical
+     - 2.2
+     - 60
+   * - top, whole die
+     - TopMetal2
+     - horizontal
+     - 8.0
+     - 40
+
+``VDD`` and ``VSS`` straps alternate, so on TopMetal2 a strap of the other net
+lies 20 um away. The TopMetal2 straps join the partitions' TopMetal1 pins and
+the top's own TopMetal1 straps, and the point buffer SRAMs' Metal4 supply pins
+join the Metal5 straps.
+
+Each tap is a 10 x 8 um TopMetal2 pin on the outermost strap of its net, with
+its centre at one of five x positions (the die width divided into tenths, at
+the odd tenths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - y (um)
+     - x (um)
+   * - ``VSS``
+     - south
+     - 24.14
+     - 373.58, 1,120.75, 1,867.92, 2,615.08, 3,362.25
+   * - ``VDD``
+     - south
+     - 44.14
+     - as above
+   * - ``VSS``
+     - north
+     - 1,944.14
+     - as above
+   * - ``VDD``
+     - north
+     - 1,964.14
+     - as above
+
+The same 20 points are the sources of the sign-off's IR analysis of the top.
+
+The block's own static drop, counted from the taps, may take 2% per rail at
+1.25 times full-load power (1.6% at full load), and the chip grid's drop up to
+the taps comes on top of it. The IR check of ``make signoff`` on c0dd1df gives
+0.290% on ``VDD`` and 0.232% on ``VSS`` at 1.25 times the sign-off's power,
+the partition's and the top's drops added.
+
+Idle, with the laser disabled, is far lower than full load, because the
+channels, the emission generator and the merger stop at their root gates. The
+sweep at frame end and the clear passes stay below full-load power.
+
+.. admonition:: Current per tap at full load (open)
+
+   The full-load power of the power run on the final layout, the current per
+   rail at 1.2 V, and the largest current per tap belong here.
+
+Until then the figure is the sign-off command's. Its IR run of the top on
+c0dd1df works from 93.3 mW, typical corner, in the workload's full-load
+window, which is 77.75 mA a rail. That power counts about half of the SRAMs'
+access energy, so full load itself is higher. Summed over the currents of the
+grid segments that leave each tap, it shares out as follows (mA):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap x (um)
+     - ``VDD`` south
+     - ``VDD`` north
+     - ``VSS`` south
+     - ``VSS`` north
+   * - 373.58
+     - 8.90
+     - 8.38
+     - 7.85
+     - 8.93
+   * - 1,120.75
+     - 8.35
+     - 8.04
+     - 7.86
+     - 8.98
+   * - 1,867.92
+     - 4.70
+     - 5.86
+     - 5.63
+     - 4.92
+   * - 2,615.08
+     - 8.41
+     - 8.09
+     - 7.84
+     - 8.94
+   * - 3,362.25
+     - 8.76
+     - 8.28
+     - 7.84
+     - 8.96
+
+The middle taps, over the spine, carry less than the others. Every tap
+carries some current, so a tap that the chip leaves unconnected moves its
+share onto its neighbours and raises the block's drop.
 
 Test
 ----
 
 ``test_mode`` at 1 selects ``scan_clk`` for every register and bypasses the
-reset synchronizers. ``scan_en`` at 1 shifts the 20 chains, four for each
-channel and four for the top, with ``scan_in`` and ``scan_out`` at 10 ns on the
-40 ns ``scan_clk``. The SRAMs are not on the chains. They are tested by the
-memory BIST through the register port, in functional mode. In functional
-operation ``test_mode`` and ``scan_en`` must be held at 0.
+reset synchronizers. ``scan_en`` at 1 then shifts the 20 chains, with
+``scan_in`` and ``scan_out`` at 10 ns on the 40 ns ``scan_clk``. Chain k runs
+from ``scan_in[k]`` to ``scan_out[k]`` and stays inside one level. The lengths
+are those of the stitching listings of c0dd1df, checked against the scan
+flops of the routed netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Flops
+   * - 0 to 3
+     - ``u_chan0``
+     - 649, 649, 649, 646
+   * - 4 to 7
+     - ``u_chan1``
+     - 649, 649, 649, 646
+   * - 8 to 11
+     - ``u_chan2``
+     - 649, 649, 649, 646
+   * - 12 to 15
+     - ``u_chan3``
+     - 649, 649, 649, 646
+   * - 16 to 19
+     - top
+     - 285, 286, 286, 285
+
+That is 11,514 flops, and a full load or unload of the longest chain takes 649
+``scan_clk`` cycles (26.0 us). The scan shift check of ``make signoff`` shifts
+every chain in simulation of the final netlists. The sign-off times shift
+(``test_mode`` and ``scan_en`` at 1) and functional operation. Capture, with
+``test_mode`` at 1 and ``scan_en`` at 0, is not a timed mode, and the tester's
+capture cycles on ``scan_clk`` are not covered by the sign-off.
+
+The SRAMs are not on the chains. They are tested by the memory BIST through the
+register port, in functional mode. Writing ``CTRL`` bit 8 (``BIST_REQ``) from
+0 to 1 requests a run of march C- on all 18 SRAMs. It waits for the running
+frame's report, takes about 37 us (*estimate*), and is followed by a clear
+pass. ``STATUS`` then holds ``BIST_DONE`` (bit 8) and ``BIST_FAIL`` (bit 9),
+and bits 13:10 and 14 tell which channel or the point buffer failed. In
+functional operation ``test_mode`` and ``scan_en`` must be held at 0.
+
+Fill and density
+----------------
+
+The block carries no fill, and its DRC runs without the kit's density rules.
+The chip's fill must bring every layer over the block within those rules. We
+measure the block's layout against them with ``make check-density``, which
+writes ``build/density/LEVEL.rpt`` for each level. It reads the rule values
+from the kit at run time and measures each layer as the kit's density deck
+does: drawing and filler shapes merged and metal slits taken out, over the
+layout's extent (the block has no prBoundary or edge seal), and in 800 x 800 um
+windows stepped by 400 um, with an extra row and column of windows that end on
+the north and east edges.
+
+The top's GDS holds the partitions, so its figures are the block's. On the GDS
+of c0dd1df (36 windows) they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Overall
+     - Kit's overall limits
+     - Lowest window
+     - Kit's window minimum
+     - Fill to add
+   * - Activ
+     - 31.58%
+     - 35 to 55%
+     - 28.98%
+     - 25%
+     - 3.42 points overall (254,000 um²)
+   * - GatPoly
+     - 24.84%
+     - at least 15%
+     -
+     -
+     - none
+   * - Metal1
+     - 22.53%
+     - 35 to 60%
+     - 14.96%
+     - 25%
+     - 12.47 points overall (926,000 um²), 10.04 points in the lowest window, 23 windows below
+   * - Metal2
+     - 12.96%
+     - 35 to 60%
+     - 2.92%
+     - 25%
+     - 22.04 points overall (1,637,000 um²), 22.08 points in the lowest window, all 36 windows below
+   * - Metal3
+     - 15.88%
+     - 35 to 60%
+     - 3.31%
+     - 25%
+     - 19.12 points overall (1,420,000 um²), 21.69 points in the lowest window, 31 windows below
+   * - Metal4
+     - 14.85%
+     - 35 to 60%
+     - 4.71%
+     - 25%
+     - 20.15 points overall (1,497,000 um²), 20.29 points in the lowest window, 32 windows below
+   * - Metal5
+     - 13.27%
+     - 35 to 60%
+     - 11.42%
+     - 25%
+     - 21.73 points overall (1,614,000 um²), 13.58 points in the lowest window, all 36 windows below
+   * - TopMetal1
+     - 9.35%
+     - 25 to 70%
+     -
+     -
+     - 15.65 points overall (1,162,000 um²)
+   * - TopMetal2
+     - 39.43%
+     - 25 to 70%
+     -
+     -
+     - none
+
+No layer is above a maximum, and the highest window of any layer is 34.02%
+(Activ), against the kit's window maximum of 65% for Activ and 75% for the
+metals. The chip's fill must therefore raise Activ, Metal1 to Metal5 and
+TopMetal1 by the amounts in the table, and most of all Metal2 to Metal5, where
+the lowest windows fall below 5%. The lowest windows of every metal cover the
+spine above its SRAMs (lower-left corners at x = 1,600 to 2,000 um and
+y = 800 to 1,188 um), where the top's own logic is sparse. The overall figures count the whole die, so fill outside the
+block can help the overall rules of the chip but not the windows over the
+block.
+
+The figures come from ``make check-density-elnath_rcu`` with ``DENSITY_GDS``
+set to a copy of that GDS, since the build folder now holds later layouts. A run of the kit's own density deck on
+the same GDS found the same 12 rules below their minimum and the same windows,
+with overall figures within 0.02 points of these. ``make check-density-cases``
+measures a small layout of known densities and shows the report failing on an
+empty, a missing and an incomplete layout.
