@@ -45,9 +45,9 @@ Channel
 Pipeline
 ~~~~~~~~
 
-A photon is taken from the link, turned into ``N_LANES`` hypotheses (six as
-planned), queued per bank and accumulated in four bank pipelines. Edge N is the
-rising ``clk`` edge N, and the photon transfer completes at edge 0 on the
+A photon is taken from the link, turned into ``N_LANES`` hypotheses (seven,
+see Lanes), queued per bank and accumulated in four bank pipelines. Edge N is
+the rising ``clk`` edge N, and the photon transfer completes at edge 0 on the
 partition pins.
 
 .. list-table::
@@ -63,7 +63,7 @@ partition pins.
      - ``N_LANES`` hypotheses (valid, bin[10:0]) in the stage-1 registers
      - ``rcu_history``
    * - 2
-     - oldest waiting entry of each bank in that bank's request register at the SRAM address pins
+     - oldest waiting entry of each bank, or the new photon's lane when none waits, in that bank's request register at the SRAM address pins
      - ``rcu_dispatch``
    * - 3
      - SRAM port A samples the read address
@@ -95,9 +95,9 @@ Units
    * - Unit
      - Function
    * - ``rcu_history``
-     - four-entry input buffer, pixel filter, emission history, stage-1 hypothesis subtractors
+     - four-entry input buffer, pixel filter, emission history of ``N_LANES + 2`` (9) entries, stage-1 hypothesis subtractors
    * - ``rcu_dispatch``
-     - conflict queue of ``2 * N_LANES`` entries and the six-into-four crossbar
+     - conflict queue of ``2 * N_LANES`` (14) entries and the crossbar from the queue and the seven lanes into the four banks
    * - ``rcu_bank`` (four)
      - request register, SRAM, read register, forwarding, saturating add, write-back
    * - ``rcu_sweep``
@@ -119,10 +119,14 @@ is high while the buffer can take one more. Admission to the queue is decided
 where hypotheses enter it. Stage 1 holds its photon until ``N_LANES`` queue
 entries are free, and the queue never drops or overwrites an entry.
 
-Each cycle each bank takes its oldest waiting entry. With uniform photon times
-and a saturated input a bank occupancy estimate gives about 3.0 updates per
-cycle per channel at six lanes (2.4 at four, 3.3 at eight, *estimate*), against
-the required 2.0. A unit bench of the queue measured 3.3 at six lanes.
+Each cycle each bank takes its oldest waiting entry. A bank with nothing
+waiting takes the lowest lane of the new photon that falls into it at once,
+and the photon's other valid lanes are written into free entries. The crossbar
+therefore picks, for each of the four banks, one of the 14 entries or one of
+the seven lanes. With uniform photon times and a saturated input the
+workload run measured 3.71 updates per cycle on the slowest channel at seven
+lanes (sign-off run on c0dd1df), against the required 2.0. The plan's bank
+occupancy estimate gave 3.0 at six lanes (see Lanes).
 
 Bank mapping
 ~~~~~~~~~~~~
@@ -527,6 +531,129 @@ slow corner the extra growth must fit within the 0.7 ns limit together with
 the register spread. With a lead of 0.35 ns at the fast corner, that window
 came to 0.78 ns at slow.
 
+Clock gating at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Behind the root gates sit the merger and the emission generator's schedule,
+606 of the top's 1,142 flops (53%). Every other flop of the top runs on the
+ungated ``clk`` or on ``reg_clk``. The chip still reaches 95.3% against the
+90% target, because the partitions hold nine tenths of the flops (gating
+script on the routed netlists of c0dd1df).
+
+The top gets no inferred gate. Every clock of the top passes a test clock mux
+before it reaches a register, and synthesis infers no gate behind such a mux.
+Trial syntheses of the register block inferred gates for all but a few of its
+enabled registers with its clock taken from a port or through a buffer, and
+none through the test clock mux. So register enables that gate well in the
+partition stay multiplexers at the top.
+
+The table lists the top's ungated registers by group, with the idle power of
+their flops (per-instance power of the idle window of the power check on
+c0dd1df, clock pins included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Flops
+     - Clock
+     - Idle (uW)
+     - Why no gate
+   * - reset synchronizers
+     - ``u_clkrst``: ``u_core_reset``, ``u_port_reset``, ``u_ack_reset``
+     - 6
+     - ``clk`` 2, ``reg_clk`` 4
+     - 16
+     - They make the resets, so they have to run before any enable is defined.
+   * - crossing synchronizers
+     - ``u_regport``: ``u_request_sync``, ``u_ack_sync``
+     - 4
+     - ``clk`` 2, ``reg_clk`` 2
+     - 13
+     - They sample an asynchronous level at every edge.
+   * - timebase
+     - ``u_emitter``: ``timebase``, ``fraction``, ``tb_zero``
+     - 29
+     - ``clk``
+     - 204
+     - It advances every cycle and never stops. Only its upper bits, which change on a carry, could take a gate.
+   * - frame timer
+     - ``u_sequencer``: ``timer``
+     - 24
+     - ``clk``
+     - 148
+     - It counts every cycle while ``RUN`` is set, in idle too. The upper bits could be gated on the carry, as for the timebase.
+   * - channel status
+     - ``u_sequencer``: ``sweep_done_q``, ``bist_done_q``, ``chan_bist_fail``
+     - 12
+     - ``clk``
+     - 72
+     - They sample the channels' outputs at every edge. A gate on the channel enables would work, because the sequencer keeps a channel's enable up for the edge after it sees a done pulse, but it gains 12 flops on a rule that a later change of the sequencer could break unseen.
+   * - strobes
+     - ``u_regs``: ``seed_load``, ``bist_request``; ``u_sequencer``: ``frame_start``, ``sweep_start``, ``clear_start``, ``bist_start``, ``buffer_bist_start``, ``report_start``, ``emit_start``
+     - 21
+     - ``clk``
+     - 124
+     - One-cycle pulses written in every cycle. An enable would need the pulse and its cause, about as much logic as it saves.
+   * - handshake and sequencer control
+     - ``u_regport``: ``request``, ``reg_ack``, ``host_req``, ``busy``, ``core_ack``; ``u_regs``: ``host_done``, ``rb_req``, ``rb_ack_q``, ``bus_busy``; ``u_sequencer``: ``state`` and its flags
+     - 48
+     - ``clk`` 46, ``reg_clk`` 2
+     - 273
+     - They change only on events, but nearly every bit has its own enable. Gates made by hand would repeat the state decode, and a term left out would stall the sequencer. Inferred gates would take those that pay.
+   * - configuration registers
+     - ``u_regs``: ``run``, ``laser_en``, ``chan_en``, ``bist_bit``, ``frame_period``, ``emit_base``, ``emit_jitter``, ``emit_count``, ``emit_offset``, ``lfsr_seed``
+     - 119
+     - ``clk``
+     - 705
+     - None. They change only on a register write.
+   * - bus and read data
+     - ``u_regs``: ``rb_we``, ``rb_addr``, ``rb_wdata``, ``host_rdata``
+     - 70
+     - ``clk``
+     - 405
+     - None. They load only on an access.
+   * - register port data, core side
+     - ``u_regport``: ``host_we``, ``host_addr``, ``host_wdata``
+     - 41
+     - ``clk``
+     - 237
+     - None. They load once for each access.
+   * - register port data, ``reg_clk`` side
+     - ``u_regport``: ``port_we``, ``port_addr``, ``port_wdata``, ``reg_rdata``
+     - 73
+     - ``reg_clk``
+     - 62
+     - None. They load on a new request and on its acknowledge.
+   * - frame counters and start time
+     - ``u_sequencer``: ``emit_left``, ``tail_left``, ``frame_count``, ``late_starts``, ``late_recent``, ``frame_time``
+     - 89
+     - ``clk``
+     - 525
+     - None. They change at a frame start, while emissions and the tail run, and when a header is written.
+   * - total
+     -
+     - 536
+     -
+     - 2,783
+     -
+
+The synchronizers, the timebase and the frame timer (63 flops) must stay
+ungated, apart from the counters' upper bits, which only inferred gating on
+the carry would take. The channel status, strobes and control groups (81
+flops) could be gated, but each gate would save little and add a rule to keep.
+The last five groups (392 flops) change only on rare events and lack a gate
+only because synthesis infers none at the top. Their flops draw 1.93 mW of
+the idle window's 4.11 mW, and the ungated flops of the top together draw
+2.78 mW, so they, not the channels, set the idle power. The idle target is met
+all the same (7.0% against 15%). Gating the five groups takes explicit gates
+(``rcu_clock_gate``) in the register block, the register port and the
+sequencer, which is an RTL change. In a trial synthesis of that change, counted
+by the gating script against the routed partition, 998 of the top's flops
+(87%) and 98.7% of the chip's were gated. That change has not been made yet, and the
+five groups stay ungated in the frozen RTL.
+
 Crossings
 ~~~~~~~~~
 
@@ -813,10 +940,11 @@ Lanes
 are accepted. Cells are counted at the first synthesis and again after
 placement, with scan flops and repair buffers, and ``N_LANES`` is then chosen
 to bring the placed partition nearest 17,000 cells, since the statement of
-work counts placed cells. Seven lanes were chosen: the placed partition
-came to 15,234 cells at six lanes, 16,608 at seven and 18,070 at eight, and
-seven is nearest 17,000 once the clock tree and hold buffers are added. The
-trial is recorded in the run records. The other sizes follow from it.
+work counts placed cells. Seven lanes were chosen: without the four SRAMs the
+placed partition came to 15,230 cells at six lanes, 16,604 at seven and 18,066
+at eight, and seven is nearest 17,000. The clock tree and hold buffers then
+took the first routed partition to 18,022 cells. The trial is recorded in the
+run records. The other sizes follow from it.
 
 .. list-table::
    :header-rows: 1
@@ -827,14 +955,14 @@ trial is recorded in the run records. The other sizes follow from it.
      - least emission spacing (cycles)
      - worst wait (cycles)
      - tail (cycles)
-     - updates a cycle (*estimate*)
+     - updates a cycle, saturated input
    * - 4
      - 8
      - 6
      - 71
      - 18
      - 348
-     - 2.4
+     - 2.4 (*estimate*)
    * - 5
      - 10
      - 7
@@ -848,23 +976,26 @@ trial is recorded in the run records. The other sizes follow from it.
      - 47
      - 26
      - 360
-     - 3.0
+     - 3.0 (*estimate*)
    * - 7
      - 14
      - 9
      - 41
      - 30
      - 366
-     -
+     - 3.71 (measured)
    * - 8
      - 16
      - 10
      - 36
      - 34
      - 372
-     - 3.3
+     - 3.3 (*estimate*)
 
-The ``ID`` register reports the lane count.
+The estimates come from the plan's bank occupancy model and the measured
+figure from the workload run (slowest channel, sign-off run on c0dd1df), on
+the RTL with its direct path from stage 1 to an idle bank. The ``ID`` register
+reports the lane count.
 
 Targets
 -------
@@ -928,7 +1059,8 @@ from them. The limits stand in the sign-off configuration of each level.
      - top
      - project four-state simulation
 
-Full load is all four channels at one six-hypothesis photon every three cycles.
+Full load is all four channels at one photon with six valid hypotheses (of
+the seven lanes) every three cycles, which is two bin updates a cycle.
 Idle is the laser disabled, with the register port and frame timer alive, so
 all channels, the emission generator's schedule and the merger stand behind
 closed root gates. One channel active is full load on one channel with the
@@ -936,6 +1068,35 @@ other three stopped. If C is one channel at full load, T the top and L a
 stopped channel's leakage, the one-channel target reads C + T + 3L <= 0.4 (4C +
 T), which is T <= C - 5L. The top must therefore stay well under one channel's
 power.
+
+ECO margins
+-----------
+
+Each level's flow ends with an ECO stage on the routed database (``7_eco``),
+which feeds the GDS, the hand-off views and sign-off. It works to these
+margins, which sign-off and the project's checks then hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Margin
+     - Reason
+   * - hold at the fast corner, func and shift, each level and flat
+     - at least 0.10 ns
+     - Flat timing reads hold 4 to 6 ps worse than a partition alone, and the
+       partition's view is written from the flow's extraction, so the top's
+       hold rests on a model. The ECO repairs to 0.12 ns on the flow's
+       extraction, which read 0.04 ns above sign-off's at the partition.
+   * - antenna ratios by the stricter deck
+     - at least 10% under the kit's limits (cumulative metal under 180)
+     - The router's antenna check and the kit's deck count a net's area
+       differently near partition edges, and nets repaired to the router's
+       limit reached 199.9 against 200 on the deck. The ECO repairs to 20%
+       under the limit by the router's check.
+   * - slew, capacitance and fanout
+     - no violation, with 15% of each limit in hand in the flow
+     - Sign-off's extraction reads higher than the flow's.
 
 RTL freeze
 ----------
@@ -949,5 +1110,5 @@ the run records. Layout, constraints, testbench and scripts may still change.
 
 The partition outline was set from the first routed layout, where the cells
 came to 52.9% of the core against the planned 53%. It is 1,422.72 by
-956.34 um (1,360,604 um2), and the partition's sign-off configuration holds it
-as a goal on ``die_area_um2``.
+956.34 um (1,360,604 um2), and the partition's limits hold it as a goal on
+``die_area_um2``.
