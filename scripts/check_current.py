@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Supply current density against the technology LEF's DC limits.
 
-Sign-off's grid analysis writes the current of every segment and via of a
-supply net (ir/NET.current.csv, amperes at workload power). A wire segment is
+The grid analysis writes the current of every segment and via of a supply
+net (NET.current.csv, amperes at full-load power). A wire segment is
 measured against DCCURRENTDENSITY (mA per um of width) times the width of the
 supply wire that holds it in the routed DEF. A via is measured against the
 cut layer's value, which the LEF gives in mA per square um of cut, times the
@@ -14,13 +14,14 @@ which can only overstate the density.
 import argparse
 import bisect
 import csv
-import glob
 import os
 import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--signoff", required=True, help="sign-off output folder of one level")
+parser.add_argument("--currents", required=True, help="folder of the grid analysis of one level")
+parser.add_argument("--nets", nargs="+", required=True)
+parser.add_argument("--def", dest="definition", required=True, help="routed layout of the level")
 parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--scale", type=float, required=True, help="current scale, 1.25 for 1.25 x full load")
 parser.add_argument("--share", type=float, required=True, help="allowed fraction of the DC limit")
@@ -68,7 +69,7 @@ for cut, above in cuts.items():
         cut_between[(routing[above - 1], routing[above])] = cut
 
 # routed layout: its units, generated vias and supply wires
-definition = os.path.join(args.signoff, "layout", "final.def")
+definition = args.definition
 if not os.path.exists(definition):
     sys.exit(f"{definition} is missing")
 text = open(definition).read()
@@ -174,9 +175,10 @@ def via_at(grid, cut, x, y):
     return None
 
 
-files = sorted(glob.glob(os.path.join(args.signoff, "ir", "*.current.csv")))
-if not files:
-    sys.exit(f"{args.signoff}/ir holds no current files")
+files = [os.path.join(args.currents, f"{net}.current.csv") for net in args.nets]
+for path in files:
+    if not os.path.exists(path):
+        sys.exit(f"{path} is missing")
 lines = [f"Supply current density at {args.scale:g} x the workload's current, limit {args.share:.0%} of the DC limit", ""]
 failed = 0
 for path in files:
@@ -243,6 +245,8 @@ for path in files:
         if name not in worst or ratio > worst[name][0]:
             worst[name] = (ratio, milliamps, limit, x, y)
 
+    if not worst:
+        sys.exit(f"{path}: no segment was measured")
     lines.append(f"{net}: {rows} segments and vias")
     lines.append(f"  {'layer':10} {'worst mA':>10} {'limit mA':>10} {'of limit':>9} {'at x, y (um)':>22} {'estimated':>10}")
     for name in sorted(worst, key=lambda item: (routing + list(cuts)).index(item) if item in routing + list(cuts) else 99):

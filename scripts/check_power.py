@@ -15,15 +15,6 @@ import os
 import re
 import sys
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--reports", required=True)
-parser.add_argument("--out", required=True)
-parser.add_argument("--min-annotated", type=float, default=0.95)
-parser.add_argument("--sram-libs", nargs="+", required=True, help="Liberty of the SRAMs at the corner of the reports")
-parser.add_argument("--checks", choices=["targets", "peak"], required=True,
-                    help="the targets of idle and one-channel power, or full load as the peak")
-args = parser.parse_args()
-
 WINDOWS = ["full_load", "sweep", "clear", "one_channel", "idle"]
 LABELS = {
     "full_load": "full load (workload)",
@@ -52,9 +43,6 @@ def clock_energies(path):
     return cell, energies
 
 
-ENERGIES = dict(clock_energies(path) for path in args.sram_libs)
-
-
 def probability(when, nets, duty, correlated):
     """Chance of a condition on the enables, with or without pins on one net as one signal."""
     names = sorted(set(re.findall(r"[A-Za-z_]\w*", when)))
@@ -73,19 +61,21 @@ def probability(when, nets, duty, correlated):
     return total
 
 
-def sram_correction(text, path):
+def sram_correction(text, path, energies):
+    """Added SRAM power in mW, in total and per instance."""
     pins = {}
     for instance, cell, port, net, activity, duty in re.findall(
             r"^SRAM_PIN (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)", text, re.M):
         pins.setdefault((instance, cell), {})[port] = (net, float(activity), float(duty))
     if not pins:
         sys.exit(f"{path}: no SRAM pins listed")
-    added = 0.0
+    per_instance = {}
     for (instance, cell), ports in pins.items():
-        if cell not in ENERGIES:
+        if cell not in energies:
             sys.exit(f"{path}: no Liberty given for {cell}")
+        added = 0.0
         # BIST clocks are left alone, since BIST is off in every window
-        for clock, conditions in ENERGIES[cell].items():
+        for clock, conditions in energies[cell].items():
             if clock not in ports:
                 continue
             rises = ports[clock][1] / 2.0
@@ -94,11 +84,12 @@ def sram_correction(text, path):
             for when, energy in conditions:
                 difference = probability(when, nets, duty, True) - probability(when, nets, duty, False)
                 added += difference * energy * 1e-12 * rises
-    return added * 1e3
+        per_instance[instance] = added * 1e3
+    return sum(per_instance.values()), per_instance
 
 
-def read(window):
-    path = os.path.join(args.reports, f"{window}.power")
+def read(reports, window, energies):
+    path = os.path.join(reports, f"{window}.power")
     if not os.path.exists(path):
         sys.exit(f"{path} is missing")
     text = open(path).read()
@@ -109,7 +100,7 @@ def read(window):
     if "Total" not in groups or "Macro" not in groups or not annotated or not missing:
         sys.exit(f"{path}: no power table or no annotation counts")
     pins = int(annotated.group(1)) + int(missing.group(1))
-    added = sram_correction(text, path)
+    added, _ = sram_correction(text, path, energies)
     return {
         "total": groups["Total"] * 1e3 + added,
         "sram": groups["Macro"] * 1e3 + added,
@@ -119,46 +110,60 @@ def read(window):
     }
 
 
-power = {window: read(window) for window in WINDOWS}
-full = power["full_load"]
-# The grid is signed off at 1.25 times full load, so no phase may draw more.
-if args.checks == "targets":
-    checks = [
-        ("idle standard-cell power at most 15% of full load's",
-         power["idle"]["cells"], 0.15 * full["cells"]),
-        ("one channel at most 40% of full-load total power",
-         power["one_channel"]["total"], 0.40 * full["total"]),
-    ]
-else:
-    checks = [
-        ("report sweep at most full-load total power",
-         power["sweep"]["total"], full["total"]),
-        ("clear pass at most full-load total power",
-         power["clear"]["total"], full["total"]),
-    ]
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reports", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--min-annotated", type=float, default=0.95)
+    parser.add_argument("--sram-libs", nargs="+", required=True, help="Liberty of the SRAMs at the corner of the reports")
+    parser.add_argument("--checks", choices=["targets", "peak"], required=True,
+                        help="the targets of idle and one-channel power, or full load as the peak")
+    args = parser.parse_args()
+    energies = dict(clock_energies(path) for path in args.sram_libs)
+    power = {window: read(args.reports, window, energies) for window in WINDOWS}
+    full = power["full_load"]
+    # The grid is signed off at 1.25 times full load, so no phase may draw more.
+    if args.checks == "targets":
+        checks = [
+            ("idle standard-cell power at most 15% of full load's",
+             power["idle"]["cells"], 0.15 * full["cells"]),
+            ("one channel at most 40% of full-load total power",
+             power["one_channel"]["total"], 0.40 * full["total"]),
+        ]
+    else:
+        checks = [
+            ("report sweep at most full-load total power",
+             power["sweep"]["total"], full["total"]),
+            ("clear pass at most full-load total power",
+             power["clear"]["total"], full["total"]),
+        ]
 
-lines = ["Power at the typical corner (1.2 V, 25 C), final netlists with extracted parasitics", ""]
-lines.append(f"{'window':26} {'cells mW':>10} {'SRAMs mW':>10} {'total mW':>10} {'of full':>8} {'annotated':>10} "
-             f"{'SRAM added':>11}")
-for window in WINDOWS:
-    item = power[window]
-    lines.append(f"{LABELS[window]:26} {item['cells']:10.3f} {item['sram']:10.3f} {item['total']:10.3f} "
-                 f"{item['total'] / full['total']:8.1%} {item['annotated']:10.1%} {item['added']:11.3f}")
-lines.append("")
-lines.append("SRAM added: access energy that the power tool missed because it took the enables as independent.")
-lines.append("")
-failed = 0
-for name, value, limit in checks:
-    verdict = "PASS" if value <= limit else "FAIL"
-    failed += verdict == "FAIL"
-    lines.append(f"{verdict}  {name}: {value:.3f} mW, limit {limit:.3f} mW")
-for window in WINDOWS:
-    if power[window]["annotated"] < args.min_annotated:
-        failed += 1
-        lines.append(f"FAIL  {window}: {power[window]['annotated']:.1%} of pins have simulated activity, "
-                     f"below {args.min_annotated:.0%}")
-lines.append("")
-lines.append(f"POWER {args.checks.upper()} {'FAIL' if failed else 'PASS'}")
-open(args.out, "w").write("\n".join(lines) + "\n")
-print("\n".join(lines))
-sys.exit(1 if failed else 0)
+    lines = ["Power at the typical corner (1.2 V, 25 C), final netlists with extracted parasitics", ""]
+    lines.append(f"{'window':26} {'cells mW':>10} {'SRAMs mW':>10} {'total mW':>10} {'of full':>8} {'annotated':>10} "
+                 f"{'SRAM added':>11}")
+    for window in WINDOWS:
+        item = power[window]
+        lines.append(f"{LABELS[window]:26} {item['cells']:10.3f} {item['sram']:10.3f} {item['total']:10.3f} "
+                     f"{item['total'] / full['total']:8.1%} {item['annotated']:10.1%} {item['added']:11.3f}")
+    lines.append("")
+    lines.append("SRAM added: access energy that the power tool missed because it took the enables as independent.")
+    lines.append("")
+    failed = 0
+    for name, value, limit in checks:
+        verdict = "PASS" if value <= limit else "FAIL"
+        failed += verdict == "FAIL"
+        lines.append(f"{verdict}  {name}: {value:.3f} mW, limit {limit:.3f} mW")
+    for window in WINDOWS:
+        if power[window]["annotated"] < args.min_annotated:
+            failed += 1
+            lines.append(f"FAIL  {window}: {power[window]['annotated']:.1%} of pins have simulated activity, "
+                         f"below {args.min_annotated:.0%}")
+    lines.append("")
+    lines.append(f"POWER {args.checks.upper()} {'FAIL' if failed else 'PASS'}")
+    open(args.out, "w").write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -8,6 +8,9 @@ POWER_OPENROAD ?= openroad
 POWER_STA ?= sta
 POWER_YOSYS ?= yosys
 POWER_PERIOD_NS := 7.27
+# stage whose layout and netlist are the final ones, and where the levels are
+POWER_FINAL ?= final
+POWER_LAYOUTS ?= build
 POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 POWER_TECH_LEF := $(POWER_PLATFORM)/lef/sg13g2_tech.lef
@@ -15,10 +18,6 @@ POWER_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 POWER_CELL_LIB := $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_SRAM_LIBS := $(addprefix $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_,2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
 	1P_256x64_c2_bm_bist_typ_1p20V_25C.lib)
-
-# sign-off output whose ir/NET.current.csv and logs the grid checks read
-POWER_SIGNOFF_rcu_channel ?= build/signoff/rcu_channel
-POWER_SIGNOFF_elnath_rcu ?= build/signoff/elnath_rcu
 
 POWER_LEFS_rcu_channel := $(POWER_TECH_LEF) $(POWER_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(POWER_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
@@ -33,12 +32,12 @@ power: $(POWER_BUILD)/power.rpt $(POWER_BUILD)/power_peak.rpt
 
 # Netlists without fill cells. Nets that share their name with an instance
 # are renamed, for the simulator and the power tools alike.
-$(POWER_BUILD)/%/sim.v: build/%/6_route.v scripts/power_netlist.py
+$(POWER_BUILD)/%/sim.v: $(POWER_LAYOUTS)/%/$(POWER_FINAL).v scripts/power_netlist.py
 	mkdir -p $(dir $@)
 	$(POWER_PYTHON) scripts/power_netlist.py $< $@ $(POWER_BUILD)/$*/renamed.txt
 
 # parasitics of the routed layouts
-$(POWER_BUILD)/%/typ.spef: build/%/6_route.def scripts/power_extract.tcl
+$(POWER_BUILD)/%/typ.spef: $(POWER_LAYOUTS)/%/$(POWER_FINAL).def scripts/power_extract.tcl
 	mkdir -p $(dir $@)
 	POWER_LEFS="$(POWER_LEFS_$*)" POWER_DEF=$< POWER_RCX_RULES=$(POWER_RCX_RULES) POWER_SPEF=$@ \
 	  $(POWER_OPENROAD) -exit -no_splash -threads 1 -log $(POWER_BUILD)/$*/extract.log scripts/power_extract.tcl
@@ -99,14 +98,137 @@ check-power: $(POWER_BUILD)/power.rpt
 check-power-peak: $(POWER_BUILD)/power_peak.rpt
 power-recheck:
 
+# Grid analysis at the power of every instance in the full-load, one-channel
+# and idle windows, with the SRAM access energy added. The supply enters at
+# the partition's TopMetal1 pins and at the top's TopMetal2 taps, which must
+# stand where the sign-off configuration puts its sources.
+IR_WINDOWS := full_load one_channel idle
+IR_LEVELS := rcu_channel elnath_rcu
+IR_NETS := VDD VSS
+IR_VOLTS := 1.2
+IR_SCALE := 1.25
+IR_TOTAL_PCT := 2.0
+IR_BUDGET_rcu_channel := 0.6
+IR_BUDGET_elnath_rcu := 1.0
+CURRENT_SHARE := 0.70
+IR_DEF = $(POWER_LAYOUTS)/$(1)/$(POWER_FINAL).def
+
+.PRECIOUS: $(POWER_BUILD)/ir/%.instances $(POWER_BUILD)/ir/%.report
+$(POWER_BUILD)/ir/%.instances $(POWER_BUILD)/ir/%.report: $(POWER_BUILD)/saif/%.saif scripts/ir_instances.tcl \
+		scripts/power_report.tcl $(POWER_BUILD)/elnath_rcu/sim.spef $(POWER_BUILD)/rcu_channel/sim.spef
+	mkdir -p $(dir $@)
+	POWER_TOP_NETLIST=$(POWER_BUILD)/elnath_rcu/sim.v POWER_PARTITION_NETLIST=$(POWER_BUILD)/rcu_channel/sim.v \
+	  POWER_TOP_SPEF=$(POWER_BUILD)/elnath_rcu/sim.spef POWER_PARTITION_SPEF=$(POWER_BUILD)/rcu_channel/sim.spef \
+	  POWER_SDC=constraints/elnath_rcu.sdc POWER_SCOPE=tb_elnath_rcu/dut POWER_SAIF=$< \
+	  POWER_INSTANCES=$(POWER_BUILD)/ir/$*.instances.new \
+	  $(POWER_STA) -no_splash -threads 1 -exit scripts/ir_instances.tcl > $(POWER_BUILD)/ir/$*.report.new 2>&1 \
+	  || { tail -20 $(POWER_BUILD)/ir/$*.report.new; exit 1; }
+	grep -qx 'INSTANCES WRITTEN' $(POWER_BUILD)/ir/$*.report.new
+	mv $(POWER_BUILD)/ir/$*.instances.new $(POWER_BUILD)/ir/$*.instances
+	mv $(POWER_BUILD)/ir/$*.report.new $(POWER_BUILD)/ir/$*.report
+
+$(POWER_BUILD)/ir/%/rcu_channel.map $(POWER_BUILD)/ir/%/elnath_rcu.map: \
+		$(POWER_BUILD)/ir/%.instances $(POWER_BUILD)/ir/%.report scripts/ir_maps.py scripts/check_power.py
+	mkdir -p $(dir $@)
+	$(POWER_PYTHON) scripts/ir_maps.py --instances $(POWER_BUILD)/ir/$*.instances --report $(POWER_BUILD)/ir/$*.report \
+	  --sram-libs $(POWER_SRAM_LIBS) --channels $(POWER_CHANNELS) \
+	  --partition $(POWER_BUILD)/ir/$*/rcu_channel.map --top $(POWER_BUILD)/ir/$*/elnath_rcu.map
+
+$(POWER_BUILD)/ir/supply_taps_%.txt: $(POWER_LAYOUTS)/elnath_rcu/supply_taps.txt
+	mkdir -p $(dir $@)
+	awk '$$1 == "$*" { print $$3, $$4, $$5 }' $< > $@
+
+IR_SOURCES_rcu_channel =
+IR_SOURCES_elnath_rcu = $(POWER_BUILD)/ir/supply_taps_$(1).txt
+
+# $(call ir_grid_rule,WINDOW,LEVEL,NET)
+define ir_grid_rule
+$(POWER_BUILD)/ir/$(1)/$(2)/$(3).log: $(POWER_BUILD)/ir/$(1)/$(2).map $(call IR_DEF,$(2)) scripts/ir_grid.tcl \
+		$(call IR_SOURCES_$(2),$(3))
+	mkdir -p $$(dir $$@)
+	IR_LEFS="$(POWER_LEFS_$(2))" IR_DEF=$(call IR_DEF,$(2)) IR_MAP=$$< IR_NET=$(3) IR_VOLTS=$(IR_VOLTS) IR_OUT=$$(dir $$@) \
+	  IR_SOURCES=$(call IR_SOURCES_$(2),$(3)) \
+	  $(POWER_OPENROAD) -no_splash -no_init -threads 1 -exit scripts/ir_grid.tcl > $$@.new 2>&1 \
+	  || { tail -20 $$@.new; exit 1; }
+	grep -qx 'IR FINISHED' $$@.new
+	mv $$@.new $$@
+endef
+$(foreach window,$(IR_WINDOWS),$(foreach level,$(IR_LEVELS),$(foreach net,$(IR_NETS),\
+	$(eval $(call ir_grid_rule,$(window),$(level),$(net))))))
+
+ir_logs = $(foreach net,$(IR_NETS),$(POWER_BUILD)/ir/$(1)/$(2)/$(net).log)
+
 # supply current density of one level, at 1.25 times full-load current
-$(addprefix check-current-,rcu_channel elnath_rcu): check-current-%:
-	$(POWER_PYTHON) scripts/check_current.py --signoff $(POWER_SIGNOFF_$*) --tech-lef $(POWER_TECH_LEF) \
-	  --scale 1.25 --share 0.70 \
+$(addprefix check-current-,rcu_channel elnath_rcu): check-current-%: $(call ir_logs,full_load,%)
+	$(POWER_PYTHON) scripts/check_current.py --currents $(POWER_BUILD)/ir/full_load/$* --nets $(IR_NETS) \
+	  --def $(call IR_DEF,$*) --tech-lef $(POWER_TECH_LEF) --scale $(IR_SCALE) --share $(CURRENT_SHARE) \
 	  --out $(POWER_BUILD)/current_$*.rpt
 
 # static IR drop of both levels together, at 1.25 times full-load power
-check-ir:
-	$(POWER_PYTHON) scripts/check_ir.py --scale 1.25 --total-pct 2.0 \
-	  --level rcu_channel $(POWER_SIGNOFF_rcu_channel) 0.6 --level elnath_rcu $(POWER_SIGNOFF_elnath_rcu) 1.0 \
+check-ir: $(foreach level,$(IR_LEVELS),$(call ir_logs,full_load,$(level)))
+	$(POWER_PYTHON) scripts/check_ir.py --supply $(IR_VOLTS) --scale $(IR_SCALE) --total-pct $(IR_TOTAL_PCT) --nets $(IR_NETS) \
+	  $(foreach level,$(IR_LEVELS),--level $(level) $(POWER_BUILD)/ir/full_load/$(level) $(IR_BUDGET_$(level))) \
 	  --out $(POWER_BUILD)/ir.rpt
+
+# power and IR drop by workload, for the documents
+.PHONY: power-table
+power-table: $(foreach window,$(IR_WINDOWS),$(foreach level,$(IR_LEVELS),$(call ir_logs,$(window),$(level)))) \
+		scripts/ir_table.py
+	for level in $(IR_LEVELS); do \
+	  $(POWER_PYTHON) scripts/check_current.py --currents $(POWER_BUILD)/ir/full_load/$$level --nets $(IR_NETS) \
+	    --def $(POWER_LAYOUTS)/$$level/$(POWER_FINAL).def --tech-lef $(POWER_TECH_LEF) --scale $(IR_SCALE) \
+	    --share $(CURRENT_SHARE) --out $(POWER_BUILD)/current_$$level.rpt > /dev/null; \
+	  grep -qE '^CURRENT (PASS|FAIL)$$' $(POWER_BUILD)/current_$$level.rpt || exit 1; \
+	done
+	$(POWER_PYTHON) scripts/ir_table.py --ir $(POWER_BUILD)/ir --windows $(IR_WINDOWS) --channels $(POWER_CHANNELS) \
+	  --sram-libs $(POWER_SRAM_LIBS) --nets $(IR_NETS) --supply $(IR_VOLTS) --scale $(IR_SCALE) \
+	  --total-pct $(IR_TOTAL_PCT) --share $(CURRENT_SHARE) \
+	  $(foreach level,$(IR_LEVELS),--current $(level) $(POWER_BUILD)/current_$(level).rpt) \
+	  --out $(POWER_BUILD)/power_table.rst
+
+# The grid checks on bad maps: without the SRAM energy they must read lower,
+# at twice the load the current check and at six times the IR check must
+# fail, and a channel left out must stop the analysis.
+IR_CASES := $(POWER_BUILD)/ir_cases
+IR_CASE_RUNS := no_sram doubled sixfold
+
+# $(call ir_case_grid,CASE,LEVEL,NET)
+ir_case_grid = IR_LEFS="$(POWER_LEFS_$(2))" IR_DEF=$(call IR_DEF,$(2)) IR_MAP=$(IR_CASES)/$(1)/$(2).map IR_NET=$(3) \
+	IR_VOLTS=$(IR_VOLTS) IR_OUT=$(IR_CASES)/$(1)/$(2)/ $(POWER_OPENROAD) -no_splash -no_init -threads 1 -exit \
+	scripts/ir_grid.tcl > $(IR_CASES)/$(1)/$(2)/$(3).log 2>&1
+
+.PHONY: check-ir-cases
+check-ir-cases: $(foreach level,$(IR_LEVELS),$(POWER_BUILD)/ir/full_load/$(level).map $(call ir_logs,full_load,$(level))) \
+		tests/cases/ir_bad_maps.py
+	rm -rf $(IR_CASES)
+	$(POWER_PYTHON) tests/cases/ir_bad_maps.py --maps $(POWER_BUILD)/ir/full_load --instances $(POWER_BUILD)/ir/full_load.instances \
+	  --report $(POWER_BUILD)/ir/full_load.report --sram-libs $(POWER_SRAM_LIBS) --channels $(POWER_CHANNELS) --out $(IR_CASES)
+	$(foreach case,$(IR_CASE_RUNS),$(foreach level,$(IR_LEVELS),mkdir -p $(IR_CASES)/$(case)/$(level); \
+	  $(foreach net,$(IR_NETS),( $(call ir_case_grid,$(case),$(level),$(net)) ) &)) wait;)
+	mkdir -p $(IR_CASES)/missing/elnath_rcu
+	if $(call ir_case_grid,missing,elnath_rcu,VDD); then echo "FAIL: a map without u_chan0 was analysed"; exit 1; fi
+	grep 'gives no power for' $(IR_CASES)/missing/elnath_rcu/VDD.log
+	$(POWER_PYTHON) scripts/check_ir.py --supply $(IR_VOLTS) --scale $(IR_SCALE) --total-pct $(IR_TOTAL_PCT) --nets $(IR_NETS) \
+	  $(foreach level,$(IR_LEVELS),--level $(level) $(POWER_BUILD)/ir/full_load/$(level) $(IR_BUDGET_$(level))) \
+	  --out $(IR_CASES)/good_ir.rpt > /dev/null
+	for case in $(IR_CASE_RUNS); do \
+	  $(POWER_PYTHON) scripts/check_ir.py --supply $(IR_VOLTS) --scale $(IR_SCALE) --total-pct $(IR_TOTAL_PCT) --nets $(IR_NETS) \
+	    $(foreach level,$(IR_LEVELS),--level $(level) $(IR_CASES)/$$case/$(level) $(IR_BUDGET_$(level))) \
+	    --out $(IR_CASES)/$${case}_ir.rpt > /dev/null; echo "$$? $$case ir" >> $(IR_CASES)/verdicts; \
+	  $(POWER_PYTHON) scripts/check_current.py --currents $(IR_CASES)/$$case/elnath_rcu --nets $(IR_NETS) \
+	    --def $(call IR_DEF,elnath_rcu) --tech-lef $(POWER_TECH_LEF) --scale $(IR_SCALE) --share $(CURRENT_SHARE) \
+	    --out $(IR_CASES)/$${case}_current.rpt > /dev/null; echo "$$? $$case current" >> $(IR_CASES)/verdicts; \
+	done
+	cat $(IR_CASES)/verdicts
+	if $(POWER_PYTHON) scripts/check_ir.py --supply $(IR_VOLTS) --scale $(IR_SCALE) --total-pct $(IR_TOTAL_PCT) --nets $(IR_NETS) \
+	    --level elnath_rcu $(IR_CASES)/missing/elnath_rcu 1.0 --out $(IR_CASES)/missing_ir.rpt; then \
+	  echo "FAIL: the IR check passed without a grid result"; exit 1; fi
+	grep -qx '1 doubled current' $(IR_CASES)/verdicts
+	grep -qx '1 sixfold ir' $(IR_CASES)/verdicts
+	grep -qx '0 no_sram ir' $(IR_CASES)/verdicts
+	$(POWER_PYTHON) -c 'import re, sys; \
+	  sums = [[float(value) for value in re.findall(r"^V\S+\s+\S+\s+\S+\s+(\S+)", open(path).read(), re.M)] for path in sys.argv[1:]]; \
+	  print("summed drop at 1.25 x, good and without the SRAM energy:", *sums); \
+	  sys.exit(0 if len(sums[0]) == 2 and all(low < high for low, high in zip(sums[1], sums[0])) else 1)' \
+	  $(IR_CASES)/good_ir.rpt $(IR_CASES)/no_sram_ir.rpt
+	@echo "PASS: the grid checks fail on the bad maps"
