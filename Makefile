@@ -15,6 +15,7 @@ include scripts/checks.mk
 include scripts/timing.mk
 include scripts/power.mk
 include scripts/antenna.mk
+include scripts/density.mk
 
 # hardened blocks that a level keeps as instances
 BLACKBOXES_rcu_channel :=
@@ -142,8 +143,8 @@ OWN_LAYOUT_CHECKS := check-timebase \
 	check-scan-rcu_channel+check-scan-elnath_rcu+check-xprop+check-gating-rcu_channel+check-gating-elnath_rcu \
 	check-final-floorplan-rcu_channel+check-final-floorplan-elnath_rcu \
 	check-antenna-rcu_channel+check-antenna-elnath_rcu
-OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree check-power+check-power-peak \
-	check-ir+check-current-rcu_channel+check-current-elnath_rcu
+OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree \
+	check-power+check-power-peak+check-ir+check-current-rcu_channel+check-current-elnath_rcu+check-ir-cases+power-table
 
 .PHONY: signoff signoff-levels signoff-rcu_channel signoff-elnath_rcu own-layout-checks own-signoff-checks handoff \
 	$(foreach level,$(LEVELS),check-final-floorplan-$(level))
@@ -182,33 +183,7 @@ own-%:
 $(foreach level,$(LEVELS),check-final-floorplan-$(level)): check-final-floorplan-%: final-%
 	$(MAKE) --no-print-directory check-floorplan-$* CHECK_DEF=$(BUILD)/$*/final.def
 
-# Hand-off views of each level in build/handoff/LEVEL/views: GDS, netlist,
-# parasitics at each corner, constraints, and for the partition its abstract
-# and timing models
-HANDOFF := $(BUILD)/handoff
-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/views.txt)
-$(HANDOFF)/rcu_channel/views.txt: views
-$(HANDOFF)/%/extracted.max.spef $(HANDOFF)/%/extracted.nom.spef $(HANDOFF)/%/extracted.min.spef &: \
-		$(BUILD)/%/final.def scripts/flat_extract.tcl
-	mkdir -p $(HANDOFF)/$*
-	FLAT_DEF=$(BUILD)/$*/final.def FLAT_LEFS="$(FLAT_LEFS_$*)" FLAT_RULES=$(FLAT_RULES) \
-	  FLAT_SPEF=$(HANDOFF)/$*/extracted $(PNR) -exit -no_splash -threads 1 \
-	  -log $(HANDOFF)/$*/extract.log scripts/flat_extract.tcl > /dev/null
-	for rc in max nom min; do mv $(HANDOFF)/$*/extracted.$$rc $(HANDOFF)/$*/extracted.$$rc.spef; done
-
-.PRECIOUS: $(HANDOFF)/%/extracted.max.spef $(HANDOFF)/%/extracted.nom.spef $(HANDOFF)/%/extracted.min.spef
-
-$(HANDOFF)/%/views.txt: final-% $(HANDOFF)/%/extracted.max.spef
-	mkdir -p $(HANDOFF)/$*/views && cd $(HANDOFF)/$*/views && rm -f *
-	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/views/$*.gds
-	cp $(BUILD)/$*/6_route.v $(HANDOFF)/$*/views/$*.v
-	cp constraints/$*.sdc $(HANDOFF)/$*/views/$*.sdc
-	for pair in slow:max typ:nom fast:min; do \
-	  cp $(HANDOFF)/$*/extracted.$${pair#*:}.spef $(HANDOFF)/$*/views/$*_$${pair%:*}.spef; done
-	if [ $* = rcu_channel ]; then \
-	  cp $(BUILD)/rcu_channel/rcu_channel.lef $(BUILD)/rcu_channel/rcu_channel_{slow,typ,fast}.lib $(HANDOFF)/$*/views/; fi
-	cd $(HANDOFF)/$*/views && sha256sum * > ../views.txt
-	cat $@
+include scripts/handoff.mk
 
 # Continuous integration. Two steps run at a time, each on three threads:
 # sign-off's bench with its coverage and mutants at each level, and the implementation steps.

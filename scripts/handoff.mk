@@ -1,0 +1,184 @@
+# Hand-off views of each level in build/handoff/LEVEL/views: GDS, abstract,
+# timing models, netlist, parasitics and constraints at each corner and mode
+
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_INSTANCES_rcu_channel :=
+HANDOFF_INSTANCES_elnath_rcu := u_chan0 u_chan1 u_chan2 u_chan3
+HANDOFF_THREADS := 4
+
+# final layout of a level, from the ECO stage
+handoff_stage = final
+HANDOFF_ODB_rcu_channel = $(BUILD)/rcu_channel/$(call handoff_stage,rcu_channel).odb
+HANDOFF_ODB_elnath_rcu = $(BUILD)/elnath_rcu/$(call handoff_stage,elnath_rcu).odb
+HANDOFF_NETLIST_rcu_channel = $(BUILD)/rcu_channel/$(call handoff_stage,rcu_channel).v
+HANDOFF_NETLIST_elnath_rcu = $(BUILD)/elnath_rcu/$(call handoff_stage,elnath_rcu).v
+HANDOFF_PARTITION_VIEWS := $(addprefix $(BUILD)/rcu_channel/rcu_channel,.lef _slow.lib _typ.lib _fast.lib)
+
+# Each level's own layout, and at the top also the partition's views, which
+# the top's abstract and models read
+HANDOFF_LAYOUT_rcu_channel = $(HANDOFF_ODB_rcu_channel) $(HANDOFF_NETLIST_rcu_channel) \
+	$(BUILD)/rcu_channel/final.def $(BUILD)/rcu_channel/final.gds $(HANDOFF_PARTITION_VIEWS)
+HANDOFF_LAYOUT_elnath_rcu = $(HANDOFF_ODB_elnath_rcu) $(HANDOFF_NETLIST_elnath_rcu) \
+	$(BUILD)/elnath_rcu/final.def $(BUILD)/elnath_rcu/final.gds $(HANDOFF_PARTITION_VIEWS)
+
+# Tolerances of the views check, in ns. The hand-off constraints must time
+# every port as the level's own constraints do, up to the rounding of the
+# latency to 0.1 ps and the register nearest the mean that those take as
+# reference. The top's models must give each port's slack within the
+# tolerance of flat timing on the same netlists and parasitics.
+HANDOFF_SDC_TOLERANCE := 0.005
+HANDOFF_ARC_TOLERANCE := 0.05
+
+.PHONY: handoff handoff-views check-views
+handoff:
+	$(MAKE) --no-print-directory final-rcu_channel views final-elnath_rcu
+	$(MAKE) --no-print-directory handoff-views check-views
+
+handoff-views: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/views.txt)
+
+# $(call handoff_timer,LEVEL,MODE,CORNER,STEP,SDC)
+handoff_timer = HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_STEP=$(4) HANDOFF_SDC=$(5) \
+	HANDOFF_OUT=$(HANDOFF)/$(1)/$(2)_$(3)/$(4) HANDOFF_DESIGN=$(1) HANDOFF_MEMORIES='RM_IHPSG13_*' \
+	HANDOFF_LIBS="$(call flat_libs,$(3))" \
+	HANDOFF_NETLISTS="$(HANDOFF)/rcu_channel/timer/netlist.v $(if $(HANDOFF_INSTANCES_$(1)),$(HANDOFF)/$(1)/timer/netlist.v)" \
+	HANDOFF_SPEF=$(HANDOFF)/$(1)/timer/$(3).spef HANDOFF_INSTANCES="$(HANDOFF_INSTANCES_$(1))" \
+	HANDOFF_PARTITION_SPEF=$(HANDOFF)/rcu_channel/timer/$(3).spef \
+	$(STA) -no_splash -threads 1 -exit scripts/handoff_timer.tcl > $(HANDOFF)/$(1)/$(2)_$(3)/$(4).log 2>&1 \
+	|| { tail -20 $(HANDOFF)/$(1)/$(2)_$(3)/$(4).log; exit 1; }
+
+# The layout is found by its content, never built from here: a missing
+# file fails, and make handoff runs the flow first.
+define handoff_level_rules
+$(HANDOFF)/$(1)/layout.sha: FORCE
+	@for file in $(HANDOFF_LAYOUT_$(1)); do test -s $$$$file || { echo "$$$$file is missing or empty"; exit 1; }; done
+	@$$(call content_stamp,$$@,$(HANDOFF_LAYOUT_$(1)) constraints/$(1).sdc,$(call handoff_stage,$(1)))
+
+$(HANDOFF)/$(1)/extracted.max.spef $(HANDOFF)/$(1)/extracted.nom.spef $(HANDOFF)/$(1)/extracted.min.spef &: \
+		$(HANDOFF)/$(1)/layout.sha scripts/flat_extract.tcl
+	FLAT_DEF=$(BUILD)/$(1)/final.def FLAT_LEFS="$(FLAT_LEFS_$(1))" FLAT_RULES=$(FLAT_RULES) \
+	  FLAT_SPEF=$(HANDOFF)/$(1)/extracted $(PNR) -exit -no_splash -threads 1 \
+	  -log $(HANDOFF)/$(1)/extract.log scripts/flat_extract.tcl > /dev/null
+	for rc in max nom min; do mv $(HANDOFF)/$(1)/extracted.$$$$rc $(HANDOFF)/$(1)/extracted.$$$$rc.spef; done
+
+# copies for the timer, with nets that share an instance's name renamed
+$(HANDOFF)/$(1)/timer/netlist.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/timer/$(corner).spef) &: \
+		$(HANDOFF)/$(1)/extracted.max.spef scripts/flat_names.py
+	mkdir -p $(HANDOFF)/$(1)/timer
+	$(PYTHON) scripts/flat_names.py $(HANDOFF_NETLIST_$(1)) $(HANDOFF)/$(1)/timer/netlist.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/extracted.$(FLAT_RC_$(corner)).spef $(HANDOFF)/$(1)/timer/$(corner).spef)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))))
+
+.PRECIOUS: $(HANDOFF)/%/extracted.max.spef $(HANDOFF)/%/extracted.nom.spef $(HANDOFF)/%/extracted.min.spef
+
+# Constraints of one mode and corner. The level's own constraints are read
+# with its netlist and parasitics, the timer's resolved constraints are
+# written, and each port delay against a register's clock pin becomes a
+# number against the clock. The result is then read alone in a new session.
+define handoff_sdc_rules
+$(HANDOFF)/$(1)/$(2)_$(3)/resolve/slack.txt $(HANDOFF)/$(1)/$(2)_$(3)/resolve/resolved.sdc \
+		$(HANDOFF)/$(1)/$(2)_$(3)/resolve/latency.txt &: \
+		$(HANDOFF)/rcu_channel/timer/netlist.v $(HANDOFF)/$(1)/timer/netlist.v \
+		constraints/$(1).sdc scripts/handoff_timer.tcl
+	mkdir -p $(HANDOFF)/$(1)/$(2)_$(3)
+	$(call handoff_timer,$(1),$(2),$(3),resolve,constraints/$(1).sdc)
+
+$(HANDOFF)/$(1)/sdc/$(1)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(2)_$(3)/resolve/slack.txt scripts/handoff_sdc.py
+	mkdir -p $(HANDOFF)/$(1)/sdc
+	$(PYTHON) scripts/handoff_sdc.py --design $(1) --mode $(2) --corner $(3) --source constraints/$(1).sdc \
+	  --resolved $(HANDOFF)/$(1)/$(2)_$(3)/resolve/resolved.sdc --latency $(HANDOFF)/$(1)/$(2)_$(3)/resolve/latency.txt \
+	  $(if $(HANDOFF_INSTANCES_$(1)),--flat) --out $$@
+
+$(HANDOFF)/$(1)/$(2)_$(3)/check/slack.txt: $(HANDOFF)/$(1)/sdc/$(1)_$(2)_$(3).sdc scripts/handoff_timer.tcl
+	$(call handoff_timer,$(1),$(2),$(3),check,$$<)
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
+
+# The top's abstract, in a folder of its own with the models
+HANDOFF_TOP_MODELS := $(HANDOFF)/elnath_rcu/model
+$(HANDOFF_TOP_MODELS)/elnath_rcu.lef: $(HANDOFF)/elnath_rcu/layout.sha flow/elnath_rcu/abstract.tcl
+	mkdir -p $(HANDOFF_TOP_MODELS)
+	$(call flow_env,elnath_rcu) FLOW_STAGE=$(call handoff_stage,elnath_rcu) FLOW_VIEWS=$(HANDOFF_TOP_MODELS) \
+	  $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(HANDOFF_TOP_MODELS)/abstract.log flow/elnath_rcu/abstract.tcl
+
+# The top's timing models, one mode and one corner a session, from the
+# netlists, parasitics and constraints that the views hand off, with the
+# partitions read flat. A Liberty model holds one mode, so scan shift gets
+# models of its own.
+define handoff_model_rules
+$(HANDOFF_TOP_MODELS)/elnath_rcu_$(1)_$(2).lib: $(HANDOFF)/elnath_rcu/sdc/elnath_rcu_$(1)_$(2).sdc \
+		$(HANDOFF)/rcu_channel/timer/netlist.v $(HANDOFF)/elnath_rcu/timer/netlist.v flow/elnath_rcu/timing_model.tcl
+	mkdir -p $(HANDOFF_TOP_MODELS)
+	sed '/^set_driving_cell/d' $$< > $(HANDOFF_TOP_MODELS)/elnath_rcu_$(1)_$(2).sdc
+	HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_DESIGN=elnath_rcu HANDOFF_LIBS="$(call flat_libs,$(2))" \
+	  HANDOFF_NETLISTS="$(HANDOFF)/rcu_channel/timer/netlist.v $(HANDOFF)/elnath_rcu/timer/netlist.v" \
+	  HANDOFF_SPEF=$(HANDOFF)/elnath_rcu/timer/$(2).spef HANDOFF_INSTANCES="$(HANDOFF_INSTANCES_elnath_rcu)" \
+	  HANDOFF_PARTITION_SPEF=$(HANDOFF)/rcu_channel/timer/$(2).spef \
+	  HANDOFF_SDC=$(HANDOFF_TOP_MODELS)/elnath_rcu_$(1)_$(2).sdc HANDOFF_MODEL=$$@.new \
+	  $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(HANDOFF_TOP_MODELS)/timing_model_$(1)_$(2).log \
+	  flow/elnath_rcu/timing_model.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF_TOP_MODELS)/timing_model_$(1)_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(eval $(call handoff_model_rules,$(mode),$(corner)))))
+
+# Views of each level. The partition's abstract and models are the flow's,
+# which the top was built and signed off with, and its layout stamp holds them.
+HANDOFF_LEF_rcu_channel := $(BUILD)/rcu_channel/rcu_channel.lef
+HANDOFF_LEF_elnath_rcu := $(HANDOFF_TOP_MODELS)/elnath_rcu.lef
+HANDOFF_LIBS_rcu_channel := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/rcu_channel/rcu_channel_$(corner).lib)
+HANDOFF_LIBS_elnath_rcu := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_MODELS)/elnath_rcu_$(mode)_$(corner).lib))
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/sdc/$(1)_$(mode)_$(corner).sdc))
+
+define handoff_views_rules
+$(HANDOFF)/$(1)/views.txt: $(HANDOFF)/$(1)/layout.sha $(HANDOFF)/$(1)/extracted.max.spef \
+		$(filter $(HANDOFF)/%,$(HANDOFF_LEF_$(1)) $(HANDOFF_LIBS_$(1))) $(call handoff_sdcs,$(1))
+	mkdir -p $(HANDOFF)/$(1)/views && cd $(HANDOFF)/$(1)/views && rm -f *
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/views/$(1).gds
+	cp $(HANDOFF_NETLIST_$(1)) $(HANDOFF)/$(1)/views/$(1).v
+	cp $(HANDOFF_LEF_$(1)) $(HANDOFF_LIBS_$(1)) $(call handoff_sdcs,$(1)) $(HANDOFF)/$(1)/views/
+	for pair in slow:max typ:nom fast:min; do \
+	  cp $(HANDOFF)/$(1)/extracted.$$$${pair#*:}.spef $(HANDOFF)/$(1)/views/$(1)_$$$${pair%:*}.spef; done
+	cd $(HANDOFF)/$(1)/views && sha256sum * > ../views.txt
+	cat $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_views_rules,$(level))))
+
+# The top's models against flat timing: both read the hand-off constraints
+# of the mode with every port delay at 0 and no input driver, so that each
+# port's slack is the model's arc.
+define handoff_arcs_rules
+$(HANDOFF)/elnath_rcu/$(1)_$(2)/arcs.sdc: $(HANDOFF)/elnath_rcu/sdc/elnath_rcu_$(1)_$(2).sdc scripts/handoff_arcs.py
+	$(PYTHON) scripts/handoff_arcs.py --mode $(1) $$< $$@
+
+$(HANDOFF)/elnath_rcu/$(1)_$(2)/flat/slack.txt: $(HANDOFF)/elnath_rcu/$(1)_$(2)/arcs.sdc scripts/handoff_timer.tcl
+	$$(call handoff_timer,elnath_rcu,$(1),$(2),flat,$$<)
+
+$(HANDOFF)/elnath_rcu/$(1)_$(2)/model/slack.txt: $(HANDOFF)/elnath_rcu/$(1)_$(2)/arcs.sdc \
+		$(HANDOFF_TOP_MODELS)/elnath_rcu_$(1)_$(2).lib scripts/handoff_model.tcl
+	HANDOFF_OUT=$$(dir $$@) HANDOFF_DESIGN=elnath_rcu HANDOFF_MODE=$(1) HANDOFF_SDC=$$< \
+	  HANDOFF_MODEL=$(HANDOFF_TOP_MODELS)/elnath_rcu_$(1)_$(2).lib \
+	  $(STA) -no_splash -threads 1 -exit scripts/handoff_model.tcl > $(HANDOFF)/elnath_rcu/$(1)_$(2)/model.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/elnath_rcu/$(1)_$(2)/model.log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(eval $(call handoff_arcs_rules,$(mode),$(corner)))))
+.PRECIOUS: $(HANDOFF)/elnath_rcu/%/arcs.sdc
+
+# The views against the layout they came from. CHECK_VIEWS_LEVELS and
+# CHECK_VIEWS_FOLDER can point it at other views.
+CHECK_VIEWS_LEVELS ?= $(LEVELS)
+check-views: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/views.txt) \
+		$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		  $(HANDOFF)/$(level)/$(mode)_$(corner)/check/slack.txt))) \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		  $(HANDOFF)/elnath_rcu/$(mode)_$(corner)/flat/slack.txt $(HANDOFF)/elnath_rcu/$(mode)_$(corner)/model/slack.txt)) \
+		scripts/check_views.py
+	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF) --build $(BUILD) --levels $(CHECK_VIEWS_LEVELS) \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --top elnath_rcu \
+	  --sdc-tolerance $(HANDOFF_SDC_TOLERANCE) --arc-tolerance $(HANDOFF_ARC_TOLERANCE) \
+	  --report $(HANDOFF)/check_views.rpt
