@@ -181,6 +181,28 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 0
      - 8,749
      - 139,360
+   * - :doc:`eco_stage` partition
+     - 4a772f1
+     - ``rcu_channel``
+     - ECO
+     - +0.627
+     - 0
+     - +0.150
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - :doc:`eco_stage` top
+     - 4a772f1
+     - ``elnath_rcu``
+     - ECO
+     - +0.694
+     - 0
+     - +0.159
+     - n/a
+     - 0
+     - n/a
+     - n/a
 
 Rows marked "whole run" carry the sign-off command's figures; the others the
 flow's own timing. The top's cells include its 732 antenna diodes.
