@@ -120,3 +120,39 @@ Unit design
      - serious
      - ``reg_ack`` held until ``reg_req`` and the synchronized core acknowledge are both low, and while set it masks the request to the core. It is reset only by ``reg_rst_n``.
      - resets (core reset in each cycle of an access, next access checked)
+
+Closure
+-------
+
+These faults were found in the signed-off layouts of c0dd1df and in the
+documents. The open ones say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - The IR and current figures scaled the sign-off command's power, which counts about half of the SRAM access energy. At the power script's full load the top's via-stack current was feared to reach 72% against 70%.
+     - moderate
+     - Own grid analysis with every instance at the power script's figure: 62.4% at the top and 59.8% in the partition, so no grid change was needed.
+     - IR and current scripts (``check-ir-cases`` for their bad inputs)
+   * - R18
+     - Hold and antennas signed off with little margin: hold +0.07 ns at both levels, flat shift hold +0.021 ns, antenna ratios up to 199.9 against 200 by the stricter deck.
+     - moderate
+     - An ECO stage on each level's routed database repairs hold to 0.12 ns and antennas to 20% under the limit; the antenna check now holds every ratio to 90% of the limit.
+     - signoff timing, flat timing, antenna check
+   * - R19
+     - The specification still described six lanes and a six-into-four crossbar against N_LANES = 7.
+     - minor
+     - Every lane figure corrected.
+     - none (document)
+   * - R20
+     - Synthesis infers no clock gate behind the top's test clock mux, so 392 of the top's flops that change only on rare events run on the free clock (1.93 mW of 4.11 mW idle).
+     - moderate
+     - Open: explicit gates in the register block, register port and sequencer, an RTL change under the freeze.
+     - gating script (chip 95.3% passes the 90% target)
