@@ -185,8 +185,24 @@ $(foreach level,$(LEVELS),check-final-floorplan-$(level)): check-final-floorplan
 
 include scripts/handoff.mk
 
-# Continuous integration. Two steps run at a time, each on three threads:
-# sign-off's bench with its coverage and mutants at each level, and the implementation steps.
+# Proof that the valid lanes of the hypothesis stage form a prefix while a
+# channel runs, which makes the top's mutant 96 equivalent there (k-induction
+# with SymbiYosys and z3; the cover task shows that the proof's traces reach
+# all lanes). sby exits non-zero on a failed or undecided proof.
+FORMAL_LANES := tb/formal/lane_prefix.sby tb/formal/lane_prefix.sv tb/formal/lane_probe.sv \
+	rtl/rcu_pkg.sv rtl/rcu_history.sv
+.PHONY: prove-lanes
+prove-lanes: $(BUILD)/formal/lane_prefix.pass
+$(BUILD)/formal/lane_prefix.pass: $(FORMAL_LANES)
+	@mkdir -p $(BUILD)/formal; rm -f $@
+	sby -f --prefix $(BUILD)/formal/lane_prefix tb/formal/lane_prefix.sby prove cover \
+	  > $(BUILD)/formal/lane_prefix.log 2>&1 || { tail -n 20 $(BUILD)/formal/lane_prefix.log; exit 1; }
+	grep -h 'DONE' $(BUILD)/formal/lane_prefix_prove/logfile.txt $(BUILD)/formal/lane_prefix_cover/logfile.txt
+	touch $@
+
+# Continuous integration. Three steps run at a time, each on three threads
+# (the proof on one): sign-off's bench with its coverage and mutants at each
+# level, the implementation steps, and the lane proof.
 # The implementation steps share the build folder, so they run one after
 # the other. A failed step skips only the steps that need it, and the run
 # then fails. Each step logs to build/ci/STEP.log and prints its time.
@@ -196,7 +212,7 @@ CI_BENCH_CHECKS := lock,design,bench,coverage
 CI_IMPLEMENTATION := lint check-timebase synth-rcu_channel place-rcu_channel check-floorplan-rcu_channel \
 	equiv-placed-rcu_channel early-rcu_channel equiv-rcu_channel synth-elnath_rcu equiv-elnath_rcu \
 	abstract-rcu_channel early-elnath_rcu
-CI_SIMULATION := $(foreach level,$(LEVELS),bench-$(level) mutants-$(level))
+CI_SIMULATION := $(foreach level,$(LEVELS),bench-$(level) mutants-$(level)) prove-lanes
 
 # $(call ci_step,NAME,COMMAND)
 ci_step = +@mkdir -p $(CI); start=$$(date +%s); \
@@ -217,8 +233,8 @@ ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): ci-$(word 1,$(1)))$(cal
 # The top's mutants take longest, so they come first.
 ci:
 	@rm -rf $(CI); mkdir -p $(CI); touch $(CI)/steps.txt; start=$$(date +%s); \
-	$(MAKE) --no-print-directory --keep-going -j 2 \
-	  ci-mutants-elnath_rcu ci-$(lastword $(CI_IMPLEMENTATION)) ci-mutants-rcu_channel; status=$$?; \
+	$(MAKE) --no-print-directory --keep-going -j 3 \
+	  ci-mutants-elnath_rcu ci-$(lastword $(CI_IMPLEMENTATION)) ci-mutants-rcu_channel ci-prove-lanes; status=$$?; \
 	passed=$$(grep -c ' passed ' $(CI)/steps.txt); failed=$$(grep -c ' FAILED ' $(CI)/steps.txt); \
 	echo "ci: wall time $$(( $$(date +%s) - start )) s"; \
 	echo "ci: $$passed passed, $$failed failed, $$(( $(words $(CI_IMPLEMENTATION) $(CI_SIMULATION)) - passed - failed )) skipped"; \
@@ -231,6 +247,9 @@ $(call ci_chain,$(CI_IMPLEMENTATION))
 
 $(foreach level,$(LEVELS),ci-bench-$(level)): ci-bench-%:
 	$(call ci_step,bench-$*,$(SIGNOFF) run signoff/$*.toml --only $(CI_BENCH_CHECKS) -j $(CI_CORES) --out $(CI)/$*/bench)
+
+ci-prove-lanes:
+	$(call ci_step,prove-lanes,$(MAKE) --no-print-directory prove-lanes)
 
 $(foreach level,$(LEVELS),ci-mutants-$(level)): ci-mutants-%: ci-bench-%
 	$(call ci_step,mutants-$*,$(SIGNOFF) run signoff/$*.toml --only mutants -j $(CI_CORES) --out $(CI)/$*/mutants)

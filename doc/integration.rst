@@ -215,7 +215,7 @@ stalls, so the chip may leave the TDC channel running or stop it to save power.
 A stopped channel's registers can still be read and written, and the access
 opens its clock while it is pending. A channel that is enabled at a frame start
 after being stopped runs a clear pass first, which delays that frame's start by
-at most about 270 cycles (2.0 us).
+269 cycles (1.96 us; Interface, Frame start timing).
 
 Resets
 ------
@@ -232,7 +232,7 @@ cycles of a running clock, so each clock must run while its reset is asserted.
      - What the chip sees
    * - ``rst_n``
      - 16 ``clk`` cycles (116 ns)
-     - ``tsN_ready`` and ``pt_valid`` 0 during reset, ``tsN_ready`` 1 within four cycles after it, then a clear pass, which ends within about 270 cycles (2.0 us), before the first frame
+     - ``tsN_ready`` and ``pt_valid`` 0 during reset, ``tsN_ready`` 1 within four cycles after it, then a clear pass of 269 cycles from its request to its completion (1.96 us), before the first frame
    * - ``reg_rst_n``
      - 3 ``reg_clk`` cycles (150 ns)
      - ``reg_ack`` 0 and no request taken during reset, a core access already running completes

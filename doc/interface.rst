@@ -312,6 +312,47 @@ A channel that is enabled at a frame start after it was stopped runs a clear
 pass first, and the frame starts when that is done. Photons accepted during a
 sweep or clear pass find an empty history and are counted as late.
 
+Frame start timing
+~~~~~~~~~~~~~~~~~~
+
+The frame start is the cycle whose timebase the header carries. It falls
+exactly as the table gives, counted in ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frame start
+   * - On time
+     - the cycle after the timer restart
+   * - Delayed by the previous report
+     - the cycle that begins three clock edges after the edge at which the
+       point buffer SRAM writes that report's last record
+   * - Either, with a clear pass
+     - 269 cycles later than without it
+
+Frames of one run that start on time are therefore a whole number of
+``FRAME_PERIOD`` cycles apart, plus 269 cycles for each clear pass in between.
+For example, with ``FRAME_PERIOD`` at 6,000, a frame that follows an on-time
+frame and brings back a stopped channel starts 6,269 cycles after it.
+
+A clear pass writes zeros to the 256 words of every bank, one word a cycle.
+The other 13 cycles are the clear request's two registers at the top and the
+partition edge, one cycle to start the pass, three cycles for the history to
+settle, one drain cycle, four cycles for the last write to reach the banks
+and two cycles for the completion to reach the sequencer. The drain takes one
+cycle when the channel's queue and pipelines are empty. When several
+channels clear together, the frame starts after the last of them.
+
+A report is written when its last record is in the point buffer. That write
+comes two edges after the edge at which the last peak word crosses from its
+channel, or three when the buffer's reader takes the same SRAM in that cycle
+(see Requests that meet). The report phase (phase 6 in ``STATUS``) therefore
+lasts one cycle, or two when the last write waited for the reader. A dropped
+report writes nothing, and a frame waiting behind it begins five edges after
+its last peak word crosses, as behind a written report whose last write did
+not wait.
+
 Register port
 -------------
 
@@ -518,7 +559,8 @@ a two-flop synchronizer on ``clk``. It clears every control register, the
 timebase, the frame sequencer, the channels' queues and pipelines, the point
 buffer pointers and the register values. It leaves SRAM contents undefined,
 so every core reset release is followed by a clear pass of all four channels,
-about 270 cycles, before the first frame can start. ``tsN_ready`` and
+269 cycles from its request to its completion (Frame start timing), before
+the first frame can start. ``tsN_ready`` and
 ``pt_valid`` are 0 in reset. A register access that is pending when the core
 reset falls is not lost at the port: ``reg_ack`` is given once the core is out
 of reset, for an access that ran after the reset ended. Its minimum length is
@@ -541,3 +583,16 @@ While it is held, the request is not passed to the core, so an access that a
 core reset cut off after its acknowledge is not repeated.
 
 ``test_mode`` bypasses both synchronizers, so the tester drives the resets.
+
+Clock gates in test mode
+------------------------
+
+Every unit behind a root clock gate (each channel, the emission schedule and
+the merger) stops while it has no work. In functional operation a stopped
+channel's bank SRAMs and an idle merger's point buffer SRAMs see no clock
+edge, and a register access opens a channel's gate only while it is pending.
+With ``test_mode`` at 1 every root gate is held open whatever its enable, so
+every register and SRAM of the block is clocked by every ``scan_clk`` edge,
+stopped channels and an idle merger included. Scan shift and capture depend
+on this, because a register behind a closed gate would neither shift nor
+capture.

@@ -109,6 +109,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     where   = $sformatf("%m");
     channel = rcu_tb_pkg::digit_after(where, "u_chan");
     bank    = rcu_tb_pkg::digit_after(where, "u_bank");
+    rcu_tb_pkg::clock_edges[where] = 0;
   end
 
   always @(posedge A_CLK) begin
@@ -118,6 +119,10 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   end
 
   assign A_DOUT = (poisoned ? ~core_dout : core_dout) | stuck;
+
+  always @(posedge A_CLK) begin
+    if (rcu_tb_pkg::count_edges) rcu_tb_pkg::clock_edges[where]++;
+  end
 
   // enables only with an access
   logic idle_last   = 1'b0;
@@ -227,7 +232,10 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   string       where;
   logic [63:0] stuck = '0;
 
-  initial where = $sformatf("%m");
+  initial begin
+    where = $sformatf("%m");
+    rcu_tb_pkg::clock_edges[where] = 0;
+  end
 
   always @(posedge A_CLK) begin
     int position;
@@ -236,6 +244,10 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   end
 
   assign A_DOUT = core_dout | stuck;
+
+  always @(posedge A_CLK) begin
+    if (rcu_tb_pkg::count_edges) rcu_tb_pkg::clock_edges[where]++;
+  end
 
   SRAM_1P_behavioral_bm_bist #(
     .P_DATA_WIDTH (64),
@@ -308,8 +320,12 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
           rcu_tb_pkg::bist_memories++;
         end
       end else if (A_MEN) begin
-        if (A_WEN) rcu_tb_pkg::buffer_writes++;
-        else rcu_tb_pkg::buffer_reads++;
+        if (A_WEN) begin
+          rcu_tb_pkg::buffer_writes++;
+          rcu_tb_pkg::buffer_write_at = $realtime;
+        end else begin
+          rcu_tb_pkg::buffer_reads++;
+        end
       end
       primed = rcu_tb_pkg::PRIMED;
     end

@@ -22,6 +22,13 @@ package rcu_tb_pkg;
   int     bist_memories = 0;
   longint collisions = 0;
 
+  // last functional write of the point buffer, at the edge that the SRAM took it
+  realtime buffer_write_at = -1.0;
+
+  // clock edges at each SRAM, counted while the bench asks for them
+  bit          count_edges = 1'b0;
+  int unsigned clock_edges[string];
+
   // port B writes of the banks, kept while the bench asks for them
   bit log_writes = 1'b0;
 

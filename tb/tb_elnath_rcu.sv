@@ -9,6 +9,10 @@ module tb_elnath_rcu;
   localparam logic [23:0] ID_NAME       = 24'h524301;
   localparam real         REG_PERIOD_NS = 50.0;
 
+  // frame start delays: a clear pass, and a waiting start behind the last record of a report
+  localparam int          CLEAR_CYCLES  = 269;
+  localparam int          REPORT_CYCLES = 3;
+
   // photon kinds at acceptance
   typedef enum int {RUNNING, STOPPED, LATE_ONLY} photon_kind_t;
 
@@ -213,6 +217,22 @@ module tb_elnath_rcu;
   bit          pt_hold_valid = 1'b0;
   logic [63:0] pt_hold_data  = '0;
 
+  // frame starts: the timer's period and restarts, clear passes, the point buffer's last write
+  int unsigned frame_period    = 20000;
+  int          timer_epoch     = 0;
+  logic [3:0]  stopped         = 4'b0000;
+  bit          frame_cleared[int];
+  int          frame_epoch[int];
+  longint      frame_write[int];
+  realtime     write_seen_at   = -1.0;
+  longint      last_write      = -1;
+  bit          start_known     = 1'b0;
+  longint      start_before    = 0;
+  int          frame_before    = 0;
+  bit          delayed_before  = 1'b0;
+  int          starts_on_timer = 0;
+  int          starts_after_report = 0;
+
   // traffic
   traffic_t    traffic[4]     = '{default: OFF};
   scripted_t   script[4][$];
@@ -400,12 +420,48 @@ module tb_elnath_rcu;
                      number, stamp, current.first_emission, timebase_at(current.first_emission)));
     end
 
+    check_frame_start(start, d[31:24] != 0, dropped);
+
     points_left   = 4 * ($countones(current.channels));
     point_channel = next_channel(current.channels, 0);
     point_rank    = 0;
     if (points_left == 0) begin
       reports_done++;
     end
+  endtask
+
+  // A frame that started on time is a whole number of timer periods after the
+  // one before it in the same run, with the clear passes in between. A frame
+  // that waited for the report before it starts a fixed time after that
+  // report's last record was written into the point buffer.
+  task automatic check_frame_start(longint start, bit delayed, int dropped);
+    int     frame;
+    longint expected;
+    longint apart;
+    frame = current.frame;
+    if (start_known && dropped == 0 && frame_epoch.exists(frame) && frame_epoch.exists(frame_before)
+        && frame_epoch[frame] == frame_epoch[frame_before]) begin
+      if (delayed) begin
+        expected = frame_write[frame] + REPORT_CYCLES + (frame_cleared[frame] ? CLEAR_CYCLES : 0);
+        starts_after_report++;
+        if (frame_write[frame] < 0 || start != expected) begin
+          fail($sformatf("frame %0d waited for a report and started %0d cycles after its last record was written, expected %0d",
+                         frame + frame_base, start - frame_write[frame], expected - frame_write[frame]));
+        end
+      end else if (!delayed_before) begin
+        apart = start - start_before - CLEAR_CYCLES * (longint'(frame_cleared[frame]) - longint'(frame_cleared[frame_before]));
+        starts_on_timer++;
+        if (apart <= 0 || apart % frame_period != 0) begin
+          fail($sformatf("frame %0d started %0d cycles after frame %0d, with a %0d-cycle period and clear passes %0d and %0d",
+                         frame + frame_base, start - start_before, frame_before + frame_base, frame_period,
+                         frame_cleared[frame], frame_cleared[frame_before]));
+        end
+      end
+    end
+    start_known    = 1'b1;
+    start_before   = start;
+    frame_before   = frame;
+    delayed_before = delayed;
   endtask
 
   task automatic point_received(logic [63:0] d);
@@ -470,6 +526,13 @@ module tb_elnath_rcu;
     dropped_sum    = 0;
     delayed_sum    = 0;
     pt_hold_valid  = 1'b0;
+    frame_period   = 20000;
+    timer_epoch++;
+    stopped        = 4'b0000;
+    start_known    = 1'b0;
+    frame_cleared.delete();
+    frame_epoch.delete();
+    frame_write.delete();
     for (int ch = 0; ch < 4; ch++) begin
       for (int r = 0; r < 4; r++) received[ch][r] = '0;
       traffic[ch] = OFF;
@@ -541,6 +604,12 @@ module tb_elnath_rcu;
       end
     end
 
+    // point buffer writes, as the cycle that begins with the SRAM's edge
+    if (rcu_tb_pkg::buffer_write_at != write_seen_at) begin
+      write_seen_at = rcu_tb_pkg::buffer_write_at;
+      last_write    = cycle - longint'(($realtime - write_seen_at) / period_ns);
+    end
+
     if (rst_n && reset_low == 0) begin
       // TDC alignment, to the last cycle of a tb_zero pulse
       if (tb_zero) begin
@@ -577,6 +646,10 @@ module tb_elnath_rcu;
             fail($sformatf("frame started %0d cycles after the last emission", fired.cycle - last_fire));
           end
           model.start_frame(chan_en, fired.cycle);
+          frame_cleared[model.frame] = (chan_en & stopped) != 0;
+          frame_epoch[model.frame]   = timer_epoch;
+          frame_write[model.frame]   = last_write;
+          stopped                    = ~chan_en;
           frames_seen++;
           snapshot_done    = 1'b0;
           frame_emit_count = emit_count;
@@ -777,6 +850,12 @@ module tb_elnath_rcu;
     end
   endtask
 
+  // writes after which the timer's restarts no longer line up with earlier
+  // ones: a new period, RUN or LASER_EN cleared, or a BIST that goes first
+  function automatic bit moves_timer(logic [7:0] address, logic [31:0] data);
+    return address == REG_FRAME_PERIOD || (address == REG_CTRL && (!data[0] || !data[1] || data[8]));
+  endfunction
+
   task automatic reg_write(logic [7:0] address, logic [31:0] data);
     logic [31:0] ignored;
     if (address == REG_EMIT_BASE) begin
@@ -784,12 +863,19 @@ module tb_elnath_rcu;
       base_next    = data[15:0];
       base_writing = 1'b1;
     end
+    // a frame that starts while the write is on its way belongs to neither timer run
+    if (moves_timer(address, data)) timer_epoch++;
     reg_access(1'b1, address, data, ignored);
     if (address == REG_EMIT_BASE) begin
       base_writing = 1'b0;
       base_written = cycle;
     end
+    if (moves_timer(address, data)) timer_epoch++;
+    if (address == REG_CTRL && data[8]) begin
+      stopped = 4'b0000;
+    end
     case (address)
+      REG_FRAME_PERIOD: frame_period = data[23:0];
       REG_CTRL:        chan_en     = data[7:4];
       REG_EMIT_COUNT:  emit_count  = data[15:0];
       REG_EMIT_BASE:   emit_base   = data[15:0];
@@ -1099,6 +1185,29 @@ module tb_elnath_rcu;
              rcu_tb_pkg::buffer_reads, rcu_tb_pkg::collisions);
   endtask
 
+  // Clock edges at every SRAM over a window with no register access, which
+  // would open a channel's gate. With test_mode every root gate passes each
+  // edge; in functional mode a stopped channel and an idle merger get none.
+  task automatic check_sram_clocks(int window, string when);
+    int unsigned want;
+    foreach (rcu_tb_pkg::clock_edges[name]) rcu_tb_pkg::clock_edges[name] = 0;
+    @(negedge core_clk);
+    rcu_tb_pkg::count_edges = 1'b1;
+    repeat (window) @(posedge core_clk);
+    @(negedge core_clk);
+    rcu_tb_pkg::count_edges = 1'b0;
+    want = test_mode ? window : 0;
+    if (rcu_tb_pkg::clock_edges.num() != 18) begin
+      fail($sformatf("%0d SRAM clocks counted, expected 18", rcu_tb_pkg::clock_edges.num()));
+    end
+    foreach (rcu_tb_pkg::clock_edges[name]) begin
+      if (rcu_tb_pkg::clock_edges[name] != want) begin
+        fail($sformatf("%s: %0d clock edges in %0d cycles %s, expected %0d", name, rcu_tb_pkg::clock_edges[name],
+                       window, when, want));
+      end
+    end
+  endtask
+
   task automatic check_models_present();
     if (rcu_tb_pkg::sram_2p_models != 16 || rcu_tb_pkg::sram_1p_models != 2) begin
       fail($sformatf("%0d bank and %0d point buffer SRAM checkers run, expected 16 and 2",
@@ -1208,6 +1317,7 @@ module tb_elnath_rcu;
       cycles(500);
     end
     $display("FIGURE idle_end_ns %.1f", $realtime);
+    check_sram_clocks(400, "with the channels stopped and the merger idle");
 
     // unused addresses read 0 and take no write
     reg_write(8'h0E, 32'hFFFF_FFFF);
@@ -1483,7 +1593,7 @@ module tb_elnath_rcu;
     foreach (rcu_tb_pkg::bank_log[k]) begin
       if (!found && rcu_tb_pkg::bank_log[k].at > from && rcu_tb_pkg::bank_log[k].channel == ch) begin
         found   = 1'b1;
-        latency = int'((rcu_tb_pkg::bank_log[k].at - from) / period_ns + 0.5);
+        latency = int'((rcu_tb_pkg::bank_log[k].at - from) / period_ns);
         if (rcu_tb_pkg::bank_log[k].word != int'(range[10:3])
             || (range[0] ? !rcu_tb_pkg::bank_log[k].high : !rcu_tb_pkg::bank_log[k].low)) begin
           fail($sformatf("channel %0d: the first write after bin %0d went to word %0d", ch, range,
@@ -1927,7 +2037,6 @@ module tb_elnath_rcu;
     int unsigned t;
     int          valid;
     int          expected;
-    int          least;
     realtime     first[4];
     realtime     limit_write;
     longint      c_probe;
@@ -1947,12 +2056,13 @@ module tb_elnath_rcu;
     for (int k = 0; k < lanes; k++) begin
       if (((e + 8 - emissions[$ - k].at) & TIME_MASK) < BINS) valid++;
     end
-    // At least N_LANES entries must be free of 2 * N_LANES, and the worst
-    // wait of the specification lets a photon in once the one ahead of it has
-    // drained, so the bank 1 write trails bank 0's by 2V - N to V + 1 cycles.
-    least    = 2 * valid - lanes;
-    if (least < 2) least = 2;
-    expected = valid + 1;
+    // The first photon sends one lane to bank 0 at once and stores V - 1, the
+    // second stores all V behind them, and bank 0's queue then loses one entry
+    // a cycle. The bank 1 photon enters once N_LANES of the 2 * N_LANES
+    // entries are free, 2V - N cycles after the first and never before its
+    // own turn two cycles after it, and bank 1 takes its lane at once.
+    expected = 2 * valid - lanes;
+    if (expected < 2) expected = 2;
     rcu_tb_pkg::bank_log.delete();
     rcu_tb_pkg::log_writes = 1'b1;
     c_probe = cycle_at_age(e + 18, 36);
@@ -1970,10 +2080,9 @@ module tb_elnath_rcu;
     end
     if (first[0] < 0.0 || first[1] < 0.0) begin
       fail("channel 0: no bank 0 or bank 1 write for the admission probe");
-    end else if (int'((first[1] - first[0]) / period_ns + 0.5) < least
-                 || int'((first[1] - first[0]) / period_ns + 0.5) > expected) begin
-      fail($sformatf("channel 0: the bank 1 photon behind two %0d-hypothesis bank 0 photons was first written %0d cycles after them, expected %0d to %0d",
-                     valid, int'((first[1] - first[0]) / period_ns + 0.5), least, expected));
+    end else if (int'((first[1] - first[0]) / period_ns) != expected) begin
+      fail($sformatf("channel 0: the bank 1 photon behind two %0d-hypothesis bank 0 photons was first written %0d cycles after them, expected %0d",
+                     valid, int'((first[1] - first[0]) / period_ns), expected));
     end
     rcu_tb_pkg::bank_log.delete();
 
@@ -2009,7 +2118,7 @@ module tb_elnath_rcu;
       end
     end
     rcu_tb_pkg::bank_log.delete();
-    write_cycle = accept_cycle + longint'((limit_write - accepted_at[0]) / period_ns + 0.5);
+    write_cycle = accept_cycle + longint'((limit_write - accepted_at[0]) / period_ns);
     $display("R14: photon at %0d ns taken 250 ns later with %0d valid hypotheses, first written %0d cycles after it; emissions at %0d, %0d and %0d ns, the last fired %0d cycles before that write",
              limit_time, hypotheses[0], write_cycle - accept_cycle, emissions[limit_index - 1].at,
              emissions[limit_index].at, emissions[limit_index + 1].at, write_cycle - emissions[limit_index + 1].cycle);
@@ -2096,6 +2205,8 @@ module tb_elnath_rcu;
     reg_expect(channel_reg(1, CH_THRESHOLD), 32'h3FFFF, 9, "THRESHOLD written on scan_clk");
     wait_idle_after_clear();
     run_checked_frame(4'b1111, 12);
+    cycles(20);
+    check_sram_clocks(64, "with test_mode, the channels stopped and the merger idle");
   endtask
 
   // -------------------------------------------------------------------------
@@ -2105,6 +2216,8 @@ module tb_elnath_rcu;
     logic [31:0] value;
     int          accepted_before;
     int          frames_before;
+    int          reports_before;
+    int          checked_before;
     int          started;
     longint      quiet;
 
@@ -2213,6 +2326,56 @@ module tb_elnath_rcu;
     // channel 3 alone, so its first peak word is offered while the merger waits for it
     pt_ready_percent = 100;
     run_checked_frame(4'b1000, 8);
+
+    // channel 0 joins in the next frame, and its clear pass is the only one
+    frames_before = frames_seen;
+    reports_before = reports_done;
+    configure(3000, 47, 0, 8, 0);
+    start_frames(4'b1000);
+    wait_frame_emissions(1, 4000);
+    start_frames(4'b1001);
+    quiet = cycle;
+    while (frames_seen - frames_before < 2 && cycle - quiet < 10000) @(tick);
+    stop_frames();
+    wait_reports(reports_before + 2, 8000);
+
+    // Frames that wait for their reports, into a backlog that the reader
+    // drains without a pause while channel 3's peaks are collected, so the
+    // writer sometimes waits a cycle for the reader at a report's last
+    // record. Which records meet the reader depends on the parity of both
+    // pointers, so the window moves by a cycle every second frame.
+    pt_ready_percent = 0;
+    frames_before  = frames_seen;
+    reports_before = reports_done;
+    checked_before = starts_after_report;
+    configure(400, 47, 0, 2, 0);
+    start_frames(4'b1111);
+    for (int n = 0; n < 16; n++) begin
+      started = frames_seen;
+      while (frames_seen == started) @(tick);
+      if (n >= 10) begin
+        wait_until(last_fire + 1240 + (n / 2) % 2);
+        pt_ready_percent = 100;
+        cycles(36);
+        pt_ready_percent = 0;
+      end
+    end
+    started = frames_seen - frames_before;
+    stop_frames();
+    pt_ready_percent = 100;
+    quiet = cycle;
+    while ((reports_done - reports_before < frames_seen - frames_before || cycle - last_fire < 3000)
+           && cycle - quiet < 8000) begin
+      @(tick);
+    end
+    if (reports_done - reports_before != frames_seen - frames_before) begin
+      fail($sformatf("%0d reports for %0d frames that waited for each other", reports_done - reports_before,
+                     frames_seen - frames_before));
+    end
+    if (starts_after_report - checked_before < started - 1) begin
+      fail($sformatf("%0d of %0d frame starts behind a report were checked", starts_after_report - checked_before,
+                     started - 1));
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -2246,6 +2409,7 @@ module tb_elnath_rcu;
 
     check_models_present();
     $display("slowest register access: %0d reg_clk edges from request to acknowledge", slowest_access);
+    $display("frame starts checked: %0d on the timer, %0d behind a report", starts_on_timer, starts_after_report);
     if (rcu_tb_pkg::failures == 0) begin
       $display("BENCH PASS");
     end else begin
