@@ -154,5 +154,5 @@ documents. The open ones say so.
    * - R20
      - Synthesis infers no clock gate behind the top's test clock mux, so 392 of the top's flops that change only on rare events run on the free clock (1.93 mW of 4.11 mW idle).
      - moderate
-     - Open: explicit gates in the register block, register port and sequencer, an RTL change under the freeze.
-     - gating script (chip 95.3% passes the 90% target)
+     - Four explicit gates (``rcu_clock_gate``, test enable on ``test_mode``) in the register block, both sides of the register port and the sequencer's frame counters, an RTL change under the freeze for this finding. The top's own flops gated rise from 53% to 87.4%, the chip's from 95.3% to 98.75%.
+     - gating script; testbench at both levels (bench, gate-level simulation, mutants); scan_clock run (every SRAM clocked in test mode)

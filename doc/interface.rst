@@ -588,10 +588,12 @@ Clock gates in test mode
 ------------------------
 
 Every unit behind a root clock gate (each channel, the emission schedule and
-the merger) stops while it has no work. In functional operation a stopped
+the merger) stops while it has no work, and so do the top's registers behind
+its four local gates (configuration, bus and read data, the register port's
+data, the frame counters). In functional operation a stopped
 channel's bank SRAMs and an idle merger's point buffer SRAMs see no clock
 edge, and a register access opens a channel's gate only while it is pending.
-With ``test_mode`` at 1 every root gate is held open whatever its enable, so
+With ``test_mode`` at 1 every root and local gate is held open whatever its enable, so
 every register and SRAM of the block is clocked by every ``scan_clk`` edge,
 stopped channels and an idle merger included. Scan shift and capture depend
 on this, because a register behind a closed gate would neither shift nor

@@ -477,8 +477,11 @@ emission generator's schedule and one for the merger. They are
 ``sg13g2_slgcp_1`` cells behind ``rcu_clock_gate`` with the test enable on
 ``test_mode``. A stopped channel then costs nothing past its gate, trunk
 included, which is what makes idle cheap. The sequencer, the register block,
-the register port's ``clk`` side and the timebase stay on the ungated branch.
-``reg_clk`` has its own test mux and feeds only the register port.
+the register port's ``clk`` side and the timebase stay on the ungated branch,
+where three local gates (``rcu_clock_gate``, test enable on ``test_mode``)
+take the registers that change only on an access or a frame event (Clock
+gating at the top). ``reg_clk`` has its own test mux and feeds only the
+register port, whose data registers sit behind a fourth local gate.
 
 Each gated channel clock runs on a trunk of equal length from the root to the
 middle of that partition's spine edge, where its ``clk`` pin sits. The root is
@@ -535,21 +538,30 @@ Clock gating at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Behind the root gates sit the merger and the emission generator's schedule,
-606 of the top's 1,142 flops (53%). Every other flop of the top runs on the
-ungated ``clk`` or on ``reg_clk``. The chip still reaches 95.3% against the
-90% target, because the partitions hold nine tenths of the flops (gating
-script on the routed netlists of c0dd1df).
+606 of the top's 1,142 flops. Four local gates take 392 more: the register
+block's configuration, bus and read-data registers (``u_access_gate``, open
+while an access is pending or a channel read is on the bus), the register
+port's data registers on each side (``u_port_load_gate`` on ``reg_clk``, open
+for a new request or its acknowledge; ``u_load_gate`` on ``clk``, open for the
+access start), and the sequencer's frame counters and frame start time
+(``u_count_gate``, open at a frame start, when a header is written and while
+emissions or the tail run). So 998 of the top's flops (87.4%) are gated, and
+98.75% of the chip's against the 90% target (gating script on the final
+netlists, see the run record of the closure sign-off). The other 144 run on
+the free ``clk`` or ``reg_clk``, for the reasons in the table.
 
 The top gets no inferred gate. Every clock of the top passes a test clock mux
 before it reaches a register, and synthesis infers no gate behind such a mux.
 Trial syntheses of the register block inferred gates for all but a few of its
 enabled registers with its clock taken from a port or through a buffer, and
 none through the test clock mux. So register enables that gate well in the
-partition stay multiplexers at the top.
+partition would stay multiplexers at the top, and the gates that pay are made
+explicitly in the RTL.
 
-The table lists the top's ungated registers by group, with the idle power of
-their flops (per-instance power of the idle window of the power check on
-c0dd1df, clock pins included).
+The table lists the top's register groups that had no gate at c0dd1df, with
+the idle power of their flops then (per-instance power of the idle window of
+the power check on c0dd1df, clock pins included) and the reason why a group
+stays ungated, or the gate that it has now.
 
 .. list-table::
    :header-rows: 1
@@ -607,31 +619,31 @@ c0dd1df, clock pins included).
      - 119
      - ``clk``
      - 705
-     - None. They change only on a register write.
+     - Gated by ``u_access_gate``: they change only on a register write.
    * - bus and read data
      - ``u_regs``: ``rb_we``, ``rb_addr``, ``rb_wdata``, ``host_rdata``
      - 70
      - ``clk``
      - 405
-     - None. They load only on an access.
+     - Gated by ``u_access_gate``: they load only on an access.
    * - register port data, core side
      - ``u_regport``: ``host_we``, ``host_addr``, ``host_wdata``
      - 41
      - ``clk``
      - 237
-     - None. They load once for each access.
+     - Gated by ``u_load_gate``: they load once for each access.
    * - register port data, ``reg_clk`` side
      - ``u_regport``: ``port_we``, ``port_addr``, ``port_wdata``, ``reg_rdata``
      - 73
      - ``reg_clk``
      - 62
-     - None. They load on a new request and on its acknowledge.
+     - Gated by ``u_port_load_gate``: they load on a new request and on its acknowledge.
    * - frame counters and start time
      - ``u_sequencer``: ``emit_left``, ``tail_left``, ``frame_count``, ``late_starts``, ``late_recent``, ``frame_time``
      - 89
      - ``clk``
      - 525
-     - None. They change at a frame start, while emissions and the tail run, and when a header is written.
+     - Gated by ``u_count_gate``: they change at a frame start, while emissions and the tail run, and when a header is written.
    * - total
      -
      - 536
@@ -643,16 +655,17 @@ The synchronizers, the timebase and the frame timer (63 flops) must stay
 ungated, apart from the counters' upper bits, which only inferred gating on
 the carry would take. The channel status, strobes and control groups (81
 flops) could be gated, but each gate would save little and add a rule to keep.
-The last five groups (392 flops) change only on rare events and lack a gate
-only because synthesis infers none at the top. Their flops draw 1.93 mW of
-the idle window's 4.11 mW, and the ungated flops of the top together draw
-2.78 mW, so they, not the channels, set the idle power. The idle target is met
-all the same (7.0% against 15%). Gating the five groups takes explicit gates
-(``rcu_clock_gate``) in the register block, the register port and the
-sequencer, which is an RTL change. In a trial synthesis of that change, counted
-by the gating script against the routed partition, 998 of the top's flops
-(87%) and 98.7% of the chip's were gated. That change has not been made yet, and the
-five groups stay ungated in the frozen RTL.
+The last five groups (392 flops) change only on rare events and lacked a gate
+only because synthesis infers none at the top. At c0dd1df their flops drew
+1.93 mW of the idle window's 4.11 mW, so they, not the channels, set the idle
+power. They are now behind the four local gates above.
+
+The change was made under the RTL freeze, for the design review's finding
+R20. Each local gate's enable is the union of the load conditions of the
+registers behind it, so the registers keep their next-state functions. That
+was read from the RTL and not proved against the earlier RTL. The
+synthesized top is proved equivalent to the new RTL, and the testbench passes
+on it at both levels (bench with coverage, gate-level simulation, mutants).
 
 Crossings
 ~~~~~~~~~

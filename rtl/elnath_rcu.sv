@@ -91,6 +91,7 @@ module elnath_rcu
     .port_clk   (port_clk),
     .port_rst_n (port_rst_n),
     .ack_rst_n  (ack_rst_n),
+    .test_mode  (test_mode),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -139,6 +140,7 @@ module elnath_rcu
   rcu_regs u_regs (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .host_req         (host_req),
     .host_we          (host_we),
     .host_addr        (host_addr),
@@ -220,6 +222,7 @@ module elnath_rcu
   rcu_sequencer u_sequencer (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .run               (run),
     .laser_en          (laser_en),
     .chan_en           (chan_en),

@@ -8,6 +8,7 @@ module rcu_regport (
   input  logic        port_clk,
   input  logic        port_rst_n,
   input  logic        ack_rst_n,
+  input  logic        test_mode,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -55,9 +56,19 @@ module rcu_regport (
     end
   end
 
+  // data registers, clocked only when they load
+  logic port_load_clk;
+
+  rcu_clock_gate u_port_load_gate (
+    .clk         (port_clk),
+    .enable      ((new_request && port_rst_n) || (request && ack_sync)),
+    .test_enable (test_mode),
+    .gated_clk   (port_load_clk)
+  );
+
   // Address and data have no reset. They load only for a new request outside reset, so an access
   // that the core is still running when reg_rst_n falls keeps the values it started with.
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge port_load_clk) begin
     if (new_request && port_rst_n) begin
       port_we    <= reg_we;
       port_addr  <= reg_addr;
@@ -65,7 +76,7 @@ module rcu_regport (
     end
   end
 
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge port_load_clk) begin
     if (request && ack_sync) begin
       reg_rdata <= host_rdata;
     end
@@ -112,7 +123,16 @@ module rcu_regport (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic load_clk;
+
+  rcu_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     if (start) begin
       host_we    <= port_we;
       host_addr  <= port_addr;

@@ -7,6 +7,7 @@ module rcu_regs
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   // accesses from the register port
   input  logic                   host_req,
@@ -76,10 +77,33 @@ module rcu_regs
   assign chan_access = host_req && host_addr[7];
   assign top_write   = top_access && host_we;
 
-  // writable registers
+  // Registers that change only on an access run on a clock that is gated by the
+  // access, because the top's inferred gating stops at the test clock mux.
+  logic access_clk;
+  logic bus_reading;
+
+  rcu_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (host_req || bus_reading),
+    .test_enable (test_mode),
+    .gated_clk   (access_clk)
+  );
+
+  // write strobes
   logic bist_bit;
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_load    <= 1'b0;
+      bist_request <= 1'b0;
+    end else begin
+      seed_load    <= top_write && (host_addr == ADDR_LFSR_SEED);
+      bist_request <= top_write && (host_addr == ADDR_CTRL) && host_wdata[8] && !bist_bit;
+    end
+  end
+
+  // writable registers
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       run          <= 1'b0;
       laser_en     <= 1'b0;
@@ -91,28 +115,22 @@ module rcu_regs
       emit_count   <= 16'd16;
       emit_offset  <= '0;
       lfsr_seed    <= 16'hACE1;
-      seed_load    <= 1'b0;
-      bist_request <= 1'b0;
-    end else begin
-      seed_load    <= top_write && (host_addr == ADDR_LFSR_SEED);
-      bist_request <= top_write && (host_addr == ADDR_CTRL) && host_wdata[8] && !bist_bit;
-      if (top_write) begin
-        case (host_addr)
-          ADDR_CTRL: begin
-            run      <= host_wdata[0];
-            laser_en <= host_wdata[1];
-            chan_en  <= host_wdata[7:4];
-            bist_bit <= host_wdata[8];
-          end
-          ADDR_FRAME_PERIOD: frame_period <= host_wdata[23:0];
-          ADDR_EMIT_BASE:    emit_base    <= host_wdata[15:0];
-          ADDR_EMIT_JITTER:  emit_jitter  <= host_wdata[15:0];
-          ADDR_EMIT_COUNT:   emit_count   <= host_wdata[15:0];
-          ADDR_EMIT_OFFSET:  emit_offset  <= host_wdata[TIME_W-1:0];
-          ADDR_LFSR_SEED:    lfsr_seed    <= host_wdata[15:0];
-          default: ;
-        endcase
-      end
+    end else if (top_write) begin
+      case (host_addr)
+        ADDR_CTRL: begin
+          run      <= host_wdata[0];
+          laser_en <= host_wdata[1];
+          chan_en  <= host_wdata[7:4];
+          bist_bit <= host_wdata[8];
+        end
+        ADDR_FRAME_PERIOD: frame_period <= host_wdata[23:0];
+        ADDR_EMIT_BASE:    emit_base    <= host_wdata[15:0];
+        ADDR_EMIT_JITTER:  emit_jitter  <= host_wdata[15:0];
+        ADDR_EMIT_COUNT:   emit_count   <= host_wdata[15:0];
+        ADDR_EMIT_OFFSET:  emit_offset  <= host_wdata[TIME_W-1:0];
+        ADDR_LFSR_SEED:    lfsr_seed    <= host_wdata[15:0];
+        default: ;
+      endcase
     end
   end
 
@@ -145,7 +163,6 @@ module rcu_regs
   logic [3:0]  rb_ack_q;
   logic        bus_busy;
   logic        bus_finish;
-  logic        bus_reading;
   logic [31:0] bus_value;
 
   assign bus_finish  = bus_busy && (rb_req == '0) && (rb_ack_q == '0);
@@ -180,7 +197,7 @@ module rcu_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (chan_access) begin
       rb_we    <= host_we;
       rb_addr  <= host_addr[4:0];
@@ -189,7 +206,7 @@ module rcu_regs
   end
 
   // read data, held until the next access
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (top_access && !host_we) begin
       host_rdata <= top_value;
     end else if (bus_reading) begin

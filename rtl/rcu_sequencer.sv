@@ -8,6 +8,7 @@ module rcu_sequencer
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   // configuration
   input  logic              run,
@@ -156,8 +157,6 @@ module rcu_sequencer
       buffer_bisting    <= 1'b0;
       in_frame          <= '0;
       frame_chans       <= '0;
-      emit_left         <= '0;
-      tail_left         <= '0;
       report_written    <= 1'b0;
       frame_start       <= '0;
       sweep_start       <= '0;
@@ -167,9 +166,6 @@ module rcu_sequencer
       report_start      <= 1'b0;
       emit_start        <= 1'b0;
       emit_run          <= 1'b0;
-      frame_count       <= '0;
-      late_starts       <= '0;
-      late_recent       <= '0;
     end else begin
       frame_start       <= '0;
       sweep_start       <= '0;
@@ -205,10 +201,6 @@ module rcu_sequencer
       if (report_done) begin
         report_written <= 1'b1;
       end
-      if (header_written) begin
-        late_recent <= '0;
-      end
-
       case (state)
         IDLE: begin
           if (clear_all) begin
@@ -259,18 +251,13 @@ module rcu_sequencer
         end
 
         EMIT: begin
-          if (laser_trig) begin
-            emit_left <= emit_left - 16'd1;
-            if (emit_left == 16'd1) begin
-              emit_run  <= 1'b0;
-              tail_left <= 9'(TAIL_CYCLES - 1);
-              state     <= TAIL;
-            end
+          if (laser_trig && (emit_left == 16'd1)) begin
+            emit_run <= 1'b0;
+            state    <= TAIL;
           end
         end
 
         TAIL: begin
-          tail_left <= tail_left - 9'd1;
           if (tail_left == '0) begin
             sweep_start    <= frame_chans;
             report_start   <= 1'b1;
@@ -300,6 +287,50 @@ module rcu_sequencer
       if (launch) begin
         frame_start <= (state == IDLE) ? chan_en : frame_chans;
         in_frame    <= (state == IDLE) ? chan_en : frame_chans;
+        if (emit_count != '0) begin
+          emit_start <= 1'b1;
+          emit_run   <= 1'b1;
+          state      <= EMIT;
+        end else begin
+          state <= TAIL;
+        end
+      end
+    end
+  end
+
+  // Frame counters and the frame start time change only at a frame start, while
+  // emissions and the tail run, and when a header is written, so they take a
+  // clock that is gated to those cycles.
+  logic count_clk;
+
+  rcu_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (launch || header_written || (state == EMIT) || (state == TAIL)),
+    .test_enable (test_mode),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_left   <= '0;
+      tail_left   <= '0;
+      frame_count <= '0;
+      late_starts <= '0;
+      late_recent <= '0;
+    end else begin
+      if (header_written) begin
+        late_recent <= '0;
+      end
+      if ((state == EMIT) && laser_trig) begin
+        emit_left <= emit_left - 16'd1;
+        if (emit_left == 16'd1) begin
+          tail_left <= 9'(TAIL_CYCLES - 1);
+        end
+      end
+      if (state == TAIL) begin
+        tail_left <= tail_left - 9'd1;
+      end
+      if (launch) begin
         frame_count <= frame_count + 16'd1;
         if ((state == IDLE) ? late : late_frame) begin
           late_starts <= late_starts + 16'd1;
@@ -308,20 +339,15 @@ module rcu_sequencer
           end
         end
         emit_left <= emit_count;
-        if (emit_count != '0) begin
-          emit_start <= 1'b1;
-          emit_run   <= 1'b1;
-          state      <= EMIT;
-        end else begin
+        if (emit_count == '0) begin
           tail_left <= 9'(TAIL_CYCLES - 1);
-          state     <= TAIL;
         end
       end
     end
   end
 
   // frame start time for the header
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (launch) begin
       frame_time <= timebase;
     end
