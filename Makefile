@@ -142,9 +142,11 @@ SIGNOFF_LOG := $(BUILD)/signoff/signoff.txt
 OWN_LAYOUT_CHECKS := check-timebase \
 	check-scan-rcu_channel+check-scan-elnath_rcu+check-xprop+check-gating-rcu_channel+check-gating-elnath_rcu \
 	check-final-floorplan-rcu_channel+check-final-floorplan-elnath_rcu \
-	check-antenna-rcu_channel+check-antenna-elnath_rcu
+	check-antenna-rcu_channel+check-antenna-elnath_rcu \
+	check-density+check-density-cases prove-lanes
 OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree \
-	check-power+check-power-peak+check-ir+check-current-rcu_channel+check-current-elnath_rcu+check-ir-cases+power-table
+	check-power+check-power-peak+check-ir+check-current-rcu_channel+check-current-elnath_rcu+check-ir-cases+power-table \
+	handoff+check-views
 
 .PHONY: signoff signoff-levels signoff-rcu_channel signoff-elnath_rcu own-layout-checks own-signoff-checks handoff \
 	$(foreach level,$(LEVELS),check-final-floorplan-$(level))
