@@ -145,7 +145,7 @@ OWN_LAYOUT_CHECKS := check-timebase \
 	check-antenna-rcu_channel+check-antenna-elnath_rcu \
 	check-density+check-density-cases prove-lanes
 OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree \
-	check-power+check-power-peak+check-ir+check-current-rcu_channel+check-current-elnath_rcu+check-ir-cases+power-table \
+	check-power+check-power-peak+check-ir+check-current-rcu_channel+check-current-elnath_rcu+check-ir-cases+power-table+check-tap-currents+check-tap-currents-cases \
 	handoff+check-views
 
 .PHONY: signoff signoff-levels signoff-rcu_channel signoff-elnath_rcu own-layout-checks own-signoff-checks handoff \

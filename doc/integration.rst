@@ -371,28 +371,30 @@ the odd tenths):
      - 1,964.14
      - as above
 
-The same 20 points are the sources of the sign-off's IR analysis of the top.
+The same 20 points are the sources of the sign-off's IR analysis of the top
+and of our own grid analysis.
 
 The block's own static drop, counted from the taps, may take 2% per rail at
 1.25 times full-load power (1.6% at full load), and the chip grid's drop up to
-the taps comes on top of it. The IR check of ``make signoff`` on c0dd1df gives
-0.290% on ``VDD`` and 0.232% on ``VSS`` at 1.25 times the sign-off's power,
-the partition's and the top's drops added.
+the taps comes on top of it. Our own IR check (``make check-ir``) on the final
+layouts of commit 2539d5e gives 0.338% on ``VDD`` and 0.289% on ``VSS`` at
+1.25 times full-load power, the partition's and the top's drops added. These
+are estimates, because the SRAMs' share of the power rests on typical-only
+SRAM data.
 
 Idle, with the laser disabled, is far lower than full load, because the
 channels, the emission generator and the merger stop at their root gates. The
 sweep at frame end and the clear passes stay below full-load power.
 
-.. admonition:: Current per tap at full load (open)
-
-   The full-load power of the power run on the final layout, the current per
-   rail at 1.2 V, and the largest current per tap belong here.
-
-Until then the figure is the sign-off command's. Its IR run of the top on
-c0dd1df works from 93.3 mW, typical corner, in the workload's full-load
-window, which is 77.75 mA a rail. That power counts about half of the SRAMs'
-access energy, so full load itself is higher. Summed over the currents of the
-grid segments that leave each tap, it shares out as follows (mA):
+The power run on the same layouts (``make power-table``, typical corner, in
+the full-load window of the workload run) gives 124.8 mW for the whole block,
+of which the SRAMs take 67.6 mW. That is 104.0 mA a rail at 1.2 V
+(*estimate*). The grid analysis of the top solves each rail with every
+instance at its full-load power, and ``make check-tap-currents`` sums, for
+each tap, the currents of the grid segments and vias that leave its pin. The
+taps of each rail carry the rail current to within 0.002%, and the check fails
+beyond 0.1%. The figures are at 1 times full load, so at the 1.25 times of the
+IR target every tap carries a quarter more. Per tap, in mA (*estimates*):
 
 .. list-table::
    :header-rows: 1
@@ -403,34 +405,40 @@ grid segments that leave each tap, it shares out as follows (mA):
      - ``VSS`` south
      - ``VSS`` north
    * - 373.58
-     - 8.90
-     - 8.38
-     - 7.85
-     - 8.93
+     - 12.13
+     - 11.03
+     - 10.70
+     - 11.78
    * - 1,120.75
-     - 8.35
-     - 8.04
-     - 7.86
-     - 8.98
+     - 11.37
+     - 10.58
+     - 10.72
+     - 11.83
    * - 1,867.92
-     - 4.70
-     - 5.86
-     - 5.63
-     - 4.92
+     - 6.38
+     - 7.60
+     - 7.66
+     - 6.37
    * - 2,615.08
-     - 8.41
-     - 8.09
-     - 7.84
-     - 8.94
+     - 11.45
+     - 10.64
+     - 10.68
+     - 11.76
    * - 3,362.25
-     - 8.76
-     - 8.28
-     - 7.84
-     - 8.96
+     - 11.93
+     - 10.90
+     - 10.69
+     - 11.81
+   * - Edge total
+     - 53.26
+     - 50.75
+     - 50.45
+     - 53.56
 
-The middle taps, over the spine, carry less than the others. Every tap
-carries some current, so a tap that the chip leaves unconnected moves its
-share onto its neighbours and raises the block's drop.
+The middle taps, over the spine, carry less than the others, and the highest
+is the south ``VDD`` tap at x = 373.58 um with 12.13 mA. Every tap carries
+some current, so a tap that the chip leaves unconnected moves its share onto
+its neighbours and raises the block's drop.
 
 Test
 ----

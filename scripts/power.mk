@@ -232,3 +232,38 @@ check-ir-cases: $(foreach level,$(IR_LEVELS),$(POWER_BUILD)/ir/full_load/$(level
 	  sys.exit(0 if len(sums[0]) == 2 and all(low < high for low, high in zip(sums[1], sums[0])) else 1)' \
 	  $(IR_CASES)/good_ir.rpt $(IR_CASES)/no_sram_ir.rpt
 	@echo "PASS: the grid checks fail on the bad maps"
+
+# Current of each supply tap of the top at full load, with its table for the
+# integration notes. The taps of a rail must carry the analysis's mapped
+# power over the supply to 0.1%. The solver writes each segment current to
+# four digits, which can move a sum by 0.05% at most.
+TAP_TOLERANCE_PCT := 0.1
+TAP_OUT ?= $(POWER_BUILD)
+TAP_ANALYSIS := $(POWER_BUILD)/ir/full_load/elnath_rcu
+
+# $(call tap_currents,TAPS,ANALYSIS,REPORT_STEM)
+tap_currents = $(POWER_PYTHON) scripts/tap_currents.py --taps $(1) --def $(call IR_DEF,elnath_rcu) --analysis $(2) \
+	--nets $(IR_NETS) --supply $(IR_VOLTS) --tolerance-pct $(TAP_TOLERANCE_PCT) --report $(3).rpt --table $(3).rst
+
+.PHONY: check-tap-currents check-tap-currents-cases
+check-tap-currents: $(call ir_logs,full_load,elnath_rcu) scripts/tap_currents.py
+	$(call tap_currents,$(POWER_LAYOUTS)/elnath_rcu/supply_taps.txt,$(TAP_ANALYSIS),$(TAP_OUT)/tap_currents)
+
+# Every bad case must fail, and for the reason that it was made for.
+TAP_CASES = $(TAP_OUT)/tap_cases
+TAP_CASE_RUNS := halved low moved silent unparsed missing unfinished
+
+check-tap-currents-cases: $(call ir_logs,full_load,elnath_rcu) scripts/tap_currents.py tests/cases/tap_currents_bad.py
+	rm -rf $(TAP_CASES)
+	$(POWER_PYTHON) tests/cases/tap_currents_bad.py --taps $(POWER_LAYOUTS)/elnath_rcu/supply_taps.txt \
+	  --analysis $(TAP_ANALYSIS) --nets $(IR_NETS) --out $(TAP_CASES)
+	$(call tap_currents,$(POWER_LAYOUTS)/elnath_rcu/supply_taps.txt,$(TAP_ANALYSIS),$(TAP_CASES)/good) > /dev/null
+	for case in $(TAP_CASE_RUNS); do \
+	  if $(call tap_currents,$(TAP_CASES)/$$case/taps.txt,$(TAP_CASES)/$$case,$(TAP_CASES)/$$case/tap_currents) \
+	      > $(TAP_CASES)/$$case/run.log 2>&1; then \
+	    echo "FAIL: the tap current check passed the $$case case"; exit 1; fi; \
+	  grep -F -f $(TAP_CASES)/$$case/expected $(TAP_CASES)/$$case/run.log > $(TAP_CASES)/$$case/reason \
+	    || { echo "FAIL: the $$case case failed for another reason"; tail -3 $(TAP_CASES)/$$case/run.log; exit 1; }; \
+	  echo "$$case: $$(tail -1 $(TAP_CASES)/$$case/reason)"; \
+	done
+	@echo "PASS: the tap current check fails on every bad case"
