@@ -146,7 +146,7 @@ OWN_LAYOUT_CHECKS := check-timebase \
 	check-density+check-density-cases prove-lanes
 OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree \
 	check-power+check-power-peak+check-ir+check-current-rcu_channel+check-current-elnath_rcu+check-ir-cases+power-table+check-tap-currents+check-tap-currents-cases \
-	handoff+check-views
+	handoff+check-views+check-views-cases
 
 .PHONY: signoff signoff-levels signoff-rcu_channel signoff-elnath_rcu own-layout-checks own-signoff-checks handoff \
 	$(foreach level,$(LEVELS),check-final-floorplan-$(level))

@@ -182,3 +182,109 @@ check-views: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/views.txt) \
 	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --top elnath_rcu \
 	  --sdc-tolerance $(HANDOFF_SDC_TOLERANCE) --arc-tolerance $(HANDOFF_ARC_TOLERANCE) \
 	  --report $(HANDOFF)/check_views.rpt
+
+# Bad views, each in a tree of its own that holds copies of one level's
+# check inputs from $(HANDOFF). Those are read as they stand and never
+# rebuilt from here, so make handoff must have run. The check must pass the
+# good views, then fail every case, and fail it at what the case changed and
+# nowhere else.
+HANDOFF_CASES ?= $(HANDOFF)-cases
+HANDOFF_CASE := func_slow
+VIEWS_BAD_LEF ?= tests/cases/views_bad_lef.py
+VIEWS_BAD_SDC ?= tests/cases/views_bad_sdc.py
+VIEWS_BAD_MODEL ?= tests/cases/views_bad_model.py
+handoff_case_runs := $(addprefix lef_,$(LEVELS)) $(addprefix sdc_,$(LEVELS)) model_elnath_rcu
+handoff_case_tree = $(HANDOFF_CASES)/$(patsubst check-views-case-%,%,$@)
+handoff_case_corner = $(lastword $(subst _, ,$(HANDOFF_CASE)))
+handoff_case_escape = sed 's/[][\.*^$$]/\\&/g'
+
+# $(call handoff_case_check,TREE,LEVELS,REPORT)
+handoff_case_check = $(PYTHON) scripts/check_views.py --handoff $(1) --build $(BUILD) --levels $(2) \
+	--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --top elnath_rcu \
+	--sdc-tolerance $(HANDOFF_SDC_TOLERANCE) --arc-tolerance $(HANDOFF_ARC_TOLERANCE) --report $(3) > /dev/null
+
+# check inputs of a level, and what its timer session reads at the case corner
+handoff_case_inputs = $(1)/views/$(1).lef $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(1)/views/$(1)_$(mode)_$(corner).sdc $(addprefix $(1)/$(mode)_$(corner)/,resolve/slack.txt check/slack.txt \
+	  $(if $(HANDOFF_INSTANCES_$(1)),arcs.sdc flat/slack.txt model/slack.txt))))
+handoff_case_timer_inputs = rcu_channel/timer/netlist.v rcu_channel/timer/$(handoff_case_corner).spef \
+	$(if $(HANDOFF_INSTANCES_$(1)),$(1)/timer/netlist.v $(1)/timer/$(handoff_case_corner).spef)
+
+# $(call handoff_case_copy,TREE,FILES)
+handoff_case_copy = mkdir -p $(1) && cd $(HANDOFF) && cp --parents $(2) $(abspath $(1))
+
+# The timer step that reads the bad file is run again in the tree, with the
+# bad file given as old so that make never rewrites it from the good views.
+# $(call handoff_case_timer,TREE,BAD_FILE,RESULT)
+handoff_case_timer = $(MAKE) --no-print-directory HANDOFF=$(1) -o $(2) $(3) > $(1)/timer.log 2>&1 \
+	|| { tail -20 $(1)/timer.log; exit 1; }
+
+# $(call handoff_case_verdict,TREE,LEVEL): every pattern in TREE/expected
+# must match a line of the report, and every FAIL line one in TREE/allowed
+handoff_case_verdict = if $(call handoff_case_check,$(1),$(2),$(1)/check_views.rpt); then \
+	  echo "FAIL: the views check passed $(notdir $(1))"; exit 1; fi; \
+	while read -r pattern; do grep -qE -- "$$pattern" $(1)/check_views.rpt \
+	  || { echo "FAIL: $(notdir $(1)) failed without a line '$$pattern'"; exit 1; }; done < $(1)/expected; \
+	if grep -E '^ *FAIL' $(1)/check_views.rpt | grep -vE -f $(1)/allowed; then \
+	  echo "FAIL: $(notdir $(1)) failed for another reason too"; exit 1; fi; \
+	grep -E -e '^ *FAIL' -f $(1)/expected $(1)/check_views.rpt | sed 's/^ */$(notdir $(1)): /'
+
+.PHONY: check-views-cases check-views-good $(addprefix check-views-case-,$(handoff_case_runs))
+check-views-cases: $(addprefix check-views-case-,$(handoff_case_runs))
+	@echo "PASS: the views check passes the good views and fails every bad case for its own reason"
+
+check-views-good: scripts/check_views.py
+	rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
+	$(call handoff_case_check,$(HANDOFF),$(LEVELS),$(HANDOFF_CASES)/good.rpt) \
+	  || { echo "FAIL: the views in $(HANDOFF) do not pass the views check, see $(HANDOFF_CASES)/good.rpt"; exit 1; }
+	@echo "good views: $$(tail -1 $(HANDOFF_CASES)/good.rpt)"
+
+# one pin moved and one turned round
+$(addprefix check-views-case-lef_,$(LEVELS)): check-views-case-lef_%: check-views-good $(VIEWS_BAD_LEF)
+	$(call handoff_case_copy,$(handoff_case_tree),$(call handoff_case_inputs,$*))
+	$(PYTHON) $(VIEWS_BAD_LEF) $(HANDOFF)/$*/views/$*.lef $(handoff_case_tree)/$*/views/$*.lef > $(handoff_case_tree)/made \
+	  && cat $(handoff_case_tree)/made
+	read -r moved turned direction < <(sed -nE 's/.*: (\S+) moved .*, (\S+) turned to (INPUT|OUTPUT)$$/\1 \2 \3/p' \
+	  $(handoff_case_tree)/made | $(handoff_case_escape)); \
+	[ -n "$$direction" ] || { echo "FAIL: cannot read $(handoff_case_tree)/made"; exit 1; }; \
+	was=$$([ $$direction = INPUT ] && echo OUTPUT || echo INPUT); \
+	printf '%s\n' "^  FAIL: $$moved: the layout's shape " \
+	  "^  FAIL: $$turned: $$direction \w+ in the abstract, $$was \w+ in the layout$$" > $(handoff_case_tree)/expected; \
+	echo "^  FAIL: ($$moved|$$turned): " > $(handoff_case_tree)/allowed
+	$(call handoff_case_verdict,$(handoff_case_tree),$*)
+
+# One input's -max delay larger in the hand-off constraints. Only the
+# session that reads them alone is run again. The top's arcs and models
+# are kept from the good views, since both leave the port delays out.
+$(addprefix check-views-case-sdc_,$(LEVELS)): check-views-case-sdc_%: check-views-good $(VIEWS_BAD_SDC)
+	$(call handoff_case_copy,$(handoff_case_tree),$(call handoff_case_inputs,$*) $(call handoff_case_timer_inputs,$*))
+	rm $(handoff_case_tree)/$*/$(HANDOFF_CASE)/check/slack.txt
+	mkdir -p $(handoff_case_tree)/$*/sdc
+	$(PYTHON) $(VIEWS_BAD_SDC) $(HANDOFF)/$*/sdc/$*_$(HANDOFF_CASE).sdc $(handoff_case_tree)/$*/sdc/$*_$(HANDOFF_CASE).sdc \
+	  > $(handoff_case_tree)/made && cat $(handoff_case_tree)/made
+	cp $(handoff_case_tree)/$*/sdc/$*_$(HANDOFF_CASE).sdc $(handoff_case_tree)/$*/views/
+	$(call handoff_case_timer,$(handoff_case_tree),$(handoff_case_tree)/$*/sdc/$*_$(HANDOFF_CASE).sdc, \
+	  $(handoff_case_tree)/$*/$(HANDOFF_CASE)/check/slack.txt)
+	port=$$(sed -nE 's/.*: -max input delay of (\S+) .*/\1/p' $(handoff_case_tree)/made | $(handoff_case_escape)); \
+	[ -n "$$port" ] || { echo "FAIL: cannot read $(handoff_case_tree)/made"; exit 1; }; \
+	printf '%s\n' "^  FAIL: $*_$(HANDOFF_CASE)\.sdc: .* at $$port setup \(" \
+	  "^    port slack differs by [0-9.]+ ns at $$port setup \(" > $(handoff_case_tree)/expected; \
+	echo "^  FAIL: $*_$(HANDOFF_CASE)\.sdc: " > $(handoff_case_tree)/allowed
+	$(call handoff_case_verdict,$(handoff_case_tree),$*)
+
+# one setup arc later in the top's model
+check-views-case-model_elnath_rcu: check-views-good $(VIEWS_BAD_MODEL)
+	$(call handoff_case_copy,$(handoff_case_tree),$(call handoff_case_inputs,elnath_rcu))
+	rm $(handoff_case_tree)/elnath_rcu/$(HANDOFF_CASE)/model/slack.txt
+	mkdir -p $(handoff_case_tree)/elnath_rcu/model
+	$(PYTHON) $(VIEWS_BAD_MODEL) $(HANDOFF_TOP_MODELS)/elnath_rcu_$(HANDOFF_CASE).lib \
+	  $(handoff_case_tree)/elnath_rcu/model/elnath_rcu_$(HANDOFF_CASE).lib > $(handoff_case_tree)/made \
+	  && cat $(handoff_case_tree)/made
+	$(call handoff_case_timer,$(handoff_case_tree),$(handoff_case_tree)/elnath_rcu/model/elnath_rcu_$(HANDOFF_CASE).lib \
+	  -o $(handoff_case_tree)/elnath_rcu/$(HANDOFF_CASE)/arcs.sdc,$(handoff_case_tree)/elnath_rcu/$(HANDOFF_CASE)/model/slack.txt)
+	pin=$$(sed -nE 's/.*: setup arc of (\S+) to .*/\1/p' $(handoff_case_tree)/made | $(handoff_case_escape)); \
+	[ -n "$$pin" ] || { echo "FAIL: cannot read $(handoff_case_tree)/made"; exit 1; }; \
+	printf '%s\n' "^  FAIL: $(subst _, ,$(HANDOFF_CASE)): .* at $$pin setup \(" \
+	  "^    port slack differs by [0-9.]+ ns at $$pin setup \(" > $(handoff_case_tree)/expected; \
+	echo "^  FAIL: $(subst _, ,$(HANDOFF_CASE)): " > $(handoff_case_tree)/allowed
+	$(call handoff_case_verdict,$(handoff_case_tree),elnath_rcu)
