@@ -513,7 +513,11 @@ same length.
 With the 5% derates and the spread between the four trees the insertion comes
 to 4.3 to 4.9 ns, under the 5.1 ns cap, so the partition tree has little room
 past 2.2 ns. The top's own registers are delayed to the partitions' mean
-latency. The top's tree is built with the partitions' clock pins carrying their
+latency, taken from the partition's timing view less 0.1 ns. Routed and timed
+flat, the partitions' registers arrive about 0.1 ns earlier than the view
+gives, and without that correction the top's latest registers (the merger's
+output stage) widened the SRAM window below to 0.703 ns at slow on commit
+2539d5e. With it the window is 0.61 ns (flow's extraction). The top's tree is built with the partitions' clock pins carrying their
 insertion from the partition timing model, so the builder balances the top's
 sinks to them, and skew through the hierarchy stays within 0.7 ns.
 
@@ -658,7 +662,10 @@ flops) could be gated, but each gate would save little and add a rule to keep.
 The last five groups (392 flops) change only on rare events and lacked a gate
 only because synthesis infers none at the top. At c0dd1df their flops drew
 1.93 mW of the idle window's 4.11 mW, so they, not the channels, set the idle
-power. They are now behind the four local gates above.
+power. They are now behind the four local gates above, and
+the idle window's standard-cell power fell from 4.11 mW to 1.63 mW (power
+script on the final layouts of commit 2539d5e, typical corner), 1.3% of full
+load against the 15% target.
 
 The change was made under the RTL freeze, for the design review's finding
 R20. Each local gate's enable is the union of the load conditions of the

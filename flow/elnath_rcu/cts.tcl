@@ -104,7 +104,7 @@ foreach inst $partitions {
     [liberty_tree_delay $model clk max_clock_tree_path [get_property $pin slew_max]] -
     [liberty_tree_delay $model clk max_clock_tree_path 0.0]}]
 }
-set partition_time [expr {$partition_time / [llength $partitions]}]
+set partition_time [expr {$partition_time / [llength $partitions] + $clock_balance_offset}]
 set core_registers [get_cells -of_objects [all_registers -clock clk -clock_pins]]
 set core_registers [lmap cell $core_registers {
   set inst [$block findInst [get_full_name $cell]]

@@ -91,6 +91,13 @@ set trunk_last_buffer sg13g2_buf_16
 set clock_delay_buffer sg13g2_buf_2
 set clock_balance_corner slow
 
+# Routed and timed flat, the partitions' registers arrive about 0.1 ns
+# earlier than that target, while the top's land on it. The top's latest
+# registers then set the SRAM window of the flat clock check (0.703 ns
+# against 0.70 at slow on commit 2539d5e), so the target is taken 0.1 ns
+# lower.
+set clock_balance_offset -0.10
+
 # The point buffer SRAMs are clocked ahead of the merger's registers, as
 # far as their gate's tree allows, which settles most of the hold on their
 # inputs.
