@@ -146,7 +146,7 @@ OWN_LAYOUT_CHECKS := check-timebase \
 	check-density+check-density-cases prove-lanes
 OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree \
 	check-power+check-power-peak+check-ir+check-current-rcu_channel+check-current-elnath_rcu+check-ir-cases+power-table+check-tap-currents+check-tap-currents-cases \
-	handoff+check-views+check-views-cases
+	handoff-checked
 
 .PHONY: signoff signoff-levels signoff-rcu_channel signoff-elnath_rcu own-layout-checks own-signoff-checks handoff \
 	$(foreach level,$(LEVELS),check-final-floorplan-$(level))
@@ -186,6 +186,14 @@ $(foreach level,$(LEVELS),check-final-floorplan-$(level)): check-final-floorplan
 	$(MAKE) --no-print-directory check-floorplan-$* CHECK_DEF=$(BUILD)/$*/final.def
 
 include scripts/handoff.mk
+
+# The views, their check and its bad cases in that order. As goals of one
+# make they would run side by side under make signoff's job server, and the
+# check's rules would race the build of the same files.
+.PHONY: handoff-checked
+handoff-checked:
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory check-views-cases
 
 # Proof that the valid lanes of the hypothesis stage form a prefix while a
 # channel runs, which makes the top's mutant 96 equivalent there (k-induction
