@@ -156,3 +156,8 @@ documents. The open ones say so.
      - moderate
      - Four explicit gates (``rcu_clock_gate``, test enable on ``test_mode``) in the register block, both sides of the register port and the sequencer's frame counters, an RTL change under the freeze for this finding. The top's own flops gated rise from 53% to 87.4%, the chip's from 95.3% to 98.75%.
      - gating script; testbench at both levels (bench, gate-level simulation, mutants); scan_clock run (every SRAM clocked in test mode)
+   * - R21
+     - The top's delay chain aimed at the partitions' latency as their timing view gives it, about 0.1 ns above their routed latency, so the top's registers sat 0.1 ns late and the merger's output stage widened the SRAM window to 0.703 ns against 0.70 at slow (clean-checkout run of 2539d5e).
+     - minor
+     - Balance target 0.1 ns lower (``clock_balance_offset``); the window is 0.593 ns on 0b6f8e3, and the top's setup slack rose from +0.802 to +1.406 ns.
+     - clock tree script (flat SRAM window)

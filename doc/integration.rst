@@ -11,9 +11,10 @@ given in the interface specification (Elnath-RCU interface). These notes cover
 what the chip around the block must do.
 
 Unless a figure names another run, the layout figures come from the
-signed-off layout of commit c0dd1df: the top's final DEF (SHA-256 eaca23b2...)
-and GDS (7ca988b2...) and the partition's GDS (ba41979b...) and abstract
-(aa68ae1e...), which are the inputs that its sign-off report lists.
+signed-off layout of commit 0b6f8e3 (``make signoff`` from a clean checkout):
+the top's final DEF (SHA-256 69f8dda0...) and GDS (15547e17...) and the
+partition's GDS (446ec4b4...) and abstract (201c398a...), which are the inputs
+that its sign-off report lists.
 
 Outline and pins
 ----------------
@@ -102,7 +103,7 @@ is about 3.7 ns before derates (0.6 ns to the root, 0.9 ns through the root
 gate and trunk, 2.2 ns inside the channel). On the signed-off layout the
 arrival of ``clk`` at the block's 11,433 core registers, late and with the
 SDC's 5% derates, measured from the ``clk`` pin through the hierarchy by the
-clock tree check of ``make signoff`` on c0dd1df, is:
+clock tree check of ``make signoff`` on 0b6f8e3, is:
 
 .. list-table::
    :header-rows: 1
@@ -112,17 +113,21 @@ clock tree check of ``make signoff`` on c0dd1df, is:
      - Earliest (ns)
      - Latest (ns)
    * - slow, 1.08 V, 125 C
-     - 3.34
+     - 3.33
      - 3.25
-     - 3.49
+     - 3.46
    * - typical, 1.2 V, 25 C
-     - 2.12
+     - 2.11
      - 2.06
-     - 2.21
+     - 2.24
    * - fast, 1.32 V, -40 C
      - 1.43
-     - 1.38
-     - 1.53
+     - 1.39
+     - 1.54
+
+The hand-off constraints (Hand-off views) write the latency of each corner
+into the port delays as a number, measured the same way on the hand-off
+parasitics.
 
 A new layout of the block changes these figures, and the notes then give the
 new ones. The same requirement holds for ``reg_clk``, whose small tree and
@@ -377,14 +382,108 @@ and of our own grid analysis.
 The block's own static drop, counted from the taps, may take 2% per rail at
 1.25 times full-load power (1.6% at full load), and the chip grid's drop up to
 the taps comes on top of it. Our own IR check (``make check-ir``) on the final
-layouts of commit 2539d5e gives 0.338% on ``VDD`` and 0.289% on ``VSS`` at
+layouts of commit 0b6f8e3 gives 0.338% on ``VDD`` and 0.290% on ``VSS`` at
 1.25 times full-load power, the partition's and the top's drops added. These
 are estimates, because the SRAMs' share of the power rests on typical-only
 SRAM data.
 
 Idle, with the laser disabled, is far lower than full load, because the
-channels, the emission generator and the merger stop at their root gates. The
-sweep at frame end and the clear passes stay below full-load power.
+channels, the emission generator and the merger stop at their root gates, and
+the top's own registers that change only on an access or a frame event sit
+behind local gates. The sweep at frame end and the clear passes stay below
+full-load power. By workload, from ``make power-table`` in the ``make
+signoff`` run of 0b6f8e3 (typical corner, power of every instance from the
+workload run, IR at 1 times the power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Level
+     - Cells (mW)
+     - Clock tree (mW)
+     - SRAMs (mW)*
+     - Total (mW)*
+     - IR VDD (%)
+     - IR VSS (%)
+   * - full load
+     - partition (u_chan1)
+     - 7.51
+     - 5.99
+     - 16.91
+     - 30.41
+     - 0.048
+     - 0.034
+   * - full load
+     - top, own logic
+     - 1.84
+     - 1.41
+     - 0.00
+     - 3.25
+     - 
+     - 
+   * - full load
+     - whole block
+     - 31.83
+     - 25.38
+     - 67.58
+     - 124.80
+     - 0.270
+     - 0.232
+   * - one channel
+     - partition (u_chan0)
+     - 7.25
+     - 5.99
+     - 16.80
+     - 30.04
+     - 0.047
+     - 0.033
+   * - one channel
+     - top, own logic
+     - 1.79
+     - 1.09
+     - 0.00
+     - 2.87
+     - 
+     - 
+   * - one channel
+     - whole block
+     - 9.05
+     - 7.08
+     - 16.80
+     - 32.94
+     - 0.194
+     - 0.145
+   * - idle
+     - partition (u_chan1)
+     - 0.01
+     - 0.02
+     - 0.00
+     - 0.02
+     - 0.000
+     - 0.000
+   * - idle
+     - top, own logic
+     - 0.92
+     - 0.64
+     - 0.00
+     - 1.55
+     - 
+     - 
+   * - idle
+     - whole block
+     - 0.94
+     - 0.68
+     - 0.00
+     - 1.63
+     - 0.034
+     - 0.043
+
+Figures marked * rest on the typical-only SRAM data and are estimates. The
+partition row is the busiest channel. At 1.25 times full load the summed drop
+is 0.338% (``VDD``) and 0.290% (``VSS``) against 2%, and the highest current
+density is 59.8% of the DC limit in the partition (TopVia1) and 51.2% at the
+top (Via4), against 70%.
 
 The power run on the same layouts (``make power-table``, typical corner, in
 the full-load window of the workload run) gives 124.8 mW for the whole block,
@@ -447,7 +546,7 @@ Test
 reset synchronizers. ``scan_en`` at 1 then shifts the 20 chains, with
 ``scan_in`` and ``scan_out`` at 10 ns on the 40 ns ``scan_clk``. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]`` and stays inside one level. The lengths
-are those of the stitching listings of c0dd1df, checked against the scan
+are those of the stitching listings of 0b6f8e3, checked against the scan
 flops of the routed netlists:
 
 .. list-table::
@@ -470,7 +569,7 @@ flops of the routed netlists:
      - 649, 649, 649, 646
    * - 16 to 19
      - top
-     - 285, 286, 286, 285
+     - 285, 285, 285, 287
 
 That is 11,514 flops, and a full load or unload of the longest chain takes 649
 ``scan_clk`` cycles (26.0 us). The scan shift check of ``make signoff`` shifts
@@ -487,6 +586,66 @@ pass. ``STATUS`` then holds ``BIST_DONE`` (bit 8) and ``BIST_FAIL`` (bit 9),
 and bits 13:10 and 14 tell which channel or the point buffer failed. In
 functional operation ``test_mode`` and ``scan_en`` must be held at 0.
 
+Hand-off views
+--------------
+
+``make handoff`` builds both levels to their final layouts and writes the
+views of each into ``build/handoff/LEVEL/views``, with a SHA-256 list beside
+them (``views.txt``). The chip needs the top's views. The partition's are
+given too, since the top's abstract and models were made with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files (top)
+     - Notes
+   * - GDS
+     - ``elnath_rcu.gds``
+     - the final layout, partitions included
+   * - Abstract
+     - ``elnath_rcu.lef``
+     - signal pins with antenna data, the ``VDD`` and ``VSS`` taps, obstructions
+   * - Timing models
+     - ``elnath_rcu_func_CORNER.lib``, ``elnath_rcu_shift_CORNER.lib``
+     - one per mode, at the slow, typical and fast corners
+   * - Netlist
+     - ``elnath_rcu.v``
+     - the routed netlist of the top, with the partition as an instance
+   * - Parasitics
+     - ``elnath_rcu_CORNER.spef``
+     - maximum, nominal and minimum RC
+   * - Constraints
+     - ``elnath_rcu_MODE_CORNER.sdc``
+     - stand-alone, for ``func`` and ``shift`` at each corner
+
+The constraints load alone. Every port delay counts from its clock's edge at
+the block's pin, with the clock latency of that corner written into it as a
+number, and a comment at the head of the file gives the latency and where it
+comes from. The models were written from the hand-off netlists and
+parasitics, with the partitions read flat. Their check arcs hold the 5%
+derates of the constraints, and their delay arcs hold none, so the chip's
+constraints must apply the derates to cell and net delays as the block's own
+do.
+
+Two arcs need the chip's own constraints. ``rst_n`` and ``reg_rst_n`` go
+into reset synchronizers and are bounded by ``set_max_delay
+-ignore_clock_latency`` at one core period (7.27 ns), which a Liberty check
+arc cannot carry, because such an arc always counts the clock latency inside
+the block. The chip must state that bound again from its reset sources to
+these two pins.
+
+``make check-views`` compares the views with the layout they came from. The
+abstract's pins must match the final DEF in name, direction, use, layer and
+shape. The hand-off constraints must time every port as the level's own
+constraints do, within 0.005 ns, and the top's models must give every port's
+slack within 0.05 ns of flat timing on the same netlists and parasitics. On
+the signed-off layouts of commit 0b6f8e3 the largest differences were
+0.0023 ns for the constraints and 0.023 ns for the models (``ts2_data[22]``
+setup at the slow corner). ``make check-views-cases`` shows the check failing on a moved
+and a turned pin, on a model arc 0.2 ns later and on an input delay 0.02 ns
+larger, each at the func slow corner (generators in ``tests/cases/views_*``).
+
 Fill and density
 ----------------
 
@@ -501,7 +660,7 @@ windows stepped by 400 um, with an extra row and column of windows that end on
 the north and east edges.
 
 The top's GDS holds the partitions, so its figures are the block's. On the GDS
-of c0dd1df (36 windows) they are:
+of the signed-off layout of 0b6f8e3 (36 windows, ``make signoff``) they are:
 
 .. list-table::
    :header-rows: 1
@@ -513,47 +672,47 @@ of c0dd1df (36 windows) they are:
      - Kit's window minimum
      - Fill to add
    * - Activ
-     - 31.58%
+     - 31.61%
      - 35 to 55%
-     - 28.98%
+     - 28.67%
      - 25%
-     - 3.42 points overall (254,000 um²)
+     - 3.39 points overall (252,000 um²)
    * - GatPoly
-     - 24.84%
+     - 24.79%
      - at least 15%
      -
      -
      - none
    * - Metal1
-     - 22.53%
+     - 22.60%
      - 35 to 60%
-     - 14.96%
+     - 14.25%
      - 25%
-     - 12.47 points overall (926,000 um²), 10.04 points in the lowest window, 23 windows below
+     - 12.40 points overall (921,000 um²), 10.75 points in the lowest window, 23 windows below
    * - Metal2
-     - 12.96%
+     - 13.00%
      - 35 to 60%
-     - 2.92%
+     - 2.61%
      - 25%
-     - 22.04 points overall (1,637,000 um²), 22.08 points in the lowest window, all 36 windows below
+     - 22.00 points overall (1,634,000 um²), 22.39 points in the lowest window, all 36 windows below
    * - Metal3
-     - 15.88%
+     - 15.92%
      - 35 to 60%
-     - 3.31%
+     - 3.27%
      - 25%
-     - 19.12 points overall (1,420,000 um²), 21.69 points in the lowest window, 31 windows below
+     - 19.08 points overall (1,418,000 um²), 21.73 points in the lowest window, 29 windows below
    * - Metal4
-     - 14.85%
+     - 14.83%
      - 35 to 60%
-     - 4.71%
+     - 4.23%
      - 25%
-     - 20.15 points overall (1,497,000 um²), 20.29 points in the lowest window, 32 windows below
+     - 20.17 points overall (1,498,000 um²), 20.77 points in the lowest window, 32 windows below
    * - Metal5
      - 13.27%
      - 35 to 60%
-     - 11.42%
+     - 11.54%
      - 25%
-     - 21.73 points overall (1,614,000 um²), 13.58 points in the lowest window, all 36 windows below
+     - 21.73 points overall (1,614,000 um²), 13.46 points in the lowest window, all 36 windows below
    * - TopMetal1
      - 9.35%
      - 25 to 70%
@@ -567,7 +726,7 @@ of c0dd1df (36 windows) they are:
      -
      - none
 
-No layer is above a maximum, and the highest window of any layer is 34.02%
+No layer is above a maximum, and the highest window of any layer is 34.04%
 (Activ), against the kit's window maximum of 65% for Activ and 75% for the
 metals. The chip's fill must therefore raise Activ, Metal1 to Metal5 and
 TopMetal1 by the amounts in the table, and most of all Metal2 to Metal5, where
@@ -577,9 +736,10 @@ y = 800 to 1,188 um), where the top's own logic is sparse. The overall figures c
 block can help the overall rules of the chip but not the windows over the
 block.
 
-The figures come from ``make check-density-elnath_rcu`` with ``DENSITY_GDS``
-set to a copy of that GDS, since the build folder now holds later layouts. A run of the kit's own density deck on
-the same GDS found the same 12 rules below their minimum and the same windows,
-with overall figures within 0.02 points of these. ``make check-density-cases``
+The figures come from ``make check-density-elnath_rcu`` in that run, where
+12 rules are below their minimum. A run of the kit's own density deck on the
+GDS of c0dd1df found the same 12 rules below their minimum and the same
+windows, with overall figures within 0.02 points of the script's. That run was
+not repeated on this GDS. ``make check-density-cases``
 measures a small layout of known densities and shows the report failing on an
 empty, a missing and an incomplete layout.

@@ -203,6 +203,50 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 0
      - n/a
      - n/a
+   * - :doc:`closure_signoff`, first whole run
+     - 2539d5e
+     - ``rcu_channel``
+     - signed off
+     - +0.566
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 18,572
+     - 321,314
+   * - :doc:`closure_signoff`, first whole run
+     - 2539d5e
+     - ``elnath_rcu``
+     - signed off, flat clock check failed
+     - +0.802
+     - 0
+     - +0.131
+     - 0
+     - 0
+     - 8,857
+     - 141,391
+   * - :doc:`closure_signoff`, second whole run
+     - 0b6f8e3
+     - ``rcu_channel``
+     - signed off, released
+     - +0.566
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 18,572
+     - 321,314
+   * - :doc:`closure_signoff`, second whole run
+     - 0b6f8e3
+     - ``elnath_rcu``
+     - signed off, released
+     - +1.406
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 8,938
+     - 141,485
 
 Rows marked "whole run" carry the sign-off command's figures; the others the
 flow's own timing. The top's cells include its 732 antenna diodes.
