@@ -1123,10 +1123,12 @@ RTL freeze
 
 The RTL is frozen at commit 4b2c734, the last RTL change, which made the sweep
 take one word every three cycles after the power check found the sweep above
-full load (design review R8). Every later sign-off run has used that RTL. From
-the freeze on, an RTL change needs a reason from a report, a review or a
-failing test, and the change records that reason in its commit message and in
-the run records. Layout, constraints, testbench and scripts may still change.
+full load (design review R8). From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and the change records that
+reason in its commit message and in the run records. One change has been made
+since: the top's four local clock gates (commit dc75f69, design review R20,
+Clock gating at the top), which the closure sign-off of 0b6f8e3 and Release
+1.0 include. The partition's RTL is unchanged since 4b2c734. Layout, constraints, testbench and scripts may still change.
 
 The partition outline was set from the first routed layout, where the cells
 came to 52.9% of the core against the planned 53%. It is 1,422.72 by
