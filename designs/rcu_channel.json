@@ -35,6 +35,7 @@
       "rtl/rcu_emitter.sv",
       "rtl/rcu_sequencer.sv",
       "rtl/rcu_regport.sv",
+      "rtl/rcu_metal_rev.sv",
       "rtl/rcu_regs.sv",
       "rtl/rcu_sram_1p.sv",
       "rtl/rcu_merger.sv",

@@ -67,7 +67,15 @@ module rcu_regs
   localparam logic [7:0] ADDR_TIMEBASE     = 8'h0C;
   localparam logic [7:0] ADDR_PT_LEVEL     = 8'h0D;
 
-  localparam logic [31:0] ID_VALUE = {16'h5243, 8'h01, 8'(N_LANES)};
+  localparam logic [15:0] ID_PART    = 16'h5243;
+  localparam logic [7:0]  ID_VERSION = 8'h02;
+
+  // metal revision, from tie pairs that a metal-only change can swap
+  logic [3:0] metal_revision;
+
+  rcu_metal_rev u_metal_rev (
+    .revision (metal_revision)
+  );
 
   logic top_access;
   logic chan_access;
@@ -139,7 +147,7 @@ module rcu_regs
 
   always_comb begin
     case (host_addr)
-      ADDR_ID:           top_value = ID_VALUE;
+      ADDR_ID:           top_value = {ID_PART, ID_VERSION, metal_revision, 4'(N_LANES)};
       ADDR_CTRL:         top_value = {23'd0, bist_bit, chan_en, 2'd0, laser_en, run};
       ADDR_STATUS:       top_value = {16'd0, clear_running, buffer_bist_fail, chan_bist_fail,
                                       (chan_bist_fail != '0) || buffer_bist_fail, bist_finished,
