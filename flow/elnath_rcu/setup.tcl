@@ -70,6 +70,13 @@ set scan_map {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 
+# Spare clusters on the partition's grid of about 240 um, each placed in the
+# free row span nearest to its grid point
+set spare_pitch 240.0
+set spare_search_radius 60.0
+set spare_max_distance 180.0
+set revision_pattern u_regs.u_metal_rev.*
+
 # placement
 set place_density 0.60
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp

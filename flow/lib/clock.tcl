@@ -127,7 +127,11 @@ proc choose_clock_tap {buffer pin root_net target latest scene {tries 12}} {
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
-    set error [expr {abs([clock_arrival $pin $scene] - $target)}]
+
+    # A tap that no rising clock edge reaches is passed over.
+    set arrival [clock_arrival $pin $scene]
+    if {$arrival eq ""} continue
+    set error [expr {abs($arrival - $target)}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $net]
     }

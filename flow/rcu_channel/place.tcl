@@ -1,6 +1,7 @@
 # Channel partition placement with ideal clocks
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/spares.tcl
 load_stage 3_pdn
 read_constraints
 set_dont_use $dont_use
@@ -14,6 +15,30 @@ if {[llength $chains] != $scan_chains} {
 }
 stitch_scan_chains $chains $scan_column $scan_out_buffer $results/scan_chains.txt
 check_constraints 4_place
+
+# Spare clusters come after stitching and are fixed, so neither the chains
+# nor the later placement see them: a grid east of the SRAM column, and a
+# row in each gap between SRAMs for the bank pipelines and the logic there.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+  [insts_of $sram_master]]
+set column_ux [expr {[[[lindex $srams 0] getBBox] xMax] / double($dbu) + $sram_halo_x}]
+set east [list $column_ux [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+set points [spare_grid $east \
+  [expr {int(ceil(([lindex $east 2] - [lindex $east 0]) / $spare_pitch))}] \
+  [expr {int(ceil(([lindex $east 3] - [lindex $east 1]) / $spare_pitch))}]]
+foreach lower [lrange $srams 0 end-1] upper [lrange $srams 1 end] {
+  set gap [list [expr {[[$lower getBBox] xMin] / double($dbu)}] \
+    [expr {[[$lower getBBox] yMax] / double($dbu) + $sram_halo_y}] \
+    [expr {[[$lower getBBox] xMax] / double($dbu)}] \
+    [expr {[[$upper getBBox] yMin] / double($dbu) - $sram_halo_y}]]
+  lappend points {*}[spare_grid $gap \
+    [expr {int(ceil(([lindex $gap 2] - [lindex $gap 0]) / $spare_pitch))}] 1]
+}
+create_spare_clusters $points 0 $spare_search_radius
 
 # timed placement and repair
 global_placement -timing_driven -incremental -density $place_density
