@@ -384,8 +384,8 @@ Top registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x52430107
-     - [31:16] 0x5243, [15:8] version 1, [7:0] ``N_LANES``
+     - 0x52430207
+     - [31:16] 0x5243, [15:8] version 2, [7:4] metal revision, [3:0] ``N_LANES``
    * - 0x01
      - ``CTRL``
      - RW
@@ -451,6 +451,15 @@ Top registers
      - RO
      - 0
      - [9:0] records in the point buffer
+
+``ID`` holds the part number, the version of the register layout, the metal
+revision and the lane count, and reads 0x52430207 in this release (seven
+lanes, metal revision 0). Software takes the lane count from [3:0] and the
+metal revision from [7:4]. The revision bits come from tie cells beside the
+register block, and a fix made on the metal layers alone raises the revision,
+so a part with one such fix reads 0x52430217. Release 1.0 used layout version
+1, with ``N_LANES`` in [7:0] (0x52430107), and software should check [15:8]
+before it decodes the low byte.
 
 Phases in ``STATUS``: 0 idle, 1 clear pass, 2 BIST, 3 emissions, 4 tail,
 5 sweep, 6 report.

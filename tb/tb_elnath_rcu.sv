@@ -6,8 +6,12 @@ module tb_elnath_rcu;
   import rcu_model_pkg::*;
   import rcu_tb_pkg::fail;
 
-  localparam logic [23:0] ID_NAME       = 24'h524301;
   localparam real         REG_PERIOD_NS = 50.0;
+
+  // expected ID fields of this release
+  localparam logic [15:0] ID_PART       = 16'h5243;
+  localparam logic [7:0]  ID_VERSION    = 8'h02;
+  localparam int          ID_LANES      = 7;
 
   // frame start delays: a clear pass, and a waiting start behind the last record of a report
   localparam int          CLEAR_CYCLES  = 269;
@@ -36,6 +40,10 @@ module tb_elnath_rcu;
   string       test_name = "workload";
   int unsigned seed      = 1;
   real         period_ns = 80.0 / 11.0;
+
+  // Metal revision that ID must report. It is 0 until a metal-only fix
+  // raises it, and +metal_revision=N sets it for such a netlist.
+  int unsigned metal_revision = 0;
 
   // -------------------------------------------------------------------------
   // ports
@@ -1004,16 +1012,26 @@ module tb_elnath_rcu;
     learn_lanes();
   endtask
 
+  function automatic logic [31:0] id_expected();
+    return {ID_PART, ID_VERSION, 4'(metal_revision), 4'(ID_LANES)};
+  endfunction
+
   // The lane count sets the history depth, the emission spacing and the tail.
+  // It is taken from ID [3:0] alone, because [7:4] holds the metal revision.
   task automatic learn_lanes();
     logic [31:0] id;
     real         spacing_ns;
     reg_read(REG_ID, id);
-    if (id[31:8] != ID_NAME || id[7:0] < 4 || id[7:0] > 8) begin
-      fail($sformatf("ID reads 0x%08h", id));
+    $display("ID 0x%08h: part 0x%04h, version %0d, metal revision %0d, %0d lanes",
+             id, id[31:16], id[15:8], id[7:4], id[3:0]);
+    if (id != id_expected()) begin
+      fail($sformatf("ID reads 0x%08h, expected 0x%08h", id, id_expected()));
+    end
+    // sizes stay at their defaults for a lane count out of range
+    if (id[3:0] < 4 || id[3:0] > 8) begin
       return;
     end
-    lanes       = id[7:0];
+    lanes       = id[3:0];
     emit_min    = (2048 * 11 + 80 * lanes - 1) / (80 * lanes);
     tail_cycles = ((2048 + 250) * 11 + 79) / 80 + (4 * lanes + 2) + 2 * lanes + 6;
     model.set_lanes(lanes);
@@ -1028,7 +1046,7 @@ module tb_elnath_rcu;
   // shared steps
 
   task automatic check_id_and_defaults();
-    reg_expect(REG_ID, '1, {ID_NAME, 8'(lanes)}, "ID");
+    reg_expect(REG_ID, '1, id_expected(), "ID");
     reg_expect(REG_CTRL, 32'h1F3, 32'h0, "CTRL");
     reg_expect(REG_FRAME_PERIOD, 32'hFFFFFF, 20000, "FRAME_PERIOD");
     reg_expect(REG_EMIT_BASE, 32'hFFFF, 47, "EMIT_BASE");
@@ -1145,7 +1163,7 @@ module tb_elnath_rcu;
           reg_expect(channel_reg(other, CH_THRESHOLD), '1, model.threshold[other], $sformatf("channel %0d THRESHOLD", other));
         end
       end
-      reg_expect(REG_ID, '1, {ID_NAME, 8'(lanes)}, "ID");
+      reg_expect(REG_ID, '1, id_expected(), "ID");
       reg_expect(REG_EMIT_OFFSET, '1, emit_offset, "EMIT_OFFSET");
     end
   endtask
@@ -2387,6 +2405,10 @@ module tb_elnath_rcu;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("metal_revision=%d", metal_revision));
+    if (metal_revision > 15) begin
+      fail($sformatf("metal revision %0d does not fit ID [7:4]", metal_revision));
+    end
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     void'(random());
     reg_phase_ns = 1.0 + real'(random() % 4800) / 100.0;
