@@ -586,6 +586,46 @@ pass. ``STATUS`` then holds ``BIST_DONE`` (bit 8) and ``BIST_FAIL`` (bit 9),
 and bits 13:10 and 14 tell which channel or the point buffer failed. In
 functional operation ``test_mode`` and ``scan_en`` must be held at 0.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+Both levels carry spare cells for a fix on the metal layers alone. They stand
+in clusters named ``spare_NN_*``, 21 in each partition and 36 in the top's
+spine, so 120 in the block. Each cluster is one row of 13 cells: NAND2,
+NOR2, AOI21, OAI21, MUX2, a buffer, two inverters, a clock gate
+(``sg13g2_slgcp_1``) with its clock input tied low, a plain reset flop
+(``sg13g2_dfrbp_1``) clocked from that gate, and the cluster's tie-high and two
+tie-lows. Every input is tied and every output is open. The specification
+(Elnath-RCU specification, Spare cells) gives the grid and the distances: no
+logic cell is more than 170 um from a complete cluster in a partition, or
+151 um at the top. ``make check-final-floorplan-LEVEL`` lists them.
+
+A fix uses a spare without moving any cell. On the routed database we:
+
+#. disconnect the spare's inputs from its ties and connect them to the nets
+   of the fix, and connect its output where the fix needs it;
+#. destroy the wires of every net whose pins changed, route them again with
+   incremental global routing and detailed routing, and write a new GDS;
+#. run sign-off with a ``[frozen]`` section against the released database,
+   keeping ``base_layers`` and ``placement``, so that it shows the change is on
+   metal and via layers alone.
+
+A spare flop is clocked through its cluster's gate. To use one, the gate's
+``CLK`` pin leaves its tie and joins a leaf net of the clock tree nearby, and
+``GATE`` goes to the enable that the fix needs (or to the cluster's tie-high
+for a free-running flop). That adds a sink to the tree, so the fix's
+``[frozen]`` check lists a clock-tree change for the spare, with its reason,
+and the flat timing of the fix must show the new flop's skew within the
+tree's. The spares' stuck-at faults cannot be tested until a fix uses them.
+
+The ``ID`` register's metal revision ([7:4], 0 in this release) comes from
+four tie pairs beside the register block in the top's spine,
+``u_regs.u_metal_rev.g_bit[i].u_low`` and ``u_high``. Bit i is driven by
+``u_low``'s ``L_LO`` and ``u_high``'s ``L_HI`` is open. A metal-only fix
+raises the revision by moving the bit's net from ``L_LO`` to ``L_HI`` on the
+pairs that make the new value (revision 1: bit 0 only), so software can tell
+the fixed part by reading ``ID``, 0x52430217 at revision 1.
+
 Hand-off views
 --------------
 
@@ -642,9 +682,16 @@ constraints do, within 0.005 ns, and the top's models must give every port's
 slack within 0.05 ns of flat timing on the same netlists and parasitics. On
 the signed-off layouts of commit 0b6f8e3 the largest differences were
 0.0023 ns for the constraints and 0.023 ns for the models (``ts2_data[22]``
-setup at the slow corner). ``make check-views-cases`` shows the check failing on a moved
-and a turned pin, on a model arc 0.2 ns later and on an input delay 0.02 ns
-larger, each at the func slow corner (generators in ``tests/cases/views_*``).
+setup at the slow corner). ``make check-views-cases`` shows the check failing on 16 bad cases
+(generators in ``tests/cases/views_*``), each for its own reason and in its
+own file alone. They are a moved and a turned pin, and at each level an
+input's ``-max`` delay 0.02 ns larger in the func slow, func fast and shift
+slow constraints, an input's ``-min`` delay and an output's ``-max`` delay
+0.02 ns larger, and at the top a model's setup arc 0.2 ns later at func slow,
+func fast and shift slow and a hold arc 0.2 ns later at func slow. The check
+compares each port's worst slack, so an error on a port's better clock or
+edge, or one that keeps a model's late table above its early one, is not
+seen.
 
 Fill and density
 ----------------

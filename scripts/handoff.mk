@@ -189,13 +189,12 @@ check-views: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/views.txt) \
 # good views, then fail every case, and fail it at what the case changed and
 # nowhere else.
 HANDOFF_CASES ?= $(HANDOFF)-cases
-HANDOFF_CASE := func_slow
 VIEWS_BAD_LEF ?= tests/cases/views_bad_lef.py
 VIEWS_BAD_SDC ?= tests/cases/views_bad_sdc.py
 VIEWS_BAD_MODEL ?= tests/cases/views_bad_model.py
-handoff_case_runs := $(addprefix lef_,$(LEVELS)) $(addprefix sdc_,$(LEVELS)) model_elnath_rcu
+
+handoff_case_runs := $(addprefix lef_,$(LEVELS))
 handoff_case_tree = $(HANDOFF_CASES)/$(patsubst check-views-case-%,%,$@)
-handoff_case_corner = $(lastword $(subst _, ,$(HANDOFF_CASE)))
 handoff_case_escape = sed 's/[][\.*^$$]/\\&/g'
 
 # $(call handoff_case_check,TREE,LEVELS,REPORT)
@@ -203,12 +202,13 @@ handoff_case_check = $(PYTHON) scripts/check_views.py --handoff $(1) --build $(B
 	--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --top elnath_rcu \
 	--sdc-tolerance $(HANDOFF_SDC_TOLERANCE) --arc-tolerance $(HANDOFF_ARC_TOLERANCE) --report $(3) > /dev/null
 
-# check inputs of a level, and what its timer session reads at the case corner
+# check inputs of a level, and what its timer session reads at one corner
 handoff_case_inputs = $(1)/views/$(1).lef $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	$(1)/views/$(1)_$(mode)_$(corner).sdc $(addprefix $(1)/$(mode)_$(corner)/,resolve/slack.txt check/slack.txt \
 	  $(if $(HANDOFF_INSTANCES_$(1)),arcs.sdc flat/slack.txt model/slack.txt))))
-handoff_case_timer_inputs = rcu_channel/timer/netlist.v rcu_channel/timer/$(handoff_case_corner).spef \
-	$(if $(HANDOFF_INSTANCES_$(1)),$(1)/timer/netlist.v $(1)/timer/$(handoff_case_corner).spef)
+# $(call handoff_case_timer_inputs,LEVEL,CORNER)
+handoff_case_timer_inputs = rcu_channel/timer/netlist.v rcu_channel/timer/$(2).spef \
+	$(if $(HANDOFF_INSTANCES_$(1)),$(1)/timer/netlist.v $(1)/timer/$(2).spef)
 
 # $(call handoff_case_copy,TREE,FILES)
 handoff_case_copy = mkdir -p $(1) && cd $(HANDOFF) && cp --parents $(2) $(abspath $(1))
@@ -229,9 +229,8 @@ handoff_case_verdict = if $(call handoff_case_check,$(1),$(2),$(1)/check_views.r
 	  echo "FAIL: $(notdir $(1)) failed for another reason too"; exit 1; fi; \
 	grep -E -e '^ *FAIL' -f $(1)/expected $(1)/check_views.rpt | sed 's/^ */$(notdir $(1)): /'
 
-.PHONY: check-views-cases check-views-good $(addprefix check-views-case-,$(handoff_case_runs))
-check-views-cases: $(addprefix check-views-case-,$(handoff_case_runs))
-	@echo "PASS: the views check passes the good views and fails every bad case for its own reason"
+# side of the port slack that a -max or -min delay moves
+handoff_case_side = $(if $(filter max,$(1)),setup,hold)
 
 check-views-good: scripts/check_views.py
 	rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
@@ -253,38 +252,62 @@ $(addprefix check-views-case-lef_,$(LEVELS)): check-views-case-lef_%: check-view
 	echo "^  FAIL: ($$moved|$$turned): " > $(handoff_case_tree)/allowed
 	$(call handoff_case_verdict,$(handoff_case_tree),$*)
 
-# One input's -max delay larger in the hand-off constraints. Only the
-# session that reads them alone is run again. The top's arcs and models
-# are kept from the good views, since both leave the port delays out.
-$(addprefix check-views-case-sdc_,$(LEVELS)): check-views-case-sdc_%: check-views-good $(VIEWS_BAD_SDC)
-	$(call handoff_case_copy,$(handoff_case_tree),$(call handoff_case_inputs,$*) $(call handoff_case_timer_inputs,$*))
-	rm $(handoff_case_tree)/$*/$(HANDOFF_CASE)/check/slack.txt
-	mkdir -p $(handoff_case_tree)/$*/sdc
-	$(PYTHON) $(VIEWS_BAD_SDC) $(HANDOFF)/$*/sdc/$*_$(HANDOFF_CASE).sdc $(handoff_case_tree)/$*/sdc/$*_$(HANDOFF_CASE).sdc \
-	  > $(handoff_case_tree)/made && cat $(handoff_case_tree)/made
-	cp $(handoff_case_tree)/$*/sdc/$*_$(HANDOFF_CASE).sdc $(handoff_case_tree)/$*/views/
-	$(call handoff_case_timer,$(handoff_case_tree),$(handoff_case_tree)/$*/sdc/$*_$(HANDOFF_CASE).sdc, \
-	  $(handoff_case_tree)/$*/$(HANDOFF_CASE)/check/slack.txt)
-	port=$$(sed -nE 's/.*: -max input delay of (\S+) .*/\1/p' $(handoff_case_tree)/made | $(handoff_case_escape)); \
-	[ -n "$$port" ] || { echo "FAIL: cannot read $(handoff_case_tree)/made"; exit 1; }; \
-	printf '%s\n' "^  FAIL: $*_$(HANDOFF_CASE)\.sdc: .* at $$port setup \(" \
-	  "^    port slack differs by [0-9.]+ ns at $$port setup \(" > $(handoff_case_tree)/expected; \
-	echo "^  FAIL: $*_$(HANDOFF_CASE)\.sdc: " > $(handoff_case_tree)/allowed
-	$(call handoff_case_verdict,$(handoff_case_tree),$*)
+# One port delay 0.02 ns larger in the hand-off constraints of one mode and
+# corner. Only the session that reads them alone is run again. The top's
+# arcs and models are kept from the good views, since both leave the port
+# delays out.
+# $(call handoff_sdc_case,NAME,LEVEL,MODE_CORNER,DELAY,SIDE)
+define handoff_sdc_case
+handoff_case_runs += $(1)_$(2)
+check-views-case-$(1)_$(2): check-views-good $(VIEWS_BAD_SDC)
+	$$(call handoff_case_copy,$$(handoff_case_tree),$$(call handoff_case_inputs,$(2)) \
+	  $$(call handoff_case_timer_inputs,$(2),$(lastword $(subst _, ,$(3)))))
+	rm $$(handoff_case_tree)/$(2)/$(3)/check/slack.txt
+	mkdir -p $$(handoff_case_tree)/$(2)/sdc
+	$$(PYTHON) $$(VIEWS_BAD_SDC) --delay $(4) --side $(5) --slack $$(HANDOFF)/$(2)/$(3)/resolve/slack.txt \
+	  $$(HANDOFF)/$(2)/sdc/$(2)_$(3).sdc $$(handoff_case_tree)/$(2)/sdc/$(2)_$(3).sdc > $$(handoff_case_tree)/made \
+	  && cat $$(handoff_case_tree)/made
+	cp $$(handoff_case_tree)/$(2)/sdc/$(2)_$(3).sdc $$(handoff_case_tree)/$(2)/views/
+	$$(call handoff_case_timer,$$(handoff_case_tree),$$(handoff_case_tree)/$(2)/sdc/$(2)_$(3).sdc, \
+	  $$(handoff_case_tree)/$(2)/$(3)/check/slack.txt)
+	port=$$$$(sed -nE 's/.*: -$(5) $(4) delay of (\S+) .*/\1/p' $$(handoff_case_tree)/made | $$(handoff_case_escape)); \
+	[ -n "$$$$port" ] || { echo "FAIL: cannot read $$(handoff_case_tree)/made"; exit 1; }; \
+	printf '%s\n' "^  FAIL: $(2)_$(3)\.sdc: .* at $$$$port $(call handoff_case_side,$(5)) \(" \
+	  "^    port slack differs by [0-9.]+ ns at $$$$port $(call handoff_case_side,$(5)) \(" > $$(handoff_case_tree)/expected; \
+	echo "^  FAIL: $(2)_$(3)\.sdc: " > $$(handoff_case_tree)/allowed
+	$$(call handoff_case_verdict,$$(handoff_case_tree),$(2))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc_case,sdc,$(level),func_slow,input,max)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc_case,sdc_hold,$(level),func_slow,input,min)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc_case,sdc_output,$(level),func_slow,output,max)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc_case,sdc_fast,$(level),func_fast,input,max)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc_case,sdc_shift,$(level),shift_slow,input,max)))
 
-# one setup arc later in the top's model
-check-views-case-model_elnath_rcu: check-views-good $(VIEWS_BAD_MODEL)
-	$(call handoff_case_copy,$(handoff_case_tree),$(call handoff_case_inputs,elnath_rcu))
-	rm $(handoff_case_tree)/elnath_rcu/$(HANDOFF_CASE)/model/slack.txt
-	mkdir -p $(handoff_case_tree)/elnath_rcu/model
-	$(PYTHON) $(VIEWS_BAD_MODEL) $(HANDOFF_TOP_MODELS)/elnath_rcu_$(HANDOFF_CASE).lib \
-	  $(handoff_case_tree)/elnath_rcu/model/elnath_rcu_$(HANDOFF_CASE).lib > $(handoff_case_tree)/made \
-	  && cat $(handoff_case_tree)/made
-	$(call handoff_case_timer,$(handoff_case_tree),$(handoff_case_tree)/elnath_rcu/model/elnath_rcu_$(HANDOFF_CASE).lib \
-	  -o $(handoff_case_tree)/elnath_rcu/$(HANDOFF_CASE)/arcs.sdc,$(handoff_case_tree)/elnath_rcu/$(HANDOFF_CASE)/model/slack.txt)
-	pin=$$(sed -nE 's/.*: setup arc of (\S+) to .*/\1/p' $(handoff_case_tree)/made | $(handoff_case_escape)); \
-	[ -n "$$pin" ] || { echo "FAIL: cannot read $(handoff_case_tree)/made"; exit 1; }; \
-	printf '%s\n' "^  FAIL: $(subst _, ,$(HANDOFF_CASE)): .* at $$pin setup \(" \
-	  "^    port slack differs by [0-9.]+ ns at $$pin setup \(" > $(handoff_case_tree)/expected; \
-	echo "^  FAIL: $(subst _, ,$(HANDOFF_CASE)): " > $(handoff_case_tree)/allowed
-	$(call handoff_case_verdict,$(handoff_case_tree),elnath_rcu)
+# One check arc 0.2 ns later in the top's model of one mode and corner
+# $(call handoff_model_case,NAME,MODE_CORNER,ARC)
+define handoff_model_case
+handoff_case_runs += $(1)_elnath_rcu
+check-views-case-$(1)_elnath_rcu: check-views-good $(VIEWS_BAD_MODEL)
+	$$(call handoff_case_copy,$$(handoff_case_tree),$$(call handoff_case_inputs,elnath_rcu))
+	rm $$(handoff_case_tree)/elnath_rcu/$(2)/model/slack.txt
+	mkdir -p $$(handoff_case_tree)/elnath_rcu/model
+	$$(PYTHON) $$(VIEWS_BAD_MODEL) --arc $(3) --slack $$(HANDOFF)/elnath_rcu/$(2)/flat/slack.txt \
+	  $$(HANDOFF_TOP_MODELS)/elnath_rcu_$(2).lib $$(handoff_case_tree)/elnath_rcu/model/elnath_rcu_$(2).lib \
+	  > $$(handoff_case_tree)/made && cat $$(handoff_case_tree)/made
+	$$(call handoff_case_timer,$$(handoff_case_tree),$$(handoff_case_tree)/elnath_rcu/model/elnath_rcu_$(2).lib \
+	  -o $$(handoff_case_tree)/elnath_rcu/$(2)/arcs.sdc,$$(handoff_case_tree)/elnath_rcu/$(2)/model/slack.txt)
+	pin=$$$$(sed -nE 's/.*: $(3) arc of (\S+) to .*/\1/p' $$(handoff_case_tree)/made | $$(handoff_case_escape)); \
+	[ -n "$$$$pin" ] || { echo "FAIL: cannot read $$(handoff_case_tree)/made"; exit 1; }; \
+	printf '%s\n' "^  FAIL: $(subst _, ,$(2)): .* at $$$$pin $(3) \(" \
+	  "^    port slack differs by [0-9.]+ ns at $$$$pin $(3) \(" > $$(handoff_case_tree)/expected; \
+	echo "^  FAIL: $(subst _, ,$(2)): " > $$(handoff_case_tree)/allowed
+	$$(call handoff_case_verdict,$$(handoff_case_tree),elnath_rcu)
+endef
+$(eval $(call handoff_model_case,model,func_slow,setup))
+$(eval $(call handoff_model_case,model_hold,func_slow,hold))
+$(eval $(call handoff_model_case,model_fast,func_fast,setup))
+$(eval $(call handoff_model_case,model_shift,shift_slow,setup))
+
+.PHONY: check-views-cases check-views-good $(addprefix check-views-case-,$(handoff_case_runs))
+check-views-cases: $(addprefix check-views-case-,$(handoff_case_runs))
+	@echo "PASS: the views check passes the good views and fails all $(words $(handoff_case_runs)) bad cases for their own reasons"
