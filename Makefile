@@ -141,7 +141,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff/signoff.txt
 OWN_LAYOUT_CHECKS := check-timebase \
 	check-scan-rcu_channel+check-scan-elnath_rcu+check-xprop+check-gating-rcu_channel+check-gating-elnath_rcu \
-	check-final-floorplan-rcu_channel+check-final-floorplan-elnath_rcu \
+	check-final-floorplan-rcu_channel+check-final-floorplan-elnath_rcu+check-floorplan-cases \
 	check-antenna-rcu_channel+check-antenna-elnath_rcu \
 	check-density+check-density-cases prove-lanes
 OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree \
@@ -219,7 +219,7 @@ $(BUILD)/formal/lane_prefix.pass: $(FORMAL_LANES)
 CI := $(BUILD)/ci
 CI_CORES := 3
 CI_BENCH_CHECKS := lock,design,bench,coverage
-CI_IMPLEMENTATION := lint check-timebase synth-rcu_channel place-rcu_channel check-floorplan-rcu_channel \
+CI_IMPLEMENTATION := lint check-timebase synth-rcu_channel place-rcu_channel check-floorplan-rcu_channel check-floorplan-cases \
 	equiv-placed-rcu_channel early-rcu_channel equiv-rcu_channel synth-elnath_rcu equiv-elnath_rcu \
 	abstract-rcu_channel early-elnath_rcu
 CI_SIMULATION := $(foreach level,$(LEVELS),bench-$(level) mutants-$(level)) prove-lanes

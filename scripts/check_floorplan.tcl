@@ -70,6 +70,10 @@ proc repeated_nets {net} {
   return $nets
 }
 
+proc is_spare {inst} {
+  string match spare_* [$inst getName]
+}
+
 # Follows the chain from port scan_in[index] over scan data pins to
 # scan_out[index]; returns the flops in order, or an error message.
 proc trace_chain {index} {
@@ -142,6 +146,7 @@ proc check_chains {indices} {
   }
   set loose 0
   foreach inst [$::block getInsts] {
+    if {[is_spare $inst]} continue
     if {[$inst findITerm SCD] ne "NULL" && ![dict exists $::chained $inst]} {
       incr loose
     }
@@ -171,15 +176,20 @@ proc check_scan_enable {} {
     "$pins enable pins behind [expr {[llength $nets] - 1}] buffers, fanout at most $widest"
 }
 
-# Flops that are no scan flops
+# Flops that are no scan flops. Spare flops are plain flops on purpose and
+# stay off the chains until a fix uses them.
 proc check_scan_swap {} {
   set plain 0
+  set spares 0
   foreach inst [$::block getInsts] {
-    if {[dict exists $::scan_map [[$inst getMaster] getName]]} {
+    if {![dict exists $::scan_map [[$inst getMaster] getName]]} continue
+    if {[is_spare $inst]} {
+      incr spares
+    } else {
       incr plain
     }
   }
-  check scan_swap [expr {$plain == 0}] "$plain flops without scan"
+  check scan_swap [expr {$plain == 0}] "$plain flops without scan, $spares spare flops left out"
 }
 
 # Signal pins and wires on the signal layers, supply wires up to the given layer
@@ -521,6 +531,243 @@ if {$level eq "elnath_rcu"} {
   check scan_own [expr {[llength $own] == $scan_chains}] "own chains on scan_in [join $own ,]"
   check_chains $own
 }
+
+# Spare clusters: spare_NN_<cell>, every cluster complete, fixed in one row,
+# each input on one of the cluster's own ties and each output open. The flop
+# is clocked by the cluster's own gate.
+set spare_masters {
+  tielo0 sg13g2_tielo    tielo1 sg13g2_tielo    tiehi sg13g2_tiehi
+  nand2  sg13g2_nand2_1  nor2   sg13g2_nor2_1   aoi21 sg13g2_a21oi_1
+  oai21  sg13g2_o21ai_1  mux2   sg13g2_mux2_1   buf   sg13g2_buf_1
+  inv0   sg13g2_inv_1    inv1   sg13g2_inv_1    gate  sg13g2_slgcp_1
+  flop   sg13g2_dfrbp_1
+}
+set spare_ties {tielo0 tielo1 tiehi}
+
+proc is_supply {iterm} {
+  expr {[$iterm getSigType] in {POWER GROUND}}
+}
+
+# Pins on a net other than the given one, as instance/pin or port names
+proc other_pins {net iterm} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach other [$net getITerms] {
+    if {$other eq $iterm || [is_supply $other]} continue
+    lappend pins [[$other getInst] getName]/[[$other getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return $pins
+}
+
+# Faults of one cluster, given as a dict of cell name to instance
+proc cluster_faults {prefix cells} {
+  global spare_masters spare_ties
+  set faults {}
+  dict for {name inst} $cells {
+    if {![dict exists $spare_masters $name]} {
+      lappend faults "$name is no cluster cell"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $spare_masters $name]} {
+      lappend faults "$name is $master"
+    }
+    # The DEF reader takes FIXED as FIRM.
+    if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED}} {
+      lappend faults "$name is [string tolower [$inst getPlacementStatus]]"
+    }
+  }
+  foreach {name master} $spare_masters {
+    if {![dict exists $cells $name]} {
+      lappend faults "$name missing"
+    }
+  }
+
+  # inputs on the cluster's ties, the flop's clock on its gate
+  set ties [lmap name $spare_ties {expr {"${prefix}_$name"}}]
+  dict for {name inst} $cells {
+    foreach iterm [$inst getITerms] {
+      if {[is_supply $iterm]} continue
+      set pin $name/[[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set others [other_pins $net $iterm]
+      if {[$iterm getIoType] eq "INPUT"} {
+        set drivers {}
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              lappend drivers [[$other getInst] getName]/[[$other getMTerm] getName]
+            }
+          }
+          foreach bterm [$net getBTerms] {
+            lappend drivers [$bterm getName]
+          }
+        }
+        if {$pin eq "flop/CLK"} {
+          set wanted [list ${prefix}_gate/GCLK]
+        } else {
+          set wanted [lmap tie $ties {expr {[string match *hi $tie] ? "$tie/L_HI" : "$tie/L_LO"}}]
+        }
+        if {[llength $drivers] != 1 || [lindex $drivers 0] ni $wanted} {
+          lappend faults "$pin on [expr {[llength $drivers] ? [join $drivers ,] : "nothing"}]"
+        }
+      } elseif {[llength $others]} {
+        # Tie outputs stay inside the cluster, the gate clocks the flop
+        # alone, and every other output is open.
+        if {$name in $spare_ties} {
+          set outside [lsearch -all -inline -not -glob $others ${prefix}_*]
+        } elseif {$pin eq "gate/GCLK"} {
+          set outside [lsearch -all -inline -not -exact $others ${prefix}_flop/CLK]
+        } else {
+          set outside $others
+        }
+        if {[llength $outside]} {
+          lappend faults "$pin drives [join [lrange $outside 0 2] ,]"
+        }
+      }
+    }
+  }
+
+  # one row, side by side
+  set rows {}
+  set width 0
+  set lx {}
+  set ux {}
+  dict for {name inst} $cells {
+    set box [$inst getBBox]
+    if {[$box yMin] ni $rows} {
+      lappend rows [$box yMin]
+    }
+    incr width [$box getDX]
+    set lx [expr {$lx eq "" ? [$box xMin] : min($lx, [$box xMin])}]
+    set ux [expr {$ux eq "" ? [$box xMax] : max($ux, [$box xMax])}]
+  }
+  if {[llength $rows] > 1 || $ux - $lx > 2 * $width} {
+    lappend faults [format "cells over %d rows and %.1f um" [llength $rows] [um [expr {$ux - $lx}]]]
+  }
+  return $faults
+}
+
+proc check_spares {} {
+  # spare cells by cluster, and the cells of the layout by kind
+  set clusters [dict create]
+  set unnamed {}
+  set logic {}
+  set left [dict create spare 0 fill/decap 0 antenna 0 tap 0 "revision tie" 0]
+  set cell_area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set type [$master getType]
+    set name [$inst getName]
+    if {$type ne "CORE_SPACER" && ![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
+      set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    if {[string match spare_* $name]} {
+      dict incr left spare
+      if {[regexp {^(spare_(\d+))_(\w+)$} $name -> prefix index cell]} {
+        dict set clusters $prefix $cell $inst
+      } else {
+        lappend unnamed $name
+      }
+    } elseif {$type eq "CORE_SPACER" || [string match *fill* [$master getName]] || [string match *decap* [$master getName]]} {
+      dict incr left fill/decap
+    } elseif {$type eq "CORE_ANTENNACELL" || [string match *antenna* [$master getName]]} {
+      dict incr left antenna
+    } elseif {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type] || [string match *tap* [$master getName]]} {
+      dict incr left tap
+    } elseif {[info exists ::revision_pattern] && [string match $::revision_pattern [string map {\\ {}} $name]]} {
+      dict incr left "revision tie"
+    } else {
+      lappend logic $inst
+    }
+  }
+
+  # complete clusters and their centres
+  set complete {}
+  set incomplete {}
+  set spare_area 0.0
+  set cells 0
+  foreach prefix [lsort -dictionary [dict keys $clusters]] {
+    set members [dict get $clusters $prefix]
+    set faults [cluster_faults $prefix $members]
+    if {[llength $faults]} {
+      lappend incomplete "$prefix: [join $faults {, }]"
+      continue
+    }
+    set lx {}
+    set ly {}
+    set ux {}
+    set uy {}
+    dict for {name inst} $members {
+      set box [$inst getBBox]
+      set spare_area [expr {$spare_area + [um [$box getDX]] * [um [$box getDY]]}]
+      incr cells
+      set lx [expr {$lx eq "" ? [$box xMin] : min($lx, [$box xMin])}]
+      set ly [expr {$ly eq "" ? [$box yMin] : min($ly, [$box yMin])}]
+      set ux [expr {$ux eq "" ? [$box xMax] : max($ux, [$box xMax])}]
+      set uy [expr {$uy eq "" ? [$box yMax] : max($uy, [$box yMax])}]
+    }
+    lappend complete [list $prefix [expr {($lx + $ux) / 2.0}] [expr {($ly + $uy) / 2.0}]]
+  }
+  foreach name $unnamed {
+    lappend incomplete "$name: no spare_NN_<cell> name"
+  }
+  set detail "[llength $complete] complete clusters of [expr {[llength $::spare_masters] / 2}] cells ($cells cells),\
+    [llength $incomplete] incomplete"
+  if {[llength $incomplete]} {
+    append detail ": [join [lrange $incomplete 0 2] {; }]"
+  }
+  check spare_clusters [expr {[llength $complete] > 0 && [llength $incomplete] == 0}] $detail
+  puts [format "NOTE %-22s %.1f um2 in complete clusters, %.2f%% of %.0f um2 of standard cells" \
+    spare_area $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}] $cell_area]
+
+  # Largest distance from a logic cell's centre to the nearest complete
+  # cluster's centre
+  set worst -1.0
+  set worst_cell ""
+  set worst_cluster ""
+  set limit [expr {$::spare_max_distance * $::dbu}]
+  set beyond 0
+  foreach inst $logic {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest {}
+    foreach cluster $complete {
+      lassign $cluster prefix cx cy
+      set distance [expr {hypot($x - $cx, $y - $cy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set nearest_cluster $prefix
+      }
+    }
+    if {$nearest ne "" && $nearest > $limit} {
+      incr beyond
+    }
+    if {$nearest ne "" && $nearest > $worst} {
+      set worst $nearest
+      set worst_cell [$inst getName]
+      set worst_cluster $nearest_cluster
+    }
+  }
+  set out [join [lmap {kind count} $left {expr {"$count $kind"}}] ", "]
+  if {[llength $complete] == 0 || [llength $logic] == 0} {
+    check spare_distance 0 "no complete cluster or no logic cell to measure ([llength $logic] logic cells; left out: $out)"
+    return
+  }
+  set worst [um $worst]
+  check spare_distance [expr {$worst <= $::spare_max_distance}] \
+    [format "%.1f um at most, limit %.0f um, from %s to %s, %d of %d logic cells beyond (left out: %s)" \
+      $worst $::spare_max_distance $worst_cell $worst_cluster $beyond [llength $logic] $out]
+}
+
+check_spares
 
 if {$failures} {
   puts "floorplan check of $level: $failures failed"

@@ -101,12 +101,19 @@ def read(reports, window, energies):
         sys.exit(f"{path}: no power table or no annotation counts")
     pins = int(annotated.group(1)) + int(missing.group(1))
     added, _ = sram_correction(text, path, energies)
+    leakage = re.search(r"^Total\s+\S+\s+\S+\s+(\S+)\s+\S+", text, re.M)
+    spares = [(owner, int(count), float(watts) * 1e6)
+              for owner, count, watts in re.findall(r"^SPARE_LEAKAGE (\S+) (\d+) (\S+)$", text, re.M)]
+    if not leakage or not spares:
+        sys.exit(f"{path}: no total leakage or no spare cell leakage")
     return {
         "total": groups["Total"] * 1e3 + added,
         "sram": groups["Macro"] * 1e3 + added,
         "cells": (groups["Total"] - groups["Macro"]) * 1e3,
         "added": added,
         "annotated": int(annotated.group(1)) / pins,
+        "leakage": float(leakage.group(1)) * 1e6,
+        "spares": spares,
     }
 
 
@@ -147,6 +154,15 @@ def main():
                      f"{item['total'] / full['total']:8.1%} {item['annotated']:10.1%} {item['added']:11.3f}")
     lines.append("")
     lines.append("SRAM added: access energy that the power tool missed because it took the enables as independent.")
+    lines.append("")
+    lines.append("Leakage of the spare cells in the full-load window, the top's own and each partition copy's:")
+    lines.append(f"{'level':26} {'cells':>10} {'uW':>10}")
+    for owner, count, microwatts in full["spares"]:
+        label = "elnath_rcu, top's own" if owner == "elnath_rcu" else f"rcu_channel, {owner}"
+        lines.append(f"{label:26} {count:10d} {microwatts:10.4f}")
+    spare_leakage = sum(item[2] for item in full["spares"])
+    lines.append(f"{'all spares':26} {sum(item[1] for item in full['spares']):10d} {spare_leakage:10.4f}  "
+                 f"{spare_leakage / full['leakage']:.2%} of {full['leakage']:.3f} uW leakage")
     lines.append("")
     failed = 0
     for name, value, limit in checks:

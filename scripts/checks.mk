@@ -106,3 +106,34 @@ check-timebase: $(TIMEBASE_SOURCES)
 	  grep -v '^\[' $(TIMEBASE_BUILD)/run.log | head -20; \
 	  if [ $$status -ne 0 ] || ! grep -qx 'TIMEBASE PASS' $(TIMEBASE_BUILD)/run.log; then \
 	    echo "FAIL: $(TIMEBASE_BUILD)/run.log"; exit 1; fi
+
+# The floorplan check on bad spare clusters, cut from a copy of the
+# partition's placed DEF. Each case must fail, and for the reason that it was
+# made for, while the spare checks pass on the DEF as it is. Removing one
+# cluster fails on distance only while the cluster pitch exceeds
+# spare_max_distance.
+FLOORPLAN_CASES := $(CHECKS_BUILD)/floorplan_cases
+FLOORPLAN_CASES_DEF ?= $(FLOW_BUILD)/rcu_channel/4_place.def
+FLOORPLAN_CASE_RUNS := no_spares cluster_removed cell_moved not_fixed wrong_master input_open output_used
+
+# $(call floorplan_check,DEF,LOG)
+floorplan_check = $(call flow_env,rcu_channel) CHECK_DEF=$(1) \
+	$(OPENROAD) -exit -no_splash -threads 1 scripts/check_floorplan.tcl > $(2) 2>&1
+
+.PHONY: check-floorplan-cases
+check-floorplan-cases: $(FLOORPLAN_CASES_DEF) scripts/check_floorplan.tcl tests/cases/floorplan_spares_bad.py
+	rm -rf $(FLOORPLAN_CASES)
+	$(PYTHON) tests/cases/floorplan_spares_bad.py --def $(FLOORPLAN_CASES_DEF) --out $(FLOORPLAN_CASES)
+	$(call floorplan_check,$(FLOORPLAN_CASES_DEF),$(FLOORPLAN_CASES)/good.log) || true
+	grep -E '^(PASS|FAIL|NOTE) spare_' $(FLOORPLAN_CASES)/good.log
+	grep -q '^PASS spare_clusters ' $(FLOORPLAN_CASES)/good.log && grep -q '^PASS spare_distance ' $(FLOORPLAN_CASES)/good.log \
+	  || { echo "FAIL: the spare checks do not pass on $(FLOORPLAN_CASES_DEF)"; exit 1; }
+	for case in $(FLOORPLAN_CASE_RUNS); do \
+	  if $(call floorplan_check,$(FLOORPLAN_CASES)/$$case.def,$(FLOORPLAN_CASES)/$$case.log); then \
+	    echo "FAIL: the floorplan check passed the $$case case"; exit 1; fi; \
+	  grep '^FAIL spare_' $(FLOORPLAN_CASES)/$$case.log | grep -F -f $(FLOORPLAN_CASES)/$$case.expected \
+	    > $(FLOORPLAN_CASES)/$$case.reason \
+	    || { echo "FAIL: the $$case case failed for another reason"; grep -E '^FAIL|^Error' $(FLOORPLAN_CASES)/$$case.log; exit 1; }; \
+	  echo "$$case: $$(cut -c1-160 $(FLOORPLAN_CASES)/$$case.reason)"; \
+	done
+	@echo "PASS: the floorplan check fails on every bad spare case"

@@ -147,7 +147,7 @@ proc read_netlist {path cells blocks} {
 }
 
 # Follows a clock net back to an input port. The result is the port and
-# whether a clock gate stood on the way. A test clock mux is followed on A0,
+# whether a clock gate stood on the way, and that gate. A test clock mux is followed on A0,
 # its functional input.
 proc trace_clock {design cells net} {
   global traced
@@ -177,7 +177,7 @@ proc trace_clock {design cells net} {
     }
     set inputs [dict get $cells $master inputs]
     if {[dict get $cells $master kind] eq "gate"} {
-      set result [list "" 1]
+      set result [list "" 1 $instance]
     } elseif {[lsort $inputs] eq {A0 A1 S}} {
       set net [dict get $pins A0]
     } elseif {[llength $inputs] == 1} {
@@ -193,6 +193,45 @@ proc trace_clock {design cells net} {
     set traced([dict get $design name],$step) $result
   }
   return $result
+}
+
+# Spare flops (spare_*) by the gate that clocks them. An unused spare flop
+# is clocked by its cluster's gate, whose clock input is held by one of the
+# cluster's tie cells. Once a fix uses the gate, its clock input is traced
+# on like any clock, and a spare flop on a clock without a gate counts as
+# ungated in the figures.
+proc spare_gates {design cells flops} {
+  set own 0
+  set other 0
+  set ungated 0
+  foreach flop [lsearch -all -inline -glob -index 0 $flops spare_*] {
+    lassign $flop instance - gated gate
+    if {!$gated} {
+      incr ungated
+      continue
+    }
+    lassign [dict get $design instances $gate] master pins
+    set net [dict get $pins [dict get $cells $master clock]]
+    set tied 0
+    if {[dict exists $design drivers $net]} {
+      set driver [lindex [dict get $design drivers $net] 0]
+      if {$driver ne "assign"} {
+        set driver_master [lindex [dict get $design instances $driver] 0]
+        set tied [expr {[dict exists $cells $driver_master]
+          && [llength [dict get $cells $driver_master inputs]] == 0}]
+      }
+    }
+    if {!$tied} {
+      trace_clock $design $cells $net
+    }
+    if {$tied && [regexp {^(spare_\d+)_} $instance -> prefix] && $gate eq "${prefix}_gate"} {
+      incr own
+    } else {
+      incr other
+    }
+  }
+  puts "[dict get $design name]: [expr {$own + $other + $ungated}] spare flops, $own behind their own\
+    spare gate with a tied clock, $other behind another or a used gate, $ungated without a gate"
 }
 
 # Flops of a design with the port that clocks each and its gating
@@ -213,12 +252,21 @@ proc flop_clocks {design cells} {
   return $flops
 }
 
+# Flops and gated flops of a list, with and without the spare flops
+proc counts {flops} {
+  set spares [lsearch -all -inline -glob -index 0 $flops spare_*]
+  set total [llength $flops]
+  set gated [llength [lsearch -all -index 2 $flops 1]]
+  set spare_gated [llength [lsearch -all -index 2 $spares 1]]
+  list $total $gated [expr {$total - [llength $spares]}] [expr {$gated - $spare_gated}]
+}
+
 proc report {label flops gated note} {
   if {$flops == 0} {
     fail "$label has no flops"
   }
   set share [expr {100.0 * $gated / $flops}]
-  puts [format "%-24s %7d %7d %7.2f%%  %s" $label $flops $gated $share $note]
+  puts [format "%-32s %7d %7d %7.2f%%  %s" $label $flops $gated $share $note]
   return $share
 }
 
@@ -246,35 +294,40 @@ if {[lsearch -exact [lmap {name cell} $cells {dict get $cell kind}] gate] < 0} {
 set partition [read_netlist [dict get $options -partition] $cells {}]
 set part_name [dict get $partition name]
 set part_flops [flop_clocks $partition $cells]
-set part_total [llength $part_flops]
-set part_gated [llength [lsearch -all -index 2 $part_flops 1]]
+lassign [counts $part_flops] part_total part_gated part_plain part_plain_gated
 puts "clock gating: [dict get $options -partition]"
-puts [format "%-24s %7s %7s %8s" level flops gated share]
+puts [format "%-32s %7s %7s %8s" level flops gated share]
 set failed 0
-set share [report $part_name $part_total $part_gated "target ${target}%"]
-if {$share < $target} {
-  set failed 1
+foreach label [list $part_name "$part_name, no spares"] total [list $part_total $part_plain] \
+    gated [list $part_gated $part_plain_gated] {
+  if {[report $label $total $gated "target ${target}%"] < $target} {
+    set failed 1
+  }
 }
+spare_gates $partition $cells $part_flops
 
 # top's own flops, then the chip through the partition instances
 if {[dict get $options -top] ne ""} {
   set blocks [dict create $part_name [dict create outputs [dict get $partition outputs]]]
   set top [read_netlist [dict get $options -top] $cells $blocks]
   set top_flops [flop_clocks $top $cells]
-  set top_total [llength $top_flops]
-  set top_gated [llength [lsearch -all -index 2 $top_flops 1]]
+  lassign [counts $top_flops] top_total top_gated top_plain top_plain_gated
   puts "clock gating: [dict get $options -top]"
   report "[dict get $top name] own" $top_total $top_gated "for information, no target"
+  report "[dict get $top name] own, no spares" $top_plain $top_plain_gated "for information, no target"
+  spare_gates $top $cells $top_flops
 
   set chip_total $top_total
   set chip_gated $top_gated
+  set chip_plain $top_plain
+  set chip_plain_gated $top_plain_gated
   set copies 0
   dict for {instance entry} [dict get $top instances] {
     lassign $entry master pins
     if {$master ne $part_name} continue
     incr copies
     foreach flop $part_flops {
-      lassign $flop - port gated
+      lassign $flop name port gated
       if {!$gated} {
         if {![dict exists $pins $port]} {
           fail "$instance: clock port $port is not connected"
@@ -283,14 +336,20 @@ if {[dict get $options -top] ne ""} {
       }
       incr chip_total
       incr chip_gated $gated
+      if {![string match spare_* $name]} {
+        incr chip_plain
+        incr chip_plain_gated $gated
+      }
     }
   }
   if {$copies == 0} {
     fail "the top holds no instance of $part_name"
   }
-  set share [report "chip ($copies x $part_name + top)" $chip_total $chip_gated "target ${target}%"]
-  if {$share < $target} {
-    set failed 1
+  foreach label [list "chip ($copies x $part_name + top)" "chip, no spares"] total [list $chip_total $chip_plain] \
+      gated [list $chip_gated $chip_plain_gated] {
+    if {[report $label $total $gated "target ${target}%"] < $target} {
+      set failed 1
+    }
   }
 }
 

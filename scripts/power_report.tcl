@@ -28,6 +28,24 @@ report_activity_annotation
 report_power -digits 6
 report_power -digits 6 -instances [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
 
+# Leakage of the spare cells, at the top and in each partition copy
+set spares [dict create elnath_rcu {0 0.0}]
+foreach channel [get_cells -filter "ref_name == rcu_channel" *] {
+  dict set spares [get_full_name $channel] {0 0.0}
+}
+foreach inst [sta::network_leaf_instances] {
+  if {![regexp {^(?:(.*)/)?(spare_[^/]*)$} [get_full_name $inst] -> owner name]} continue
+  set owner [expr {$owner eq "" ? "elnath_rcu" : $owner}]
+  if {![dict exists $spares $owner]} {
+    error "spare cell [get_full_name $inst] is neither the top's nor a partition's"
+  }
+  lassign [dict get $spares $owner] count watts
+  dict set spares $owner [list [incr count] [expr {$watts + [lindex [sta::instance_power $inst [sta::cmd_scene]] 2]}]]
+}
+dict for {owner entry} $spares {
+  puts [format "SPARE_LEAKAGE %s %d %.6e" $owner {*}$entry]
+}
+
 # SRAM enables and clocks, for the access energy of correlated enables
 foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   foreach port {A_CLK A_MEN A_WEN A_REN B_CLK B_MEN B_WEN B_REN} {

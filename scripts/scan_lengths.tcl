@@ -30,10 +30,20 @@ proc read_chains {listing netlist} {
     fail "cannot read $netlist"
   }
   set flops 0
+  set spares 0
   set module ""
   while {[gets $handle line] >= 0} {
     if {$module eq ""} {
       regexp {^\s*module\s+(\S+?)\s*\(} $line -> module
+    }
+
+    # Spare flops stay off the chains until a fix uses them.
+    if {[regexp {^\s*sg13g2_s?df\w*\s+\\?(spare_\S+)\s*\(} $line -> name]} {
+      if {[dict exists $listed $name]} {
+        fail "$netlist: spare flop $name is on chain [dict get $listed $name] of $listing"
+      }
+      incr spares
+      continue
     }
     if {![regexp {^\s*sg13g2_sdf\w*\s+\\?(\S+)\s*\(} $line -> name]} continue
     incr flops
@@ -45,6 +55,7 @@ proc read_chains {listing netlist} {
   if {$flops != [dict size $listed]} {
     fail "$listing lists [dict size $listed] flops, $netlist holds $flops"
   }
+  puts stderr "scan lengths: $netlist: $flops scan flops on chains, $spares spare flops left out"
   return [list $module $lengths]
 }
 
