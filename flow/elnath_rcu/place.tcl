@@ -16,6 +16,14 @@ if {[llength $chains] != $scan_chains} {
 stitch_scan_chains $chains $scan_column $scan_out_buffer $results/scan_chains.txt
 check_constraints 4_place
 
+# Repair once put a buffer between the reset synchronizer's stages, where the
+# chain runs from the first stage into the second. Their nets stay as stitched.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_sync_first_stage $inst]} {
+    [[$inst findITerm Q] getNet] setDoNotTouch 1
+  }
+}
+
 # Metal revision ties as pairs in one row beside the register block, fixed,
 # so a fix can move a bit from its low to its high cell on metal alone.
 set block [ord::get_db_block]
