@@ -29,6 +29,8 @@ EQUIV_JOB = tools/eqcheck/$(1).yaml
 EQUIV_BUDGET_S := 3600
 EQUIV_PLACED_SCRIPT := tools/eqcheck/prove_placed.sh
 EQUIV_PLACED_JOB = tools/eqcheck/$(1)_placed.yaml
+# the top's netlist against the RTL of another commit, every point proved
+EQUIV_GATES_SCRIPT := tools/eqcheck/prove_gates.sh
 
 # sign-off
 SIGNOFF := signoff
