@@ -784,9 +784,13 @@ block can help the overall rules of the chip but not the windows over the
 block.
 
 The figures come from ``make check-density-elnath_rcu`` in that run, where
-12 rules are below their minimum. A run of the kit's own density deck on the
-GDS of c0dd1df found the same 12 rules below their minimum and the same
-windows, with overall figures within 0.02 points of the script's. That run was
-not repeated on this GDS. ``make check-density-cases``
+12 rules are below their minimum. The kit's own density deck (``make
+density-deck``) was run on the released GDS of both levels of 0b6f8e3. On the
+top it finds the same 12 rules below their minimum, with the same window
+counts and lowest windows and overall figures within 0.02 points of the
+script's (Activ 31.62%, Metal1 22.61%). No maximum, slit (Slt.i) or LBE rule
+has a marker. The partition's GDS on its own also marks TM2.c, because the
+partition draws no TopMetal2, which the top's straps supply. The run record
+is "Kit density deck on Release 1.0" in runs/. ``make check-density-cases``
 measures a small layout of known densities and shows the report failing on an
 empty, a missing and an incomplete layout.

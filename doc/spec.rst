@@ -669,9 +669,11 @@ load against the 15% target.
 
 The change was made under the RTL freeze, for the design review's finding
 R20. Each local gate's enable is the union of the load conditions of the
-registers behind it, so the registers keep their next-state functions. That
-was read from the RTL and not proved against the earlier RTL. The
-synthesized top is proved equivalent to the new RTL, and the testbench passes
+registers behind it, so the registers keep their next-state functions.
+``make prove-gates`` proves the synthesized top of dc75f69 equivalent to the
+RTL before it, with each gate taken as the enable of its flops, at every
+output and every pin of the partitions and SRAMs (run record "Proof of the top's local clock gates").
+The synthesized top is proved equivalent to the new RTL, and the testbench passes
 on it at both levels (bench with coverage, gate-level simulation, mutants).
 
 Crossings
@@ -931,6 +933,85 @@ around y = 510 um. The spine holds 12,000 cells and two SRAMs at about 27%
 ``reg_clk`` and ``reg_rst_n`` have their pins on the north edge of the spine.
 ``ts2``, ``ts3``, the point link, ``clk``, ``rst_n``, ``scan_clk`` and the test
 pins are on the south edge.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a fault found after tape-out can be
+fixed on the metal layers alone. They are placed in clusters, and a cluster
+holds what a typical fix needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kit cell
+     - Inputs tied to
+   * - NAND2, NOR2, AOI21
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``
+     - tie-high
+   * - OAI21, MUX2 data inputs
+     - ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``
+     - second tie-low
+   * - MUX2 select, buffer, two inverters
+     - ``sg13g2_buf_1``, ``sg13g2_inv_1``
+     - first tie-low
+   * - clock gate, clock input tied low
+     - ``sg13g2_slgcp_1``
+     - first tie-low
+   * - flop, clocked from the cluster's gate
+     - ``sg13g2_dfrbp_1``
+     - D to the first tie-low, ``RESET_B`` to tie-high
+   * - ties
+     - ``sg13g2_tiehi``, two ``sg13g2_tielo``
+     -
+
+The cluster has 21 inputs and the kit's Liberty limits fanout to 8, so it
+takes two tie-lows beside its tie-high. Outputs are left open. The cells are
+46.08 um wide together and stand in one row, 174.2 um² a cluster.
+
+Spare instances are named ``spare_NN_*``. The flow creates them after the scan
+chains are stitched and places them fixed, so the stitcher and the later
+placement never see them, and the scan checks leave out ``spare_*`` by name.
+Gates and ties are ``dont_touch``. The flops are not, so that the tree builder
+can take one once a fix joins its gate to the clock. A spare flop counts as
+gated, because it is clocked through its cluster's gate. The stuck-at faults
+of the spares cannot be tested until a fix uses them.
+
+Clusters sit on a grid of about 240 um, each in the free row span nearest to
+its grid point. The partition has 12 on a 3 x 4 grid over the region east of
+the SRAM column and 3 in each of the three gaps between SRAMs, at x = 123, 357
+and 592 um. Two of the gaps are the pin channels with the bank pipelines,
+which would otherwise be 700 um from a spare, and the placer also puts logic
+in the middle gap. The top has 4 in the strip below the point buffer, 4 in
+the merger channel and a 4 x 7 grid over the spine above it. The spares stay
+clear of the SRAM halos, and the partition's stand about 90 um from its port
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare area
+     - Largest distance from a logic cell
+   * - partition
+     - 21
+     - 3,658 um², 1.1% of cell area
+     - 170 um
+   * - top
+     - 36
+     - 6,271 um²
+     - 151 um
+
+The distance runs from a logic cell's centre to the centre of the nearest
+complete cluster. The floorplan check fails above 180 um at either level.
+The spares take 0.28 points of the partition's utilization. Release 1.0
+came to 53.21% on the final layout, and with the spares the partition
+reads 53.47% against the ceiling of 53.5%, which leaves about 450 um² (some
+60 small buffers) for the repair buffers of a fix before the ceiling is
+reached.
+A fix that needs more can use the spares' own buffers and inverters first.
 
 Power grid
 ----------
