@@ -16,6 +16,7 @@ include scripts/timing.mk
 include scripts/power.mk
 include scripts/antenna.mk
 include scripts/density.mk
+include scripts/gates.mk
 
 # hardened blocks that a level keeps as instances
 BLACKBOXES_rcu_channel :=
@@ -143,7 +144,7 @@ OWN_LAYOUT_CHECKS := check-timebase \
 	check-scan-rcu_channel+check-scan-elnath_rcu+check-xprop+check-gating-rcu_channel+check-gating-elnath_rcu \
 	check-final-floorplan-rcu_channel+check-final-floorplan-elnath_rcu+check-floorplan-cases \
 	check-antenna-rcu_channel+check-antenna-elnath_rcu \
-	check-density+check-density-cases prove-lanes
+	check-density+check-density-cases density-deck prove-lanes prove-gates+prove-gates-cases
 OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree \
 	check-power+check-power-peak+check-ir+check-current-rcu_channel+check-current-elnath_rcu+check-ir-cases+power-table+check-tap-currents+check-tap-currents-cases \
 	handoff-checked
@@ -196,18 +197,27 @@ handoff-checked:
 	$(MAKE) --no-print-directory check-views-cases
 
 # Proof that the valid lanes of the hypothesis stage form a prefix while a
-# channel runs, which makes the top's mutant 96 equivalent there (k-induction
-# with SymbiYosys and z3; the cover task shows that the proof's traces reach
-# all lanes). sby exits non-zero on a failed or undecided proof.
+# channel runs (k-induction with SymbiYosys and z3; the cover task shows that
+# the proof's traces reach all lanes). A stopped channel's history keeps the
+# emissions that register accesses let in, from any number of timebase
+# periods, and there the goal does not hold: the stopped task must fail on it,
+# and stopped_cover must reach lane 4 with at most two of lanes 0 to 3, the
+# case of the top's mutant 96, which the bench's frames run catches. sby exits
+# with 2 on a failed proof and with another non-zero code when it is undecided.
 FORMAL_LANES := tb/formal/lane_prefix.sby tb/formal/lane_prefix.sv tb/formal/lane_probe.sv \
 	rtl/rcu_pkg.sv rtl/rcu_history.sv
 .PHONY: prove-lanes
 prove-lanes: $(BUILD)/formal/lane_prefix.pass
 $(BUILD)/formal/lane_prefix.pass: $(FORMAL_LANES)
 	@mkdir -p $(BUILD)/formal; rm -f $@
-	sby -f --prefix $(BUILD)/formal/lane_prefix tb/formal/lane_prefix.sby prove cover \
+	sby -f --prefix $(BUILD)/formal/lane_prefix tb/formal/lane_prefix.sby prove cover stopped_cover \
 	  > $(BUILD)/formal/lane_prefix.log 2>&1 || { tail -n 20 $(BUILD)/formal/lane_prefix.log; exit 1; }
-	grep -h 'DONE' $(BUILD)/formal/lane_prefix_prove/logfile.txt $(BUILD)/formal/lane_prefix_cover/logfile.txt
+	grep -h 'DONE' $(BUILD)/formal/lane_prefix_prove/logfile.txt $(BUILD)/formal/lane_prefix_cover/logfile.txt \
+	  $(BUILD)/formal/lane_prefix_stopped_cover/logfile.txt
+	sby -f --prefix $(BUILD)/formal/lane_prefix tb/formal/lane_prefix.sby stopped \
+	  > $(BUILD)/formal/lane_prefix_stopped.log 2>&1; \
+	  test $$? -eq 2 || { tail -n 20 $(BUILD)/formal/lane_prefix_stopped.log; exit 1; }
+	grep -h 'failed assertion lane_prefix.prefix' $(BUILD)/formal/lane_prefix_stopped/logfile.txt
 	touch $@
 
 # Continuous integration. Three steps run at a time, each on three threads

@@ -218,7 +218,12 @@ which is 1 once the channel has drained. The TDC array can keep sending on
 that link, and photons are taken and dropped without being counted. Nothing
 stalls, so the chip may leave the TDC channel running or stop it to save power.
 A stopped channel's registers can still be read and written, and the access
-opens its clock while it is pending. A channel that is enabled at a frame start
+opens its clock while it is pending. While the clock is open the channel also
+takes the emissions broadcast then and the photons offered on its link, and
+correlates those photons with the emissions of its earlier accesses. A
+stopped channel's ``PHOTONS``, ``LATE`` and ``UPDATES`` therefore depend on
+when it was accessed, and reports are not affected, since the clear pass on
+its return empties the histogram. A channel that is enabled at a frame start
 after being stopped runs a clear pass first, which delays that frame's start by
 269 cycles (1.96 us; Interface, Frame start timing).
 

@@ -166,8 +166,11 @@ While a channel is stopped (its enable off outside a frame), its clock is off
 and its ``tsN_ready`` keeps its last value, which is 1 once the channel has
 drained. Photons offered then are taken from the link and dropped without
 being counted. A register access opens the clock of a stopped channel for a
-few cycles. Photons accepted then find an empty history and are counted in
-``PHOTONS`` and ``LATE``.
+few cycles. The channel then also takes the emissions broadcast in that
+window, and its history keeps them until it runs again. Photons accepted then
+are counted in ``PHOTONS`` and correlated with the emissions of earlier
+accesses, so a stopped channel's ``PHOTONS``, ``LATE`` and ``UPDATES`` depend
+on when it was accessed. The clear pass on its return empties the histogram.
 
 Timebase and ``tb_zero``
 ------------------------

@@ -47,6 +47,10 @@ package rcu_model_pkg;
     int          emissions;
     bit          open;
 
+    // valid lanes and their bins of the last photon
+    logic [7:0]  last_lanes;
+    int unsigned last_bins[8];
+
     function new();
       reset();
     endfunction
@@ -119,6 +123,11 @@ package rcu_model_pkg;
     // One accepted photon on a running channel. Returns the valid hypotheses,
     // or -1 for a late photon and -2 for a filtered one.
     function int photon(int ch, logic [31:0] data);
+      return photon_on(ch, data, history);
+    endfunction
+
+    // the same against a history of the channel's own, newest last
+    function int photon_on(int ch, logic [31:0] data, int unsigned times[$]);
       int unsigned photon_time;
       int unsigned pixel;
       int          first;
@@ -127,6 +136,7 @@ package rcu_model_pkg;
 
       photon_time = data[23:0];
       pixel       = data[30:24];
+      last_lanes  = '0;
       photons[ch]++;
       if (data[31]) begin
         tdc_lost[ch]++;
@@ -137,10 +147,10 @@ package rcu_model_pkg;
       end
 
       // the first of the three newest entries that is not later
-      newest = history.size() - 1;
+      newest = times.size() - 1;
       first  = -1;
       for (int k = 0; k < 3 && k <= newest; k++) begin
-        if (!is_later(photon_time, history[newest - k])) begin
+        if (!is_later(photon_time, times[newest - k])) begin
           first = k;
           break;
         end
@@ -153,11 +163,13 @@ package rcu_model_pkg;
       count = 0;
       for (int k = first; k < first + lanes && k <= newest; k++) begin
         int unsigned range;
-        range = (photon_time - history[newest - k]) & TIME_MASK;
+        range = (photon_time - times[newest - k]) & TIME_MASK;
         if (range < BINS) begin
           if (hist[ch][range] < MAX_COUNT) begin
             hist[ch][range]++;
           end
+          last_lanes[k - first] = 1'b1;
+          last_bins[k - first]  = range;
           count++;
         end
       end

@@ -18,7 +18,7 @@ module tb_elnath_rcu;
   localparam int          REPORT_CYCLES = 3;
 
   // photon kinds at acceptance
-  typedef enum int {RUNNING, STOPPED, LATE_ONLY} photon_kind_t;
+  typedef enum int {RUNNING, STOPPED, LATE_ONLY, WINDOW} photon_kind_t;
 
   // traffic modes of a link
   typedef enum int {OFF, SATURATED, FULL_LOAD, SCRIPT, TARGET} traffic_t;
@@ -280,6 +280,30 @@ module tb_elnath_rcu;
   int unsigned pt_ready_percent = 100;
 
   event        tick;
+
+  // a stopped channel followed edge by edge while register reads open its clock
+  bit          window_watch         = 1'b0;
+  int          window_channel       = 2;
+  string       window_sram          = "";
+  int unsigned window_count         = 0;
+  longint      window_edge_at       = -1;
+  longint      window_open_at       = -1;
+  int          window_latency       = 12;
+  bit          window_laser         = 1'b0;
+  int unsigned window_laser_time    = 0;
+  bit          window_transfer      = 1'b0;
+  logic [31:0] window_transfer_data = '0;
+  bit          window_em_valid      = 1'b0;
+  int unsigned window_em_time       = 0;
+  int unsigned window_history[$];
+  longint      window_caught[$];
+  bit          window_buffered      = 1'b0;
+  logic [31:0] window_photon        = '0;
+  int          window_taken         = 0;
+  int          window_hypotheses    = 0;
+  logic [7:0]  window_lanes         = '0;
+  longint      window_first_cycle   = 0;
+  int unsigned window_first_time    = 0;
 
   // -------------------------------------------------------------------------
   // time helpers
@@ -572,6 +596,10 @@ module tb_elnath_rcu;
         model.late[ch]++;
         if (data[31]) model.tdc_lost[ch]++;
       end
+      WINDOW: begin
+        window_transfer      = 1'b1;
+        window_transfer_data = data;
+      end
       default:   ;
     endcase
   endtask
@@ -681,6 +709,10 @@ module tb_elnath_rcu;
             limit_fill_end  = cycle + 16;
             limit_fill_time = (fired.at - 20) & TIME_MASK;
           end
+        end
+        if (window_watch) begin
+          window_laser      = 1'b1;
+          window_laser_time = fired.at;
         end
         model.emission(fired.at);
         emissions.push_back(fired);
@@ -2394,6 +2426,246 @@ module tb_elnath_rcu;
       fail($sformatf("%0d of %0d frame starts behind a report were checked", starts_after_report - checked_before,
                      started - 1));
     end
+
+    // a stopped channel's history across a timebase period
+    stopped_history();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // stopped channel: the emissions that register reads let into its history
+
+  always @(negedge core_clk) begin
+    if (window_watch) window_step();
+  end
+
+  // One edge of the watched channel's clock, seen as a count at its bank 0
+  // SRAM. Stage 1 takes the buffered photon against the history as it was
+  // before the edge, the edge pushes the emission that the channel registered
+  // at its previous edge, and the channel registers em_valid and the photon
+  // offered at this edge.
+  function automatic void window_step();
+    int unsigned count;
+    count = rcu_tb_pkg::clock_edges[window_sram];
+    if (count != window_count) begin
+      window_count = count;
+      if (cycle != window_edge_at + 1) window_open_at = cycle;
+      window_edge_at = cycle;
+      if (window_buffered) begin
+        window_hypotheses = model.photon_on(window_channel, window_photon, window_history);
+        window_lanes      = model.last_lanes;
+        window_buffered   = 1'b0;
+        window_taken++;
+      end
+      if (window_em_valid) begin
+        window_history.push_back(window_em_time);
+        if (window_history.size() > model.hist_depth) void'(window_history.pop_front());
+      end
+      window_em_valid = window_laser;
+      if (window_laser) begin
+        window_em_time = window_laser_time;
+        window_caught.push_back(cycle);
+      end
+      if (window_transfer) begin
+        window_buffered = 1'b1;
+        window_photon   = window_transfer_data;
+      end
+    end
+    window_laser    = 1'b0;
+    window_transfer = 1'b0;
+  endfunction
+
+  function automatic longint cycle_at_time(realtime t);
+    return longint'($floor(t / period_ns + 0.5));
+  endfunction
+
+  // signed distance between two times modulo 2^24 ns
+  function automatic int time_after(int unsigned t, int unsigned origin);
+    int unsigned difference;
+    difference = (t - origin) & TIME_MASK;
+    return difference[23] ? int'(difference) - (1 << 24) : int'(difference);
+  endfunction
+
+  function automatic longint window_emission_cycle(int index);
+    return window_first_cycle + longint'(index) * 55;
+  endfunction
+
+  function automatic int unsigned window_emission_time(int index);
+    return (window_first_time + 400 * index) & TIME_MASK;
+  endfunction
+
+  // One read of the watched channel. Its clock window of seven edges must
+  // start at most six cycles before the target cycle and not after it. The
+  // delay from the request to the window is measured at every read, because
+  // reg_clk drifts against clk.
+  task automatic window_read(longint target);
+    logic [31:0] ignored;
+    do @(negedge port_clk);
+    while (cycle_at_time($realtime + REG_PERIOD_NS) + window_latency < target - 6);
+    reg_read(channel_reg(window_channel, CH_THRESHOLD), ignored);
+    if (window_open_at > reg_first) window_latency = int'(window_open_at - reg_first);
+  endtask
+
+  // a read between two emissions, which must take neither
+  task automatic window_quiet_read(int index);
+    int seen;
+    seen = window_caught.size();
+    window_read(window_emission_cycle(index) + 30);
+    if (window_caught.size() != seen) begin
+      fail($sformatf("a read between emissions %0d and %0d took one", index, index + 1));
+    end
+  endtask
+
+  // reads on every second emission from the first until one is taken
+  task automatic window_catch(int first, int last, output int index);
+    int seen;
+    index = -1;
+    for (int k = first; k <= last && index < 0; k += 2) begin
+      seen = window_caught.size();
+      window_read(window_emission_cycle(k));
+      if (window_caught.size() != seen) begin
+        if (window_caught.size() != seen + 1 || window_caught[$] != window_emission_cycle(k)) begin
+          fail($sformatf("a read placed on emission %0d took the emission of cycle %0d", k, window_caught[$]));
+        end
+        index = k;
+      end
+    end
+    if (index < 0) begin
+      fail($sformatf("no read took one of emissions %0d to %0d", first, last));
+    end
+  endtask
+
+  // Channel 2 stays stopped through one frame of 42,050 emissions, 55 cycles
+  // apart (400 ns, eight reg_clk periods). Reads let emissions A, C and D into
+  // its history and, one timebase period (2^24 ns) later, E1 and E0. A is
+  // then back in range of a photon, behind C and D, which are not, so the
+  // photon has lanes 0, 1 and 4 valid. Its bins are equal modulo 8, so they
+  // share a bank, and lanes 1 and 4 go through the queue.
+  task automatic stopped_history();
+    int          a;
+    int          c;
+    int          d;
+    int          e1;
+    int          e0;
+    int          wrap;
+    int          after_e1;
+    int          after_e0;
+    int          start;
+    int          low;
+    int          high;
+    int          age_low;
+    int          age_high;
+    int          age;
+    int          writes;
+    int          reports_before;
+    int unsigned a_time;
+    int unsigned photon_time;
+    logic [6:0]  pixel;
+    longint      opened;
+
+    // the channel's clock, as its bank 0 SRAM sees it
+    rcu_tb_pkg::count_edges = 1'b1;
+    foreach (rcu_tb_pkg::clock_edges[name]) begin
+      if (rcu_tb_pkg::names(name, $sformatf("u_chan%0d|u_bank0", window_channel))) window_sram = name;
+    end
+    if (window_sram == "") begin
+      fail($sformatf("no bank 0 SRAM of channel %0d", window_channel));
+      return;
+    end
+    window_count = rcu_tb_pkg::clock_edges[window_sram];
+    window_watch = 1'b1;
+    reports_before = reports_done;
+
+    configure(2400000, 55, 0, 42050, 0);
+    start_frames(4'b0000);
+    wait_frame_emissions(1, 20000);
+    window_first_cycle = emissions[0].cycle + 1;
+    window_first_time  = emissions[0].at;
+
+    // A, C and D
+    window_quiet_read(1);
+    window_quiet_read(3);
+    window_catch(6, 20, a);
+    window_catch(a + 8, a + 20, c);
+    window_catch(c + 2, c + 14, d);
+    a_time = window_emission_time(a);
+
+    // E1 and E0 around A's time one period later
+    wrap = a + ((1 << 24) - 600) / 400;
+    wait_until(window_emission_cycle(wrap - 12));
+    window_quiet_read(wrap - 10);
+    window_quiet_read(wrap - 8);
+    window_catch(wrap, wrap + 4, e1);
+    after_e1 = time_after(window_emission_time(e1), a_time);
+    window_catch(e1 + 2, e1 + 4, e0);
+    after_e0 = time_after(window_emission_time(e0), a_time);
+    $display("stopped channel %0d took emissions %0d, %0d and %0d, then %0d and %0d at %0d and %0d ns from A's time",
+             window_channel, a, c, d, e1, e0, after_e1, after_e0);
+
+    // The photon goes into the next window, between emissions, at its third
+    // edge. Its time must put E0, E1 and A in range.
+    rcu_tb_pkg::bank_log.delete();
+    rcu_tb_pkg::log_writes  = 1'b1;
+    traffic[window_channel] = SCRIPT;
+    opened = window_open_at;
+    fork
+      window_read(window_emission_cycle(e0 + 1) + 30);
+      begin
+        while (window_open_at == opened) @(tick);
+        low      = after_e0 > 0 ? after_e0 : 0;
+        high     = after_e1 < 0 ? after_e1 + 2047 : 2047;
+        start    = time_after(timebase_at(cycle + 2), a_time);
+        age_low  = start - high > 35 ? start - high : 35;
+        age_high = start - low < 245 ? start - low : 245;
+        if (age_low > age_high) begin
+          fail($sformatf("no photon time fits E1 at %0d and E0 at %0d ns from A's time", after_e1, after_e0));
+        end
+        age         = (age_low + age_high) / 2;
+        photon_time = (a_time + start - age) & TIME_MASK;
+        pixel       = 7'(model.pixel_match[window_channel]);
+        script[window_channel].push_back('{cycle, {1'b0, pixel, photon_time[23:0]}, WINDOW});
+      end
+    join
+    for (int k = 3; k <= 7; k += 2) window_quiet_read(e0 + k);
+    rcu_tb_pkg::log_writes  = 1'b0;
+    traffic[window_channel] = OFF;
+
+    // each valid lane written once
+    $display("photon at %0d ns from A's time: %0d taken, lanes %b, %0d hypotheses",
+             time_after(photon_time, a_time), window_taken, window_lanes, window_hypotheses);
+    if (window_taken != 1 || window_lanes != 8'b0001_0011) begin
+      fail($sformatf("%0d photons taken, lanes %b; the case needs one with lanes 0, 1 and 4", window_taken,
+                     window_lanes));
+    end
+    writes = 0;
+    foreach (rcu_tb_pkg::bank_log[k]) begin
+      if (rcu_tb_pkg::bank_log[k].channel == window_channel) writes++;
+    end
+    if (writes != window_hypotheses) begin
+      fail($sformatf("%0d bank writes in channel %0d for %0d hypotheses", writes, window_channel, window_hypotheses));
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      int unsigned bin;
+      bit          found;
+      bin   = model.last_bins[lane];
+      found = 1'b0;
+      foreach (rcu_tb_pkg::bank_log[k]) begin
+        if (rcu_tb_pkg::bank_log[k].channel == window_channel && rcu_tb_pkg::bank_log[k].bank == int'(bin[2:1])
+            && rcu_tb_pkg::bank_log[k].word == int'(bin[10:3])
+            && (bin[0] ? rcu_tb_pkg::bank_log[k].high : rcu_tb_pkg::bank_log[k].low)) begin
+          found = 1'b1;
+        end
+      end
+      if (window_lanes[lane] && !found) begin
+        fail($sformatf("lane %0d's bin %0d was not written in channel %0d", lane, bin, window_channel));
+      end
+    end
+    for (int ch = 0; ch < 4; ch++) check_counters(ch);
+    window_watch = 1'b0;
+    rcu_tb_pkg::count_edges = 1'b0;
+
+    // the frame runs out and reports no channel
+    stop_frames();
+    wait_reports(reports_before + 1, 55 * (42050 - e0) + 4000);
   endtask
 
   // -------------------------------------------------------------------------
@@ -2414,6 +2686,9 @@ module tb_elnath_rcu;
     reg_phase_ns = 1.0 + real'(random() % 4800) / 100.0;
     if (test_name == "saturate") begin
       watchdog_cycles = 900000;
+    end
+    if (test_name == "frames") begin
+      watchdog_cycles = 3000000;
     end
 
     case (test_name)

@@ -1,5 +1,8 @@
 // Valid lanes of stage 1 form a prefix while the history's emissions rise
-module lane_prefix (
+module lane_prefix #(
+  // a stopped channel's history, in which emissions can lie any distance apart
+  parameter STOPPED = 0
+) (
   input wire        clk,
   input wire        rst_n,
   input wire        ts_valid,
@@ -50,7 +53,10 @@ module lane_prefix (
 
   // Emissions since the last clear rise by 1 ns to 2^20 - 1 ns each. The
   // schedule puts 41 to 131,070 cycles between emissions (298 ns to 0.95 ms),
-  // and EMIT_OFFSET moves them by less than 200 ns.
+  // and EMIT_OFFSET moves them by less than 200 ns. A stopped channel's
+  // history takes an emission only while a register access opens its clock,
+  // and nothing clears it until the channel returns, so two neighbours there
+  // can be any distance apart modulo 2^24 ns.
   reg         have_last;
   reg  [23:0] last_time;
   wire [23:0] step = em_time - last_time;
@@ -72,7 +78,7 @@ module lane_prefix (
   end
 
   always @* begin
-    if (em_valid && have_last && !hist_clear) begin
+    if (!STOPPED && em_valid && have_last && !hist_clear) begin
       assume (step != 24'd0 && step < 24'd1048576);
     end
   end
@@ -86,28 +92,44 @@ module lane_prefix (
 
   // The history holds the emissions in order, newest first, with the
   // assumed steps between valid neighbours. This makes the goal inductive.
-  always @* begin
-    if (rst_n) begin
-      newest: assert (have_last == hist_valid[0] && (!have_last || hist_time[23:0] == last_time));
-    end
-  end
-
   genvar i;
 
-  for (i = 0; i < DEPTH - 1; i = i + 1) begin : g_order
-    wire [23:0] gap = hist_time[24*i +: 24] - hist_time[24*(i+1) +: 24];
-
+  if (!STOPPED) begin : g_running
     always @* begin
-      if (rst_n && hist_valid[i + 1]) begin
-        assert (hist_valid[i] && gap != 24'd0 && gap < 24'd1048576);
+      if (rst_n) begin
+        newest: assert (have_last == hist_valid[0] && (!have_last || hist_time[23:0] == last_time));
+      end
+    end
+
+    for (i = 0; i < DEPTH - 1; i = i + 1) begin : g_order
+      wire [23:0] gap = hist_time[24*i +: 24] - hist_time[24*(i+1) +: 24];
+
+      always @* begin
+        if (rst_n && hist_valid[i + 1]) begin
+          assert (hist_valid[i] && gap != 24'd0 && gap < 24'd1048576);
+        end
       end
     end
   end
 
   // every lane valid at once
-  always @* begin
-    if (rst_n) begin
-      all_lanes: cover (hyp_valid && hyp_lane_valid == {LANES{1'b1}});
+  if (!STOPPED) begin : g_all
+    always @* begin
+      if (rst_n) begin
+        all_lanes: cover (hyp_valid && hyp_lane_valid == {LANES{1'b1}});
+      end
+    end
+  end
+
+  // Lane 4 valid with at most two of lanes 0 to 3, which the dispatcher's
+  // store term for lane 4 and queue entry 2 needs (the top's mutant 96)
+  wire [2:0] below_four = hyp_lane_valid[0] + hyp_lane_valid[1] + hyp_lane_valid[2] + hyp_lane_valid[3];
+
+  if (STOPPED) begin : g_gap
+    always @* begin
+      if (rst_n) begin
+        lane4_gap: cover (hyp_valid && hyp_lane_valid[4] && below_four <= 3'd2);
+      end
     end
   end
 
