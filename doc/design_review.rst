@@ -161,3 +161,44 @@ documents. The open ones say so.
      - minor
      - Balance target 0.1 ns lower (``clock_balance_offset``); the window is 0.593 ns on 0b6f8e3, and the top's setup slack rose from +0.802 to +1.406 ns.
      - clock tree script (flat SRAM window)
+
+Release 1.1 plan
+----------------
+
+These faults were found in the plan for spare cells and the metal revision,
+before the flow was written, and each is fixed in Release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare flops inserted before stitching, built from scan flops, would stop every chain's shift with their clock tied low; left unchained they would fail the scan counts and chain lengths, and incremental placement would move them off the grid.
+     - serious
+     - Spare flops are plain ``sg13g2_dfrbp_1`` named ``spare_*``, created after stitching and placed fixed. The scan checks leave them out by name.
+     - scan shift simulation and floorplan check (scan swap, chains, spare clusters) on the final layouts of both levels
+   * - S2
+     - With spare flops ungated, the partition's gating figure would fall under 90%, and the gating script stopped on a tie cell in a clock path.
+     - serious
+     - Each cluster's spare gate, clock input tied low, clocks its spare flop. The gating script traces through it and reports the figure with and without spares, both held to 90%.
+     - gating script on the final layouts
+   * - S3
+     - ``ID`` used every bit, so a revision in [7:4] would read as 1.0 at revision 0 and give 23 lanes at revision 1.
+     - serious
+     - ``ID`` reads [15:8] version 2, [7:4] metal revision, [3:0] ``N_LANES`` (0x52430207), from tie pairs behind ``rcu_metal_rev``. An RTL change under the freeze for this finding.
+     - testbench ``ID`` checks on RTL and netlists (bench, gate-level simulation)
+   * - S4
+     - Clusters only east of the SRAM column would leave the bank pipelines in the pin channels 700 to 770 um from a spare.
+     - serious
+     - Three clusters in each gap between SRAMs, the pin channels and the middle gap.
+     - spare distance of the floorplan check on the final partition (fails above 180 um)
+   * - S5
+     - 30 clusters with 60 flops would take the partition to 53.7 to 53.9% with nothing left for a fix's repair buffers.
+     - serious
+     - 21 clusters of 174 um² with one flop each, 1.1% of cell area; the specification states the budget left under 53.5%.
+     - utilization of the final partition layout (floorplan check, sign-off placement)
