@@ -84,7 +84,10 @@ def clock(options, report):
                 raise Unreadable(f"{path}: no register of {level} is on {options.clock}")
             if not memories.get(level):
                 raise Unreadable(f"{path}: no SRAM clock pin of {level} is on {options.clock}")
-        unclocked = [name for name, clocks in others if not clocks]
+        # Spare flops are clocked through their cluster's gate, whose clock
+        # input is tied until a fix uses it.
+        spares = [name for name, clocks in others if not clocks and re.search(options.spare_flops, name)]
+        unclocked = [name for name, clocks in others if not clocks and name not in spares]
         stray_memories = [name for name, _ in others if re.search(options.memory_pins, name)]
         other_clocks = sorted({clock for _, clocks in others for clock in clocks})
 
@@ -107,7 +110,8 @@ def clock(options, report):
         advances = [mean - time for time in every_memory]
         report(f"SRAM clock pins lead the register mean by {min(advances):.3f} to {max(advances):.3f} ns.")
         if others:
-            report(f"{len(others)} registers are on other clocks ({', '.join(other_clocks) or 'none'}) and not counted.")
+            report(f"{len(others) - len(spares)} registers are on other clocks ({', '.join(other_clocks) or 'none'}) "
+                   f"and not counted, and {len(spares)} spare flops behind their tied spare gates are left out.")
 
         checks = [
             (f"insertion {insertion:.3f} ns, at most {options.insertion:.2f}", insertion <= options.insertion),
@@ -166,6 +170,7 @@ def main():
     parser.add_argument("--instances", nargs="*", default=[])
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--memory-pins", default=r"_CLK$")
+    parser.add_argument("--spare-flops", default=r"(^|[/.])spare_[0-9]+_flop/CLK$")
     parser.add_argument("--insertion", type=float)
     parser.add_argument("--skew", type=float)
     parser.add_argument("--memory-advance", type=float)
