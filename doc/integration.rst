@@ -11,10 +11,10 @@ given in the interface specification (Elnath-RCU interface). These notes cover
 what the chip around the block must do.
 
 Unless a figure names another run, the layout figures come from the
-signed-off layout of commit 0b6f8e3 (``make signoff`` from a clean checkout):
-the top's final DEF (SHA-256 69f8dda0...) and GDS (15547e17...) and the
-partition's GDS (446ec4b4...) and abstract (201c398a...), which are the inputs
-that its sign-off report lists.
+signed-off layout of Release 1.1, commit c5736bf (``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout): the top's final DEF (SHA-256
+be835e3e...) and GDS (53fead5f...) and the partition's GDS (58b203d8...) and
+abstract (b4dcc245...), which are the inputs that its sign-off report lists.
 
 Outline and pins
 ----------------
@@ -40,7 +40,7 @@ gives the pin centres from the top's final DEF.
      - 1,460.64 to 1,492.32
    * - ``laser_trig``, ``reg_ack``, ``reg_addr[7:0]``, ``reg_clk``, ``reg_rdata[31:0]``, ``reg_req``, ``reg_rst_n``, ``reg_wdata[31:0]``, ``reg_we``, ``tb_zero``
      - north
-     - 1,821.60 to 1,896.48
+     - 1,786.08 to 1,860.96
    * - ``ts1_data[31:0]``, ``ts1_ready``, ``ts1_valid``
      - north
      - 2,244.00 to 2,275.68
@@ -49,10 +49,10 @@ gives the pin centres from the top's final DEF.
      - 1,460.64 to 1,492.32
    * - ``pt_data[63:0]``, ``pt_ready``, ``pt_valid``
      - south
-     - 1,795.68 to 1,858.08
+     - 1,788.96 to 1,851.36
    * - ``clk``, ``rst_n``, ``scan_clk``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``, ``test_mode``
      - south
-     - 1,890.72 to 1,932.96
+     - 1,892.64 to 1,934.88
    * - ``ts3_data[31:0]``, ``ts3_ready``, ``ts3_valid``
      - south
      - 2,244.00 to 2,275.68
@@ -103,7 +103,9 @@ is about 3.7 ns before derates (0.6 ns to the root, 0.9 ns through the root
 gate and trunk, 2.2 ns inside the channel). On the signed-off layout the
 arrival of ``clk`` at the block's 11,433 core registers, late and with the
 SDC's 5% derates, measured from the ``clk`` pin through the hierarchy by the
-clock tree check of ``make signoff`` on 0b6f8e3, is:
+clock tree check of ``make signoff`` on c5736bf (run again with the check of
+a19062c, which leaves out the 120 spare flops behind their tied-off gates),
+is:
 
 .. list-table::
    :header-rows: 1
@@ -113,17 +115,17 @@ clock tree check of ``make signoff`` on 0b6f8e3, is:
      - Earliest (ns)
      - Latest (ns)
    * - slow, 1.08 V, 125 C
-     - 3.33
-     - 3.25
-     - 3.46
+     - 3.55
+     - 3.44
+     - 3.70
    * - typical, 1.2 V, 25 C
-     - 2.11
-     - 2.06
-     - 2.24
+     - 2.23
+     - 2.16
+     - 2.33
    * - fast, 1.32 V, -40 C
+     - 1.49
      - 1.43
-     - 1.39
-     - 1.54
+     - 1.58
 
 The hand-off constraints (Hand-off views) write the latency of each corner
 into the port delays as a number, measured the same way on the hand-off
@@ -387,7 +389,7 @@ and of our own grid analysis.
 The block's own static drop, counted from the taps, may take 2% per rail at
 1.25 times full-load power (1.6% at full load), and the chip grid's drop up to
 the taps comes on top of it. Our own IR check (``make check-ir``) on the final
-layouts of commit 0b6f8e3 gives 0.338% on ``VDD`` and 0.290% on ``VSS`` at
+layouts of commit c5736bf gives 0.361% on ``VDD`` and 0.304% on ``VSS`` at
 1.25 times full-load power, the partition's and the top's drops added. These
 are estimates, because the SRAMs' share of the power rests on typical-only
 SRAM data.
@@ -397,7 +399,7 @@ channels, the emission generator and the merger stop at their root gates, and
 the top's own registers that change only on an access or a frame event sit
 behind local gates. The sweep at frame end and the clear passes stay below
 full-load power. By workload, from ``make power-table`` in the ``make
-signoff`` run of 0b6f8e3 (typical corner, power of every instance from the
+signoff`` run of c5736bf (typical corner, power of every instance from the
 workload run, IR at 1 times the power):
 
 .. list-table::
@@ -413,86 +415,86 @@ workload run, IR at 1 times the power):
      - IR VSS (%)
    * - full load
      - partition (u_chan1)
-     - 7.51
-     - 5.99
+     - 7.49
+     - 5.87
      - 16.91
-     - 30.41
-     - 0.048
-     - 0.034
+     - 30.27
+     - 0.066
+     - 0.046
    * - full load
      - top, own logic
-     - 1.84
-     - 1.41
+     - 1.85
+     - 1.50
      - 0.00
-     - 3.25
+     - 3.36
      - 
      - 
    * - full load
      - whole block
-     - 31.83
-     - 25.38
+     - 31.79
+     - 24.98
      - 67.58
-     - 124.80
-     - 0.270
-     - 0.232
+     - 124.35
+     - 0.289
+     - 0.243
    * - one channel
      - partition (u_chan0)
-     - 7.25
-     - 5.99
+     - 7.24
+     - 5.87
      - 16.80
-     - 30.04
-     - 0.047
-     - 0.033
+     - 29.90
+     - 0.065
+     - 0.046
    * - one channel
      - top, own logic
      - 1.79
-     - 1.09
+     - 1.18
      - 0.00
-     - 2.87
+     - 2.97
      - 
      - 
    * - one channel
      - whole block
-     - 9.05
-     - 7.08
+     - 9.04
+     - 7.05
      - 16.80
-     - 32.94
-     - 0.194
-     - 0.145
+     - 32.89
+     - 0.214
+     - 0.159
    * - idle
      - partition (u_chan1)
      - 0.01
-     - 0.02
+     - 0.01
      - 0.00
      - 0.02
      - 0.000
      - 0.000
    * - idle
      - top, own logic
-     - 0.92
-     - 0.64
+     - 0.91
+     - 0.66
      - 0.00
-     - 1.55
+     - 1.57
      - 
      - 
    * - idle
      - whole block
      - 0.94
-     - 0.68
+     - 0.70
      - 0.00
-     - 1.63
-     - 0.034
-     - 0.043
+     - 1.64
+     - 0.037
+     - 0.039
 
 Figures marked * rest on the typical-only SRAM data and are estimates. The
 partition row is the busiest channel. At 1.25 times full load the summed drop
-is 0.338% (``VDD``) and 0.290% (``VSS``) against 2%, and the highest current
-density is 59.8% of the DC limit in the partition (TopVia1) and 51.2% at the
-top (Via4), against 70%.
+is 0.361% (``VDD``) and 0.304% (``VSS``) against 2%, and the highest current
+density is 59.8% of the DC limit in the partition (TopVia1) and 55.6% at the
+top (Via1 to Via4), against 70%.
 
 The power run on the same layouts (``make power-table``, typical corner, in
-the full-load window of the workload run) gives 124.8 mW for the whole block,
-of which the SRAMs take 67.6 mW. That is 104.0 mA a rail at 1.2 V
+the full-load window of the workload run) gives 124.3 mW for the whole block,
+of which the SRAMs take 67.6 mW. That is 103.6 mA a rail at 1.2 V
 (*estimate*). The grid analysis of the top solves each rail with every
 instance at its full-load power, and ``make check-tap-currents`` sums, for
 each tap, the currents of the grid segments and vias that leave its pin. The
@@ -509,38 +511,38 @@ IR target every tap carries a quarter more. Per tap, in mA (*estimates*):
      - ``VSS`` south
      - ``VSS`` north
    * - 373.58
-     - 12.13
+     - 12.03
      - 11.03
-     - 10.70
-     - 11.78
+     - 10.62
+     - 11.77
    * - 1,120.75
-     - 11.37
+     - 11.29
      - 10.58
-     - 10.72
-     - 11.83
-   * - 1,867.92
-     - 6.38
-     - 7.60
-     - 7.66
-     - 6.37
-   * - 2,615.08
-     - 11.45
      - 10.64
-     - 10.68
+     - 11.82
+   * - 1,867.92
+     - 6.33
+     - 7.61
+     - 7.60
+     - 6.38
+   * - 2,615.08
+     - 11.36
+     - 10.64
+     - 10.60
      - 11.76
    * - 3,362.25
-     - 11.93
+     - 11.84
      - 10.90
-     - 10.69
+     - 10.62
      - 11.81
    * - Edge total
-     - 53.26
-     - 50.75
-     - 50.45
-     - 53.56
+     - 52.86
+     - 50.77
+     - 50.09
+     - 53.54
 
 The middle taps, over the spine, carry less than the others, and the highest
-is the south ``VDD`` tap at x = 373.58 um with 12.13 mA. Every tap carries
+is the south ``VDD`` tap at x = 373.58 um with 12.03 mA. Every tap carries
 some current, so a tap that the chip leaves unconnected moves its share onto
 its neighbours and raises the block's drop.
 
@@ -551,8 +553,8 @@ Test
 reset synchronizers. ``scan_en`` at 1 then shifts the 20 chains, with
 ``scan_in`` and ``scan_out`` at 10 ns on the 40 ns ``scan_clk``. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]`` and stays inside one level. The lengths
-are those of the stitching listings of 0b6f8e3, checked against the scan
-flops of the routed netlists:
+are those of the stitching listings of c5736bf, checked against the scan
+flops of the routed netlists by the scan checks of its ``make signoff`` run:
 
 .. list-table::
    :header-rows: 1
@@ -576,9 +578,10 @@ flops of the routed netlists:
      - top
      - 285, 285, 285, 287
 
-That is 11,514 flops, and a full load or unload of the longest chain takes 649
-``scan_clk`` cycles (26.0 us). The scan shift check of ``make signoff`` shifts
-every chain in simulation of the final netlists. The sign-off times shift
+That is 11,514 flops (the 120 spare flops are on no chain), and a full load
+or unload of the longest chain takes 649 ``scan_clk`` cycles (26.0 us). The
+scan shift check of ``make signoff`` shifts every chain in simulation of the
+final netlists. The sign-off times shift
 (``test_mode`` and ``scan_en`` at 1) and functional operation. Capture, with
 ``test_mode`` at 1 and ``scan_en`` at 0, is not a timed mode, and the tester's
 capture cycles on ``scan_clk`` are not covered by the sign-off.
@@ -602,8 +605,8 @@ NOR2, AOI21, OAI21, MUX2, a buffer, two inverters, a clock gate
 (``sg13g2_dfrbp_1``) clocked from that gate, and the cluster's tie-high and two
 tie-lows. Every input is tied and every output is open. The specification
 (Elnath-RCU specification, Spare cells) gives the grid and the distances: no
-logic cell is more than 170 um from a complete cluster in a partition, or
-151 um at the top. ``make check-final-floorplan-LEVEL`` lists them.
+logic cell is more than 164.8 um from a complete cluster in a partition, or
+147.7 um at the top. ``make check-final-floorplan-LEVEL`` lists them.
 
 A fix uses a spare without moving any cell. On the routed database we:
 
@@ -685,11 +688,11 @@ abstract's pins must match the final DEF in name, direction, use, layer and
 shape. The hand-off constraints must time every port as the level's own
 constraints do, within 0.005 ns, and the top's models must give every port's
 slack within 0.05 ns of flat timing on the same netlists and parasitics. On
-the signed-off layouts of commit 0b6f8e3 the largest differences were
-0.0023 ns for the constraints and 0.023 ns for the models (``ts2_data[22]``
-setup at the slow corner). ``make check-views-cases`` shows the check failing on 16 bad cases
-(generators in ``tests/cases/views_*``), each for its own reason and in its
-own file alone. They are a moved and a turned pin, and at each level an
+the signed-off layouts of commit c5736bf the largest differences were
+0.0024 ns for the constraints (at the partition) and 0.021 ns for the models
+(``scan_out[5]`` setup at the slow corner). ``make check-views-cases`` shows
+the check failing on 16 bad cases (generators in ``tests/cases/views_*``),
+each for its own reason and in its own file alone. They are a moved and a turned pin, and at each level an
 input's ``-max`` delay 0.02 ns larger in the func slow, func fast and shift
 slow constraints, an input's ``-min`` delay and an output's ``-max`` delay
 0.02 ns larger, and at the top a model's setup arc 0.2 ns later at func slow,
@@ -712,7 +715,7 @@ windows stepped by 400 um, with an extra row and column of windows that end on
 the north and east edges.
 
 The top's GDS holds the partitions, so its figures are the block's. On the GDS
-of the signed-off layout of 0b6f8e3 (36 windows, ``make signoff``) they are:
+of the signed-off layout of c5736bf (36 windows, ``make signoff``) they are:
 
 .. list-table::
    :header-rows: 1
@@ -726,45 +729,45 @@ of the signed-off layout of 0b6f8e3 (36 windows, ``make signoff``) they are:
    * - Activ
      - 31.61%
      - 35 to 55%
-     - 28.67%
+     - 29.12%
      - 25%
      - 3.39 points overall (252,000 um²)
    * - GatPoly
-     - 24.79%
+     - 24.69%
      - at least 15%
      -
      -
      - none
    * - Metal1
-     - 22.60%
+     - 22.67%
      - 35 to 60%
-     - 14.25%
+     - 15.28%
      - 25%
-     - 12.40 points overall (921,000 um²), 10.75 points in the lowest window, 23 windows below
+     - 12.33 points overall (916,000 um²), 9.72 points in the lowest window, 23 windows below
    * - Metal2
-     - 13.00%
+     - 13.06%
      - 35 to 60%
-     - 2.61%
+     - 3.02%
      - 25%
-     - 22.00 points overall (1,634,000 um²), 22.39 points in the lowest window, all 36 windows below
+     - 21.94 points overall (1,630,000 um²), 21.98 points in the lowest window, all 36 windows below
    * - Metal3
      - 15.92%
      - 35 to 60%
-     - 3.27%
+     - 3.15%
      - 25%
-     - 19.08 points overall (1,418,000 um²), 21.73 points in the lowest window, 29 windows below
+     - 19.08 points overall (1,417,000 um²), 21.85 points in the lowest window, 27 windows below
    * - Metal4
-     - 14.83%
+     - 14.89%
      - 35 to 60%
-     - 4.23%
+     - 4.38%
      - 25%
-     - 20.17 points overall (1,498,000 um²), 20.77 points in the lowest window, 32 windows below
+     - 20.11 points overall (1,493,000 um²), 20.62 points in the lowest window, 32 windows below
    * - Metal5
-     - 13.27%
+     - 13.31%
      - 35 to 60%
-     - 11.54%
+     - 11.71%
      - 25%
-     - 21.73 points overall (1,614,000 um²), 13.46 points in the lowest window, all 36 windows below
+     - 21.69 points overall (1,611,000 um²), 13.29 points in the lowest window, all 36 windows below
    * - TopMetal1
      - 9.35%
      - 25 to 70%
@@ -778,15 +781,15 @@ of the signed-off layout of 0b6f8e3 (36 windows, ``make signoff``) they are:
      -
      - none
 
-No layer is above a maximum, and the highest window of any layer is 34.04%
+No layer is above a maximum, and the highest window of any layer is 34.06%
 (Activ), against the kit's window maximum of 65% for Activ and 75% for the
 metals. The chip's fill must therefore raise Activ, Metal1 to Metal5 and
-TopMetal1 by the amounts in the table, and most of all Metal2 to Metal5, where
-the lowest windows fall below 5%. The lowest windows of every metal cover the
-spine above its SRAMs (lower-left corners at x = 1,600 to 2,000 um and
-y = 800 to 1,188 um), where the top's own logic is sparse. The overall figures count the whole die, so fill outside the
-block can help the overall rules of the chip but not the windows over the
-block.
+TopMetal1 by the amounts in the table, and most of all Metal2 to Metal5,
+where the lowest windows of Metal2 to Metal4 fall below 5%. The lowest windows
+of every metal cover the spine above its SRAMs (lower-left corners at
+x = 1,600 to 2,000 um and y = 800 to 1,188.28 um), where the top's own logic
+is sparse. The overall figures count the whole die, so fill outside the block
+can help the overall rules of the chip but not the windows over the block.
 
 The figures come from ``make check-density-elnath_rcu`` in that run, where
 12 rules are below their minimum. The kit's own density deck (``make
@@ -796,6 +799,9 @@ counts and lowest windows and overall figures within 0.02 points of the
 script's (Activ 31.62%, Metal1 22.61%). No maximum, slit (Slt.i) or LBE rule
 has a marker. The partition's GDS on its own also marks TM2.c, because the
 partition draws no TopMetal2, which the top's straps supply. The run record
-is "Kit density deck on Release 1.0" in runs/. ``make check-density-cases``
-measures a small layout of known densities and shows the report failing on an
-empty, a missing and an incomplete layout.
+is "Kit density deck on Release 1.0" in runs/. On the Release 1.1 GDS of
+c5736bf (``make density-deck`` in its ``make signoff`` run) the deck finds the
+same rules below their minimum, 12 at the top and 13 at the partition, where
+TM2.c is the extra one. ``make check-density-cases`` measures a small layout
+of known densities and shows the report failing on an empty, a missing and an
+incomplete layout.

@@ -998,14 +998,15 @@ edge.
    * - partition
      - 21
      - 3,658 um², 1.1% of cell area
-     - 170 um
+     - 164.8 um
    * - top
      - 36
      - 6,271 um²
-     - 151 um
+     - 147.7 um
 
 The distance runs from a logic cell's centre to the centre of the nearest
-complete cluster. The floorplan check fails above 180 um at either level.
+complete cluster, as the floorplan check measures it on the final layouts of
+the Release 1.1 run, and the check fails above 180 um at either level.
 The spares take 0.28 points of the partition's utilization. Release 1.0
 came to 53.21% on the final layout, and with the spares the partition
 reads 53.47% against the ceiling of 53.5%, which leaves about 450 um² (some

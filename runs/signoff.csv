@@ -6,19 +6,19 @@ elnath_rcu,bench_idle_start_ns,7898.9
 elnath_rcu,bench_one_channel_end_ns,18476.7
 elnath_rcu,bench_one_channel_start_ns,7571.7
 elnath_rcu,bench_updates_per_cycle,3.714
-elnath_rcu,cell_area_um2,141485
+elnath_rcu,cell_area_um2,150374
 elnath_rcu,core_area_um2,7.1801e+06
 elnath_rcu,die_area_um2,7.4279e+06
-elnath_rcu,excepted_endpoints,198
+elnath_rcu,excepted_endpoints,200
 elnath_rcu,exceptions,9
-elnath_rcu,hold_slack_ns,0.134021
+elnath_rcu,hold_slack_ns,0.150198
 elnath_rcu,max_delays_ns,7.27
 elnath_rcu,period_ns,7.27
-elnath_rcu,power_mw,91.7344
-elnath_rcu,setup_slack_ns,1.40599
-elnath_rcu,synth_cells,5319
-elnath_rcu,timed_endpoints,6651
-elnath_rcu,wire_length_um,1.15328e+06
+elnath_rcu,power_mw,91.1486
+elnath_rcu,setup_slack_ns,1.36552
+elnath_rcu,synth_cells,5288
+elnath_rcu,timed_endpoints,6650
+elnath_rcu,wire_length_um,1.19803e+06
 rcu_channel,bench_full_load_end_ns,47265.9
 rcu_channel,bench_full_load_start_ns,36360.9
 rcu_channel,bench_idle_end_ns,37262.4
@@ -26,15 +26,15 @@ rcu_channel,bench_idle_start_ns,7898.9
 rcu_channel,bench_one_channel_end_ns,18476.7
 rcu_channel,bench_one_channel_start_ns,7571.7
 rcu_channel,bench_updates_per_cycle,3.714
-rcu_channel,cell_area_um2,321314
+rcu_channel,cell_area_um2,324612
 rcu_channel,core_area_um2,1.32735e+06
 rcu_channel,die_area_um2,1.3606e+06
 rcu_channel,excepted_endpoints,0
 rcu_channel,exceptions,3
-rcu_channel,hold_slack_ns,0.108428
+rcu_channel,hold_slack_ns,0.117261
 rcu_channel,period_ns,7.27
-rcu_channel,power_mw,22.1309
-rcu_channel,setup_slack_ns,0.56594
+rcu_channel,power_mw,21.9545
+rcu_channel,setup_slack_ns,0.586745
 rcu_channel,synth_cells,13981
 rcu_channel,timed_endpoints,12994
-rcu_channel,wire_length_um,1.16796e+06
+rcu_channel,wire_length_um,1.17245e+06
