@@ -247,6 +247,32 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 0
      - 8,938
      - 141,485
+   * - :doc:`release_1_1`, whole run
+     - c5736bf
+     - ``rcu_channel``
+     - signed off, released
+     - +0.587
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 19,184
+     - 324,612
+   * - :doc:`release_1_1`, whole run
+     - c5736bf
+     - ``elnath_rcu``
+     - signed off, released
+     - +1.366
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 9,574
+     - 150,374
 
 Rows marked "whole run" carry the sign-off command's figures; the others the
-flow's own timing. The top's cells include its 732 antenna diodes.
+flow's own timing. The top's cells include its 732 antenna diodes (736 in Release 1.1).
+
+Two records are not flow runs: :doc:`gate_proof`, the proof of the top's
+local clock gates against the RTL before them, and
+:doc:`density_release_1_0`, the kit's density deck on the Release 1.0 GDS.
