@@ -204,24 +204,26 @@ handoff-checked:
 # and stopped_cover must reach lane 4 with at most two of lanes 0 to 3, the
 # case of the top's mutant 96, which the bench's frames run catches. sby exits
 # with 2 on a failed proof and with another non-zero code when it is undecided.
+# The proof's three tasks run side by side, as many solvers as PROVE_JOBS.
+PROVE_JOBS ?= 3
 FORMAL_LANES := tb/formal/lane_prefix.sby tb/formal/lane_prefix.sv tb/formal/lane_probe.sv \
 	rtl/rcu_pkg.sv rtl/rcu_history.sv
 .PHONY: prove-lanes
 prove-lanes: $(BUILD)/formal/lane_prefix.pass
 $(BUILD)/formal/lane_prefix.pass: $(FORMAL_LANES)
 	@mkdir -p $(BUILD)/formal; rm -f $@
-	sby -f --prefix $(BUILD)/formal/lane_prefix tb/formal/lane_prefix.sby prove cover stopped_cover \
+	sby -f -j $(PROVE_JOBS) --prefix $(BUILD)/formal/lane_prefix tb/formal/lane_prefix.sby prove cover stopped_cover \
 	  > $(BUILD)/formal/lane_prefix.log 2>&1 || { tail -n 20 $(BUILD)/formal/lane_prefix.log; exit 1; }
 	grep -h 'DONE' $(BUILD)/formal/lane_prefix_prove/logfile.txt $(BUILD)/formal/lane_prefix_cover/logfile.txt \
 	  $(BUILD)/formal/lane_prefix_stopped_cover/logfile.txt
-	sby -f --prefix $(BUILD)/formal/lane_prefix tb/formal/lane_prefix.sby stopped \
+	sby -f -j 1 --prefix $(BUILD)/formal/lane_prefix tb/formal/lane_prefix.sby stopped \
 	  > $(BUILD)/formal/lane_prefix_stopped.log 2>&1; \
 	  test $$? -eq 2 || { tail -n 20 $(BUILD)/formal/lane_prefix_stopped.log; exit 1; }
 	grep -h 'failed assertion lane_prefix.prefix' $(BUILD)/formal/lane_prefix_stopped/logfile.txt
 	touch $@
 
 # Continuous integration. Three steps run at a time, each on three threads
-# (the proof on one): sign-off's bench with its coverage and mutants at each
+# (the lane proof's tasks on up to three solvers): sign-off's bench with its coverage and mutants at each
 # level, the implementation steps, and the lane proof.
 # The implementation steps share the build folder, so they run one after
 # the other. A failed step skips only the steps that need it, and the run
