@@ -17,6 +17,7 @@ include scripts/power.mk
 include scripts/antenna.mk
 include scripts/density.mk
 include scripts/gates.mk
+include scripts/metal_fix.mk
 
 # hardened blocks that a level keeps as instances
 BLACKBOXES_rcu_channel :=
