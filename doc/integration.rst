@@ -11,10 +11,12 @@ given in the interface specification (Elnath-RCU interface). These notes cover
 what the chip around the block must do.
 
 Unless a figure names another run, the layout figures come from the
-signed-off layout of Release 1.1, commit c5736bf (``make signoff
+signed-off layout of Release 1.1, commit 91a35f4 (``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout): the top's final DEF (SHA-256
-be835e3e...) and GDS (53fead5f...) and the partition's GDS (58b203d8...) and
+be835e3e...) and GDS (98a2ad63...) and the partition's GDS (c0b79c58...) and
 abstract (b4dcc245...), which are the inputs that its sign-off report lists.
+The GDS files differ from those of the earlier clean run of c5736bf only in
+their date records, and the DEFs and abstract are the same.
 
 Outline and pins
 ----------------
@@ -103,9 +105,8 @@ is about 3.7 ns before derates (0.6 ns to the root, 0.9 ns through the root
 gate and trunk, 2.2 ns inside the channel). On the signed-off layout the
 arrival of ``clk`` at the block's 11,433 core registers, late and with the
 SDC's 5% derates, measured from the ``clk`` pin through the hierarchy by the
-clock tree check of ``make signoff`` on c5736bf (run again with the check of
-a19062c, which leaves out the 120 spare flops behind their tied-off gates),
-is:
+clock tree check of ``make signoff`` on 91a35f4, which leaves out the 120
+spare flops behind their tied-off gates, is:
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +390,7 @@ and of our own grid analysis.
 The block's own static drop, counted from the taps, may take 2% per rail at
 1.25 times full-load power (1.6% at full load), and the chip grid's drop up to
 the taps comes on top of it. Our own IR check (``make check-ir``) on the final
-layouts of commit c5736bf gives 0.361% on ``VDD`` and 0.304% on ``VSS`` at
+layouts of commit 91a35f4 gives 0.361% on ``VDD`` and 0.304% on ``VSS`` at
 1.25 times full-load power, the partition's and the top's drops added. These
 are estimates, because the SRAMs' share of the power rests on typical-only
 SRAM data.
@@ -399,7 +400,7 @@ channels, the emission generator and the merger stop at their root gates, and
 the top's own registers that change only on an access or a frame event sit
 behind local gates. The sweep at frame end and the clear passes stay below
 full-load power. By workload, from ``make power-table`` in the ``make
-signoff`` run of c5736bf (typical corner, power of every instance from the
+signoff`` run of 91a35f4 (typical corner, power of every instance from the
 workload run, IR at 1 times the power):
 
 .. list-table::
@@ -553,7 +554,7 @@ Test
 reset synchronizers. ``scan_en`` at 1 then shifts the 20 chains, with
 ``scan_in`` and ``scan_out`` at 10 ns on the 40 ns ``scan_clk``. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]`` and stays inside one level. The lengths
-are those of the stitching listings of c5736bf, checked against the scan
+are those of the stitching listings of 91a35f4, checked against the scan
 flops of the routed netlists by the scan checks of its ``make signoff`` run:
 
 .. list-table::
@@ -691,7 +692,7 @@ abstract's pins must match the final DEF in name, direction, use, layer and
 shape. The hand-off constraints must time every port as the level's own
 constraints do, within 0.005 ns, and the top's models must give every port's
 slack within 0.05 ns of flat timing on the same netlists and parasitics. On
-the signed-off layouts of commit c5736bf the largest differences were
+the signed-off layouts of commit 91a35f4 the largest differences were
 0.0024 ns for the constraints (at the partition) and 0.021 ns for the models
 (``scan_out[5]`` setup at the slow corner). ``make check-views-cases`` shows
 the check failing on 16 bad cases (generators in ``tests/cases/views_*``),
@@ -718,7 +719,7 @@ windows stepped by 400 um, with an extra row and column of windows that end on
 the north and east edges.
 
 The top's GDS holds the partitions, so its figures are the block's. On the GDS
-of the signed-off layout of c5736bf (36 windows, ``make signoff``) they are:
+of the signed-off layout of 91a35f4 (36 windows, ``make signoff``) they are:
 
 .. list-table::
    :header-rows: 1
@@ -803,7 +804,7 @@ script's (Activ 31.62%, Metal1 22.61%). No maximum, slit (Slt.i) or LBE rule
 has a marker. The partition's GDS on its own also marks TM2.c, because the
 partition draws no TopMetal2, which the top's straps supply. The run record
 is "Kit density deck on Release 1.0" in runs/. On the Release 1.1 GDS of
-c5736bf (``make density-deck`` in its ``make signoff`` run) the deck finds the
+91a35f4 (``make density-deck`` in its ``make signoff`` run) the deck finds the
 same rules below their minimum, 12 at the top and 13 at the partition, where
 TM2.c is the extra one. ``make check-density-cases`` measures a small layout
 of known densities and shows the report failing on an empty, a missing and an

@@ -248,7 +248,7 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 8,938
      - 141,485
    * - :doc:`release_1_1`, whole run
-     - c5736bf
+     - 91a35f4 (c5736bf the same)
      - ``rcu_channel``
      - signed off, released
      - +0.587
@@ -259,7 +259,7 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 19,184
      - 324,612
    * - :doc:`release_1_1`, whole run
-     - c5736bf
+     - 91a35f4 (c5736bf the same)
      - ``elnath_rcu``
      - signed off, released
      - +1.366
@@ -269,8 +269,20 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 0
      - 9,574
      - 150,374
+   * - :doc:`metal_fix_trial`, metal revision 1
+     - 91a35f4 layout, script 391852f
+     - ``elnath_rcu``
+     - metal-only fix, sign-off checks in part
+     - +1.366
+     - 0
+     - +0.150
+     - n/a
+     - 0
+     - 9,574
+     - 150,374
 
-Rows marked "whole run" carry the sign-off command's figures; the others the
+Rows marked "whole run" carry the sign-off command's figures, and so does the
+metal-only fix trial, from sign-off's slack check alone; the others the
 flow's own timing. The top's cells include its 732 antenna diodes (736 in Release 1.1).
 
 Two records are not flow runs: :doc:`gate_proof`, the proof of the top's

@@ -4,20 +4,21 @@ Release 1.1 run
 Release 1.1 adds spare cells at both levels and a metal revision field in
 ``ID``, and closes what Release 1.0 left open: top mutant 96, the proof of
 the top's local clock gates, the views check's bad cases and the kit's
-density deck. ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean
-checkout of c5736bf with an empty build folder and an empty home, and
-``signoff run signoff/LEVEL.toml --release`` then ran at each level on that
-build folder, each with its own output folder, the partition first.
+density deck. ``make signoff SIGNOFF_FLAGS=--record`` ran twice from a clean
+checkout with an empty build folder and an empty home, first on c5736bf and
+then on 91a35f4, and ``signoff run signoff/LEVEL.toml --release`` ran at each
+level on the build of each, with its own output folder, the partition first.
+Release 1.1 stands on the run of 91a35f4.
 
-Sign-off
---------
+First clean run, c5736bf
+------------------------
 
-Both levels passed the sign-off command in the clean run::
+Both levels passed the sign-off command::
 
     sign-off rcu_channel: SIGNOFF PASS rcu_channel: 30 passed; not applicable: frozen, rebuilt, levels, record
     sign-off elnath_rcu: SIGNOFF PASS elnath_rcu: 31 passed; not applicable: frozen, rebuilt, record
 
-Every own check passed in that run but the flat clock check::
+Every own check passed but the flat clock check::
 
     | slow | 3.698 | 0.258 | 0.661 | 0.622 to 0.831 |
       FAIL: 120 registers without a clock
@@ -29,38 +30,60 @@ the top, which are clocked through their cluster's gate with its clock input
 tied. The own floorplan, scan and gating checks already left them out by
 name, and this check had not been changed for them. It now counts them apart
 (commit a19062c, a script change only) and still fails on any other register
-without a clock. Run again on the same build folder it passed::
+without a clock. Run again on the same build folder it passed.
 
-    own check check-flat-timing, check-clock-tree passed
+The release runs on that build passed at both levels, the partition's in 29
+minutes and the top's in 35, with 4 jobs each::
 
-So no single clean run has passed every own check: the flat clock check
-passed on a second run of the same build. The layouts, views and sign-off
-results are those of the clean run, and a19062c changes none of them.
+    SIGNOFF PASS rcu_channel: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS elnath_rcu: 32 passed; not applicable: frozen, rebuilt
 
-Release runs
-------------
+The checkout was moved to a19062c during the partition's run, so the top's
+run read that commit.
 
-::
+Second clean run, 91a35f4
+-------------------------
+
+Commit 91a35f4 holds the flat clock check of a19062c and pins the lane
+proof's solver count. The run took 111 minutes, and every check passed::
+
+    sign-off rcu_channel: SIGNOFF PASS rcu_channel: 30 passed; not applicable: frozen, rebuilt, levels, record
+    sign-off elnath_rcu: SIGNOFF PASS elnath_rcu: 31 passed; not applicable: frozen, rebuilt, record
+    own checks: 11 passed, 0 failed
+
+The eleven own check groups are those of ``make signoff``: the timebase,
+scan, unknowns and gating, the final floorplans with the spares, density,
+the lane and gate proofs, antennas, the kit's density deck, flat timing and
+the clock tree, power with IR, current and tap currents, and the hand-off
+views with their check. The layouts are those of the first run. The final
+DEFs and the partition's abstract have the same SHA-256, and the GDS files
+differ only in their date records. The reports of the power, flat timing,
+clock, floorplan, scan, antenna, density and hand-off checks were compared
+file by file with those of the first run and differ only in GDS hashes and
+run times. The sign-off figures are the same, and the record that
+``--record`` wrote equals the committed ``runs/signoff.csv``.
+
+The release runs on this build, each with 8 jobs, gave::
 
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS rcu_channel: 31 passed; not applicable: frozen, rebuilt, levels
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS elnath_rcu: 32 passed; not applicable: frozen, rebuilt
 
-The partition's run took 29 minutes and the top's 35, with 4 jobs each. Both
-levels are released. Nothing was rebuilt between the runs. The checkout was
-moved to a19062c during the partition's run, which changes only the flat
-clock script, so the top's run read that commit.
+The partition's run took 21 minutes and the top's 22. Both levels are
+released.
 
-The release runs read ``runs/signoff.csv`` as the clean run recorded it,
-which this commit holds. ``signoff/pending`` is empty.
+Nothing was rebuilt between the runs, and the checkout stayed at 91a35f4.
+The release runs read ``runs/signoff.csv``, which this commit holds.
+``signoff/pending`` is empty.
 
 Before and after
 ----------------
 
 Release 1.0 is the clean run of 0b6f8e3, Release 1.1 the clean run of
-c5736bf. Sign-off figures are the sign-off command's, the others the
-project's own scripts in the same ``make signoff``.
+91a35f4, whose figures equal those of c5736bf. Sign-off figures are the
+sign-off command's, the others the project's own scripts in the same ``make
+signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +157,9 @@ either change further.
 Not run or not covered
 ----------------------
 
-* No clean run has passed every own check in one go; see above.
-* The spares' stuck-at faults are untestable until a fix uses them, and no
-  metal-only fix has been tried on the released layouts.
+* The spares' stuck-at faults are untestable until a fix uses them. One
+  metal-only fix was tried on the released top, the metal revision raised to
+  1 (run record "Metal-only fix trial"), but no whole sign-off ran on it.
 * The gate proof covers functional mode and free test inputs, not scan
   shift or glitches on the gated clocks (run record "Proof of the top's
   local clock gates").
