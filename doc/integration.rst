@@ -635,8 +635,8 @@ raises the revision by moving the bit's net from ``L_LO`` to ``L_HI`` on the
 pairs that make the new value (revision 1: bit 0 only), so software can tell
 the fixed part by reading ``ID``, 0x52430217 at revision 1.
 The run record Metal-only fix trial shows revision 1 made this way on the
-Release 1.1 layout by ``make metal-fix``, with the ``[frozen]`` check finding
-changes on the routing layers alone.
+Release 1.1 layout by ``make metal-fix`` and signed off, with the
+``[frozen]`` check finding changes on the routing layers alone.
 
 Hand-off views
 --------------

@@ -272,7 +272,7 @@ Overflow and DRC are global-route overflow and the router's own violation count.
    * - :doc:`metal_fix_trial`, metal revision 1
      - 91a35f4 layout, script 391852f
      - ``elnath_rcu``
-     - metal-only fix, sign-off checks in part
+     - metal-only fix, signed off
      - +1.366
      - 0
      - +0.150
@@ -282,8 +282,8 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 150,374
 
 Rows marked "whole run" carry the sign-off command's figures, and so does the
-metal-only fix trial, from sign-off's slack check alone; the others the
-flow's own timing. The top's cells include its 732 antenna diodes (736 in Release 1.1).
+metal-only fix trial, from its whole sign-off; the others the flow's own
+timing. The top's cells include its 732 antenna diodes (736 in Release 1.1).
 
 Two records are not flow runs: :doc:`gate_proof`, the proof of the top's
 local clock gates against the RTL before them, and

@@ -45,22 +45,24 @@ Commands
 
 ::
 
-    make metal-fix
+    make metal-fix metal-fix-rtl
     signoff run signoff/elnath_rcu_metal_fix.toml --only frozen -j 4 --out build/metal_fix/signoff_frozen
     make metal-fix-moved
     signoff run signoff/elnath_rcu_metal_fix.toml -D fix=build/metal_fix/moved_cell --only frozen -j 4 \
         --out build/metal_fix/signoff_frozen_moved
-    make metal-fix-rtl
-    signoff run signoff/elnath_rcu_metal_fix.toml -D design=build/metal_fix/rtl/elnath_rcu.json --only rtl -j 4 \
-        --out build/metal_fix/signoff_rtl
-    signoff run signoff/elnath_rcu_metal_fix.toml --only rtl -j 4 --out build/metal_fix/signoff_rtl_rev0
-    signoff run signoff/elnath_rcu_metal_fix.toml -D design=build/metal_fix/rtl/elnath_rcu.json --only bench -j 4 \
-        --out build/metal_fix/signoff_bench
-    signoff run signoff/elnath_rcu_metal_fix.toml -D design=build/metal_fix/rtl/elnath_rcu.json --only gatesim -j 4 \
-        --out build/metal_fix/signoff_gatesim
+    signoff run signoff/elnath_rcu_metal_fix.toml --only rtl -j 4 --out build/metal_fix/signoff_rtl
+    signoff run signoff/elnath_rcu_metal_fix.toml -D design=designs/elnath_rcu.json --only rtl -j 4 \
+        --out build/metal_fix/signoff_rtl_rev0
+    signoff run signoff/elnath_rcu_metal_fix.toml --only bench -j 4 --out build/metal_fix/signoff_bench
+    signoff run signoff/elnath_rcu_metal_fix.toml --only gatesim -j 4 --out build/metal_fix/signoff_gatesim
     signoff run signoff/elnath_rcu_metal_fix.toml --only routing,antenna,drc,lvs -j 4 --out build/metal_fix/signoff_layout
     signoff run signoff/elnath_rcu_metal_fix.toml --only structure -j 4 --out build/metal_fix/signoff_structure
     signoff run signoff/elnath_rcu_metal_fix.toml --only slack,electrical -j 4 --out build/metal_fix/signoff_timing
+
+When these runs were made, the configuration took the released design file,
+and the runs passed the fixed revision's with ``-D
+design=build/metal_fix/rtl/elnath_rcu.json``. The commands above read as
+they must with the configuration as it is now.
 
 Frozen layers
 -------------
@@ -247,12 +249,46 @@ Run times
      - PASS
      - 46 s
 
+Whole sign-off
+--------------
+
+After the checks above, the fix had a whole sign-off on the clean-checkout
+build of the Release 1.1 run (91a35f4), where ``make metal-fix
+metal-fix-rtl`` at 815d396 made the same DEF (SHA-256 9aebb350...) without
+rebuilding any flow stage. The partition's own sign-off there had passed DRC
+and LVS on its GDS, so the top's decks took it as a black box. The first run
+failed three checks::
+
+    error run: power.workload is plusargs, or one of the bench's runs: test=workload,metal_revision=1, ...
+    error run: runs/signoff.csv has no row for elnath_rcu_metal_fix: run once with --record, and commit it
+
+The design file of the fixed revision names every bench run with its
+revision, so power and IR found no run called ``test=workload``, and the
+fix had no row in the sign-off record. The configuration now takes the
+fixed revision's design file and workload run by default, and power alone
+then passed (91.149 mW, as released). The second whole run, with
+``--record``, passed in 23 minutes with 8 jobs::
+
+    signoff run signoff/elnath_rcu_metal_fix.toml --record -j 8 --out build/metal_fix/signoff
+    PASS  frozen       13 of 13 items passed, 144 s
+    PASS  power        4 of 4 items passed, 641 s
+    PASS  drc          3 of 3 items passed, 1077 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS elnath_rcu_metal_fix: 32 passed; not applicable: rebuilt, record
+
+Its figures equal the released top's but for the wire length (1.19802e+06
+against 1.19803e+06 um) and the netlist's cell count, which counts the fix's
+routed netlist (8,838) in place of the synthesized one. The run added the
+fix's rows to ``runs/signoff.csv``. The rows of ``rcu_channel`` and
+``elnath_rcu`` are unchanged.
+
 Not checked
 -----------
 
-No whole sign-off ran on the fix, so it is not signed off. Power, IR drop,
-the grid, crossings, clocks, parasitics and equiv were not run. equiv would
-compare the layout only with the fix's own netlist, which the configuration
-names as ``files.synth`` because a metal-only fix has no synthesis. The frozen
-layer list holds for revision 1 only: another revision routes other bits and
-may reach Metal5.
+The fix is signed off as a variant of the top. It is not a release: no
+``--release`` run was made, and the partition under it is the released one.
+equiv compares the layout only with the fix's own netlist, which the
+configuration names as ``files.synth`` because a metal-only fix has no
+synthesis, so the function rests on rtl, bench and gatesim. The frozen layer
+list holds for revision 1 only: another revision routes other bits and may
+reach Metal5, and its workload run has another name (``-D workload=...``).

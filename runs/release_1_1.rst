@@ -158,8 +158,9 @@ Not run or not covered
 ----------------------
 
 * The spares' stuck-at faults are untestable until a fix uses them. One
-  metal-only fix was tried on the released top, the metal revision raised to
-  1 (run record "Metal-only fix trial"), but no whole sign-off ran on it.
+  metal-only fix, the metal revision raised to 1 on the released top, was
+  made and signed off as a variant (run record "Metal-only fix trial"), but
+  no fix has used a spare cell yet.
 * The gate proof covers functional mode and free test inputs, not scan
   shift or glitches on the gated clocks (run record "Proof of the top's
   local clock gates").

@@ -5,12 +5,13 @@ design = "$design"
 # four partitions and a 7.4 mm2 die: every tool gets twice its time-out
 patience = 2
 
-# The fix's folder and the design file. The rtl check of the fixed layout
-# takes the design file that lists the RTL at the fixed revision, which
-# make metal-fix-rtl writes.
+# The fix's folder, and the design file that make metal-fix-rtl writes: it
+# lists the RTL at the fixed revision and runs the bench at that revision,
+# whose runs are named with it. The workload run is named for revision 1.
 [vars]
 fix = "build/metal_fix"
-design = "designs/elnath_rcu.json"
+design = "build/metal_fix/rtl/elnath_rcu.json"
+workload = "test=workload,metal_revision=1"
 
 # The fix's own netlist stands as the synthesized one, since a metal-only fix
 # has no synthesis. equiv then ties the layout to that netlist, and the
@@ -170,7 +171,7 @@ fails = "bench"
 # activity for power and IR, the workload's full-load window, with the supply
 # entering at the TopMetal2 taps on the north and south edges
 [power]
-workload = "test=workload"
+workload = "$workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
 sources.VDD = [
