@@ -1,36 +1,53 @@
-# Elnath-RCU top level after the metal-only fix trial: sign-off configuration
+# Elnath-RCU top level, Release 1.2: the metal-only fix on the Release 1.1 top
 include = "signoff/elnath_rcu.limits.toml"
 design = "$design"
 
 # four partitions and a 7.4 mm2 die: every tool gets twice its time-out
 patience = 2
 
-# The fix's folder, and the design file that make metal-fix-rtl writes: it
-# lists the RTL at the fixed revision and runs the bench at that revision,
-# whose runs are named with it. The workload run is named for revision 1.
+# The fix's folder, and the design file that make metal-fix-sources writes:
+# it lists the RTL and the testbench with the patches of eco/ applied.
 [vars]
 fix = "build/metal_fix"
-design = "build/metal_fix/rtl/elnath_rcu.json"
-workload = "test=workload,metal_revision=1"
+design = "build/metal_fix/src/designs/elnath_rcu.json"
+workload = "test=workload"
 
 # The fix's own netlist stands as the synthesized one, since a metal-only fix
-# has no synthesis. equiv then ties the layout to that netlist, and the
-# function of the fix rests on rtl.
+# has no synthesis. equiv then ties the layout to that netlist, and rtl ties
+# that netlist to the patched RTL.
 [files]
 synth = "$fix/elnath_rcu.v"
 def = "$fix/elnath_rcu.def"
 gds = "$fix/elnath_rcu.gds"
 
-# The released layout, against which the fix may change only the wires and
-# vias of the router's layers. TopMetal1, TopMetal2 and their vias carry the
-# supply grid, and the fix of revision 1 routes on Metal2 to Metal4, so
-# Metal5 and Via4 are kept too. The netlist and the logic are not kept: an
-# except for the gate whose input the fix moves would free that gate's
-# placement as well, so the function is left to rtl.
+# The released layout, which the fix may change only in the wires and vias
+# of Metal1 to Metal4. Metal5, Via4 and the supply grid's TopVia1, TopMetal1,
+# TopVia2 and TopMetal2 are kept. The start is the rebuilt final DEF, which
+# the fix's stage has checked against the SHA-256 recorded at the 1.1
+# release. The netlist and the logic are not kept, because the fix changes
+# them; the function is left to rtl.
 [frozen]
 start = "build/elnath_rcu/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only fix on the released top: spare cells and tie cells rewired on Metal1 to Metal4"
+
+# A metal-only fix adds, removes, resizes and moves no cell.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # memories, the channel's banks among them
 [[macro]]
