@@ -202,3 +202,47 @@ before the flow was written, and each is fixed in Release 1.1.
      - serious
      - 21 clusters of 174 um² with one flop each, 1.1% of cell area; the specification states the budget left under 53.5%.
      - utilization of the final partition layout (floorplan check, sign-off placement)
+
+Release 1.2 plan
+----------------
+
+These faults were found in the plan for the saturating error counters as a
+metal-only fix, before the ECO stage was written. The specification
+(Release 1.2: saturating error counters) holds each fix. The last column
+names the check that covers a fault, and its result belongs to the run that
+signs off Release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A driver that adds (new - old) mod 65,536 between polls is exact on Release 1.1. On Release 1.2, once a stalled point link has dropped 65,535 reports, every poll adds 0 while reports are still dropped, until a core reset. The plan told users of no change but ``ID``.
+     - serious
+     - The interface specification and the integration notes state that 65,535 means at least 65,535, that differences between reads are invalid once a counter holds, that only the core reset clears it, and that metal revision 1 (0x52430217) marks the behaviour.
+     - the bench's counter saturation run on the patched RTL and the fixed netlist (further events, a register-port reset, a core reset)
+   * - E2
+     - In the merger the "report does not fit" event also drives the header's per-frame drop field and the skip of the report's writes, which can share one net after synthesis. Gating that net would freeze the header field and write reports that do not fit once the counter holds.
+     - serious
+     - Only the counter's own loads move: the inputs of its own cone, the gates that feed its flops and nothing else, go to a new net from a spare MUX2. The event net and its other loads stay as they are.
+     - equivalence of the fixed netlist to the patched RTL, and its run against the released RTL, which must fail on the two counters and ``ID`` bit 4 alone; the bench's header drop-field checks on the fixed netlist
+   * - E3
+     - With no layout committed, ``[frozen]`` compared the fix with its own rebuild of Release 1.1. A rebuild that differs from the release (another tool version or thread count) would pass, and metal masks that do not fit the released base layers would be signed off. The layers left alone were also to be read off the fix's result.
+     - serious
+     - The ECO stage checks the SHA-256 of each rebuilt final DEF against the values recorded at the Release 1.1 release and stops on a mismatch. The fix routes on Metal1 to Metal4 only, and Metal5 and every supply layer are frozen in a table fixed before the ECO is written.
+     - the ECO stage's release check (``make metal-fix-release``), seen to fail on an altered DEF (``make metal-fix-release-case``); the ``[frozen]`` check of the fixed top's configuration
+   * - E4
+     - The function enable AND NOT (q[14:0] AND q[15]) needs two spare cells, not one, and a reused carry that includes the enable closes a combinational loop. Without a reusable term a counter needs about 15 cells from three to five clusters.
+     - minor
+     - The released netlist has no AND of q[14:0] without the event, because synthesis folded the event into every carry, so no term is reused. The all-ones term is built from spare gates alone, in the four complete clusters nearest each counter, counted against the top's spare map.
+     - equivalence of the fixed netlist to the patched RTL (a loop fails it); the list of spares used in the run record of the fix
+   * - E5
+     - Each event takes a frame of at least the 366-cycle tail, so real events reach 65,535 only after some 24 million cycles per counter, on the RTL, the netlists and every mutant.
+     - minor
+     - The bench deposits 65,533 on each counter's flops, named for the RTL and for the netlist, and real events then take it past 65,535.
+     - the bench's counter saturation run on the patched RTL and the fixed netlist

@@ -18,6 +18,13 @@ abstract (b4dcc245...), which are the inputs that its sign-off report lists.
 The GDS files differ from those of the earlier clean run of c5736bf only in
 their date records, and the DEFs and abstract are the same.
 
+Release 1.2 is a fix on the top's metal layers alone (Spare cells and
+metal-only fixes). It keeps the outline, pins, supply grid, placement and
+partitions of Release 1.1, so the chip's floorplan and supply connections are
+the same for both. The figures in these notes were measured on Release 1.1.
+What software sees differently is given under Error counters and metal
+revision.
+
 Outline and pins
 ----------------
 
@@ -302,6 +309,40 @@ A typical start after reset is to wait for ``STATUS`` bit 15 to fall, write
 ``FRAME_PERIOD``, the ``EMIT_*`` registers and each channel's ``CFG`` and
 ``THRESHOLD``, and then write ``CTRL`` with ``RUN``, ``LASER_EN`` and the
 wanted ``CHAN_EN`` bits.
+
+Error counters and metal revision
+---------------------------------
+
+Software reads ``ID`` once at start-up. It checks the layout version in
+[15:8] (2) and then takes the metal revision from [7:4]. Release 1.1 parts
+read 0x52430207 (revision 0) and Release 1.2 parts 0x52430217 (revision 1).
+The revision decides how ``REPORT_DROPS`` and ``LATE_STARTS`` behave once they
+reach 65,535. They wrap to 0 at revision 0 and hold at revision 1 (Elnath-RCU
+interface, Top registers).
+
+A driver that keeps running totals usually adds the difference between two
+polls, (new - old) mod 65,536. At revision 0 that is exact as long as a
+counter rises by less than 65,536 between polls. At revision 1 it is exact
+only while the new reading is below 65,535. Once a counter reads 65,535, the
+driver must stop adding differences for it and report its total as a lower
+bound, because the counter now stands still while events go on. A driver that
+kept adding would count nothing more from a stalled point link, although
+every frame's report is still dropped.
+
+Only the core reset clears the counters. Resetting the register port with
+``reg_rst_n`` leaves them as they are. A core reset also clears every other
+register and starts a clear pass, so software then waits for ``STATUS`` bit 15
+to fall and programs the block again, as after power-up. The driver restarts
+its totals from the next reading.
+
+Each counter rises at most once a frame, and no more than one frame starts for
+each restart of the frame timer. At the reset value of ``FRAME_PERIOD``
+(20,000 cycles, 145.5 us) a counter therefore needs at least 9.5 s of
+continuous drops or delayed starts to reach 65,535, which also bounds the poll
+interval at revision 0. Software that reads every header can keep exact
+totals from the header's fields instead, which give the drops and delayed
+starts since the previous header, up to 255. ``FRAME_COUNT`` wraps at every
+revision and is read as a sequence number.
 
 Supply
 ------
@@ -627,16 +668,91 @@ for a free-running flop). That adds a sink to the tree, so the fix's
 and the flat timing of the fix must show the new flop's skew within the
 tree's. The spares' stuck-at faults cannot be tested until a fix uses them.
 
-The ``ID`` register's metal revision ([7:4], 0 in this release) comes from
-four tie pairs beside the register block in the top's spine,
-``u_regs.u_metal_rev.g_bit[i].u_low`` and ``u_high``. Bit i is driven by
-``u_low``'s ``L_LO`` and ``u_high``'s ``L_HI`` is open. A metal-only fix
-raises the revision by moving the bit's net from ``L_LO`` to ``L_HI`` on the
-pairs that make the new value (revision 1: bit 0 only), so software can tell
-the fixed part by reading ``ID``, 0x52430217 at revision 1.
-The run record Metal-only fix trial shows revision 1 made this way on the
-Release 1.1 layout by ``make metal-fix`` and signed off, with the
-``[frozen]`` check finding changes on the routing layers alone.
+The ``ID`` register's metal revision ([7:4]) comes from four tie pairs
+beside the register block in the top's spine,
+``u_regs.u_metal_rev.g_bit[i].u_low`` and ``u_high``. As laid out, bit i is
+driven by ``u_low``'s ``L_LO`` and ``u_high``'s ``L_HI`` is open. A metal-only
+fix raises the revision by moving the bit's net from ``L_LO`` to ``L_HI`` on
+the pairs that make the new value (revision 1: bit 0 only), so software can
+tell the fixed part by reading ``ID``. The run record Metal-only fix trial
+shows revision 1 made this way on the Release 1.1 layout by ``make
+metal-fix`` and signed off, with the ``[frozen]`` check finding changes on the
+routing layers alone.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is the first metal-only fix. It makes ``REPORT_DROPS`` (in the
+merger) and ``LATE_STARTS`` (in the sequencer) hold at 65,535 and raises the
+metal revision to 1. Both changes are made at the top, from the top's spare
+clusters and the revision's tie pair, and the partitions are not touched. No
+spare flop is used, so the clock tree keeps its sinks. The specification
+(Elnath-RCU specification, Release 1.2: saturating error counters) describes
+how the fix is made and checked.
+
+The fix takes 37 spare cells from eight of the top's 36 clusters, 18 for
+``REPORT_DROPS`` and 19 for ``LATE_STARTS``. Each counter takes four complete
+clusters near its flops, the nearest free one in turn. The table is the metal
+fix stage's list (``build/metal_fix/spares_used.txt``), from the run that
+wrote the fixed DEF (SHA-256 5389e20b...). Instances are named after
+cluster and cell (``spare_22_nand2``), and the kit cells are those of the
+specification's cluster table. The position is the centre of the cluster's
+NAND2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Position (um)
+     - Counter
+     - Cells used
+     - Function
+   * - ``spare_22``
+     - 1,955.5, 1,211.5
+     - ``REPORT_DROPS``
+     - NAND2, AOI21, NOR2, OAI21, MUX2
+     - AND of four bits, AND of all sixteen, event gate
+   * - ``spare_18``
+     - 1,955.5, 996.0
+     - ``REPORT_DROPS``
+     - NAND2, AOI21, NOR2
+     - AND of four bits
+   * - ``spare_26``
+     - 1,955.5, 1,427.0
+     - ``REPORT_DROPS``
+     - NAND2, AOI21, NOR2, MUX2, INV
+     - AND of four bits, NAND of eight
+   * - ``spare_23``
+     - 2,162.9, 1,211.5
+     - ``REPORT_DROPS``
+     - NAND2, AOI21, NOR2, MUX2, INV
+     - AND of four bits, NAND of eight
+   * - ``spare_21``
+     - 1,747.7, 1,211.5
+     - ``LATE_STARTS``
+     - NAND2, AOI21, NOR2, OAI21, MUX2
+     - AND of four bits, AND of all sixteen, event gate
+   * - ``spare_17``
+     - 1,747.7, 996.0
+     - ``LATE_STARTS``
+     - NAND2, AOI21, NOR2, MUX2
+     - AND of four bits, late condition held at its idle level
+   * - ``spare_25``
+     - 1,747.7, 1,427.0
+     - ``LATE_STARTS``
+     - NAND2, AOI21, NOR2, MUX2, INV
+     - AND of four bits, NAND of eight
+   * - ``spare_20``
+     - 1,540.3, 1,211.5
+     - ``LATE_STARTS``
+     - NAND2, AOI21, NOR2, MUX2, INV
+     - AND of four bits, NAND of eight
+
+The used cells are part of the function from Release 1.2 on. The cells that
+these eight clusters keep (buffers, the unused inverters, clock gates and
+flops) stay free, but the clusters are no longer complete, so 28 complete
+clusters remain at the top for a later fix. The partitions' clusters are
+untouched.
 
 Hand-off views
 --------------

@@ -387,7 +387,7 @@ Top registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x52430207
+     - 0x52430217
      - [31:16] 0x5243, [15:8] version 2, [7:4] metal revision, [3:0] ``N_LANES``
    * - 0x01
      - ``CTRL``
@@ -433,17 +433,17 @@ Top registers
      - ``FRAME_COUNT``
      - RO
      - 0
-     - [15:0] frames started
+     - [15:0] frames started, wrapping
    * - 0x0A
      - ``REPORT_DROPS``
      - RO
      - 0
-     - [15:0] reports dropped
+     - [15:0] reports dropped, holding at 65,535
    * - 0x0B
      - ``LATE_STARTS``
      - RO
      - 0
-     - [15:0] frame starts delayed by a report
+     - [15:0] frame starts delayed by a report, holding at 65,535
    * - 0x0C
      - ``TIMEBASE``
      - RO
@@ -456,13 +456,25 @@ Top registers
      - [9:0] records in the point buffer
 
 ``ID`` holds the part number, the version of the register layout, the metal
-revision and the lane count, and reads 0x52430207 in this release (seven
-lanes, metal revision 0). Software takes the lane count from [3:0] and the
+revision and the lane count. Software takes the lane count from [3:0] and the
 metal revision from [7:4]. The revision bits come from tie cells beside the
-register block, and a fix made on the metal layers alone raises the revision,
-so a part with one such fix reads 0x52430217. Release 1.0 used layout version
-1, with ``N_LANES`` in [7:0] (0x52430107), and software should check [15:8]
-before it decodes the low byte.
+register block, and a fix made on the metal layers alone raises the revision.
+Release 1.2 is such a fix and reads 0x52430217 (seven lanes, metal revision
+1). Release 1.1 parts are at metal revision 0 and read 0x52430207. Release
+1.0 used layout version 1, with ``N_LANES`` in [7:0] (0x52430107), and
+software should check [15:8] before it decodes the low byte.
+
+``REPORT_DROPS`` and ``LATE_STARTS`` count dropped reports and delayed frame
+starts from the core reset. From metal revision 1 on, each counter stops at
+65,535 and holds that value through any further events until the next core
+reset (``rst_n``), which clears it. The register-port reset (``reg_rst_n``)
+leaves both counters as they are. A reading of 65,535 therefore means at
+least 65,535 events, and once a counter holds, the difference between two
+readings no longer counts the events between them. At metal revision 0 both
+counters wrap from 65,535 to 0, so 65,536 events read as none.
+``FRAME_COUNT`` is a sequence number and wraps at every revision, as the frame
+number in the header does. The header's drop and delayed-start fields count
+only since the previous header and saturate at 255 at every revision.
 
 Phases in ``STATUS``: 0 idle, 1 clear pass, 2 BIST, 3 emissions, 4 tail,
 5 sweep, 6 report.

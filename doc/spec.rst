@@ -407,14 +407,17 @@ enabled channel. With the reset values (16 emissions, ``EMIT_BASE`` 47 and a
 jitter mask of 0x3F), a frame takes about 1,260 cycles of emissions, 366 of
 tail and 790 of sweep, well inside the 20,000-cycle frame period. The next
 frame starts when the timer expires and the report is written, and a late
-report delays the start and is counted.
+report delays the start, which is counted in ``LATE_STARTS`` and in the next
+header.
 
 **Point buffer.** The two single-port 256x64 SRAMs form one 512-entry FIFO,
 entry i in SRAM i mod 2. When the writer and the reader want the same SRAM in
 one cycle the reader goes first, and the two then stay out of phase, so the
 buffer sustains a write and a read every cycle. Read data is registered at the
 SRAM and passes a two-entry output buffer to ``pt_data``. A report that does
-not fit is dropped whole and counted in the next header.
+not fit is dropped whole and counted in ``REPORT_DROPS`` and in the next
+header. Both register counters wrap in Release 1.1 and hold at 65,535 in
+Release 1.2 (Release 1.2: saturating error counters).
 
 **Register port.** ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are
 first registered on ``reg_clk``. The request flop is reset by ``reg_rst_n``.
@@ -1013,6 +1016,8 @@ reads 53.47% against the ceiling of 53.5%, which leaves about 450 um² (some
 60 small buffers) for the repair buffers of a fix before the ceiling is
 reached.
 A fix that needs more can use the spares' own buffers and inverters first.
+Release 1.2 takes 37 spare gates from eight of the top's clusters (Release
+1.2: saturating error counters), and the integration notes list them.
 
 Power grid
 ----------
@@ -1200,6 +1205,107 @@ margins, which sign-off and the project's checks then hold.
      - no violation, with 15% of each limit in hand in the flow
      - Sign-off's extraction reads higher than the flow's.
 
+Release 1.2: saturating error counters
+--------------------------------------
+
+``REPORT_DROPS`` and ``LATE_STARTS`` are 16-bit counters. Up to Release 1.1
+they wrap, so after 65,536 dropped reports or delayed frame starts they read
+0 again, and software that polls them seldom can take a long run of errors
+for none. In Release 1.2 both stop at 65,535 and hold until the core reset,
+and ``ID`` reads 0x52430217 (metal revision 1). ``FRAME_COUNT`` keeps
+wrapping, and the header's per-frame fields are unchanged. The interface
+specification (Top registers) gives the rule as software sees it, and the
+integration notes say what a driver must do.
+
+We make the change as it would be made after tape-out of Release 1.1: on the
+metal layers alone, on the released top's routed database, with the top's
+spare cells. The partition is not touched. The RTL in ``rtl/``, the
+constraints and the flow stay as released, so ``make`` still builds Release
+1.1 exactly, and the fix is a stage that runs on that build.
+
+**Patches.** The new function is ``eco/rtl.patch``. In the merger
+``report_drops`` and in the sequencer ``late_starts`` increment only while
+they are below 0xFFFF, and ``rcu_metal_rev`` takes bit 0 from the tie-high
+of its pair. The testbench's additions are a patch in ``eco/`` as well.
+``make metal-fix-sources`` runs ``scripts/eco_sources.py``, which copies the
+design's RTL, testbench and model into ``build/metal_fix/src``, applies every
+``eco/*.patch`` to the copy without fuzz and writes a design file,
+``build/metal_fix/src/designs/elnath_rcu.json``, that lists the copies. A
+patch that no longer fits the released sources stops it.
+
+**Release check.** No layout is committed, so the stage starts from the
+Release 1.1 build that ``make`` has just made. Before the fix is made, the
+SHA-256 of the top's and the partition's final DEF are checked against the
+values recorded at the Release 1.1 release (``eco/release_1_1.sha256``), and
+the stage stops on a mismatch. Without that check a rebuild that differs from
+the release (another tool version or thread count, for example) would pass
+the ``[frozen]`` comparison below, which reads the rebuilt DEF, and metal
+masks that do not fit the released base layers would be signed off. ``make
+metal-fix-release-case`` adds one line to a copy of the top's DEF and expects
+the check to fail on it.
+
+**Metal fix.** ``make metal-fix`` runs ``flow/elnath_rcu/metal_fix.tcl`` on
+the top's final database. It finds each counter's 16 flops by the nets on
+their outputs, and then the counter's own cone, the gates whose outputs load
+only those flops or other gates of the cone. The cone's remaining inputs are
+the events that advance the counter. Only those pins move to a new net, driven
+by a spare MUX2 that passes the event while the counter is below 65,535 and
+holds it at its idle level at 65,535. The event's other loads stay where
+they are. In the merger the "report does not fit" event also drives the
+header's per-frame drop field and the skip of the report's writes, so gating
+the event net itself would freeze that field and let reports that do not fit
+be written once the counter holds. The merger's cone has one input, the drop
+event. In the sequencer synthesis has folded the two factors of a late start,
+the late condition and the frame launch, into the counter's carry, so the
+cone has three inputs. The fix gates the event and forces the late condition
+to its idle level, which holds every bit.
+
+The all-ones term is built from spare gates alone, and no term of the released
+netlist is reused, so the fix cannot close a loop through a carry that already
+holds the enable. Each counter takes four complete clusters near its flops,
+the nearest free one in turn. In each cluster a NAND2, an AOI21 with one input
+tied low and a NOR2 make the AND of four bits, two MUX2s and inverters combine
+those into two NAND terms of eight bits, and an OAI21 gives the AND of all
+sixteen. The same stage moves the load of revision bit 0 from its tie-low to
+its tie-high, as the trial did (run record Metal-only fix trial).
+
+No cell is added, removed, resized or moved, and no spare flop or clock gate
+is used, so the clock tree keeps its sinks. The changed nets lose their wires
+and are routed again incrementally on Metal1 to Metal4, with Metal5 taken off
+the detailed router's tracks so that it sees the other nets' Metal5 wires but
+lays none. The stage writes the spare cells it used to
+``build/metal_fix/spares_used.txt`` and the nets whose pins changed to
+``nets_with_new_pins.txt`` beside it. The integration notes keep the list of
+spares (Spare cells and metal-only fixes), and the floorplan check of the
+fixed top counts the remaining complete clusters.
+
+**Sign-off.** The fixed top has its own sign-off configuration,
+``signoff/elnath_rcu_metal_fix.toml``. It includes the top's locked limits
+unchanged and sets its own targets for the cells added, removed, resized and
+moved, which are all zero. Its ``[frozen]`` table compares the fix with the
+released layout and keeps the ports, placement, base layers, clock tree, pins,
+pin order and outline, as well as Metal5, Via4 and the supply grid's layers
+(TopVia1, TopMetal1, TopVia2 and TopMetal2). The table is fixed before the
+ECO is written, so the layers left alone are not read off the fix's own
+result. The fixed netlist stands in for the synthesized one, since a
+metal-only fix has no synthesis, so the layout is tied to it by the
+equivalence of layout and netlist. Equivalence with the RTL is checked both
+ways. The fixed netlist must be proved equal to the patched RTL, and a run
+against the released RTL must fail on the two counters and ``ID`` bit 4 alone.
+
+**Tests.** The testbench's patch sets each counter to 65,533 by a deposit on
+its flops, named for the RTL and for the netlist, lets real events take it to
+65,535 and beyond, and checks that it holds through further events and a
+register-port reset and clears on the core reset. A deposit is needed because
+each event takes a frame, which lasts at least its 366-cycle tail, so reaching
+65,535 from zero would take some 24 million cycles per counter on the RTL, the
+netlists and every mutant. The patch also reads the new ``ID``. The bench runs
+on the patched RTL and on the fixed netlist. Flat timing, the clock tree,
+power, IR, the top's hand-off views with their check and the floorplan check
+of the remaining spares are run on the fixed top. ``make signoff`` rebuilds
+Release 1.1 from a clean checkout, checks it against the release, applies the
+fix and signs off the fixed top after the two levels.
+
 RTL freeze
 ----------
 
@@ -1207,10 +1313,14 @@ The RTL is frozen at commit 4b2c734, the last RTL change, which made the sweep
 take one word every three cycles after the power check found the sweep above
 full load (design review R8). From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and the change records that
-reason in its commit message and in the run records. One change has been made
-since: the top's four local clock gates (commit dc75f69, design review R20,
-Clock gating at the top), which the closure sign-off of 0b6f8e3 and Release
-1.0 include. The partition's RTL is unchanged since 4b2c734. Layout, constraints, testbench and scripts may still change.
+reason in its commit message and in the run records. Two changes have been
+made since: the top's four local clock gates (commit dc75f69, design review
+R20, Clock gating at the top), which the closure sign-off of 0b6f8e3 and
+Release 1.0 include, and the ``ID`` layout with its metal revision field
+(commit 2137c97, design review S3) for Release 1.1. Release 1.2 changes no
+file in ``rtl/``. Its RTL change is ``eco/rtl.patch``, applied to a copy
+(Release 1.2: saturating error counters). The partition's RTL is unchanged
+since 4b2c734. Layout, constraints, testbench and scripts may still change.
 
 The partition outline was set from the first routed layout, where the cells
 came to 52.9% of the core against the planned 53%. It is 1,422.72 by
