@@ -7,6 +7,11 @@ and metal-only fixes). We raised it from 0 to 1 on the routed Release 1.1 top,
 to show that such a fix can be made by script on the final database and that
 sign-off sees it as a change of metal and via layers alone.
 
+Release 1.2 later took the trial's place: ``make metal-fix`` now runs the
+fix of the saturating error counters, which raises the revision in the same
+way, and ``signoff/elnath_rcu_metal_fix.toml`` signs that fix off. The
+commands and files below are those of commit 49048aa.
+
 The trial started from the top's ``final.odb`` and ``final.def`` in a copy of
 a working build on commit 91a35f4, whose layouts equal the released ones (the
 DEF's SHA-256 begins be835e3e). Nothing of the flow was rebuilt. All runs below used

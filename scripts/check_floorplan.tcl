@@ -564,27 +564,29 @@ proc other_pins {net iterm} {
   return $pins
 }
 
-# Faults of one cluster, given as a dict of cell name to instance
+# Faults of one cluster, given as a dict of cell name to instance. Each is
+# {kind cell message}: a "use" fault is a pin that a fix may have rewired,
+# a "build" fault one that no metal-only fix may cause.
 proc cluster_faults {prefix cells} {
   global spare_masters spare_ties
   set faults {}
   dict for {name inst} $cells {
     if {![dict exists $spare_masters $name]} {
-      lappend faults "$name is no cluster cell"
+      lappend faults [list build $name "$name is no cluster cell"]
       continue
     }
     set master [[$inst getMaster] getName]
     if {$master ne [dict get $spare_masters $name]} {
-      lappend faults "$name is $master"
+      lappend faults [list build $name "$name is $master"]
     }
     # The DEF reader takes FIXED as FIRM.
     if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED}} {
-      lappend faults "$name is [string tolower [$inst getPlacementStatus]]"
+      lappend faults [list build $name "$name is [string tolower [$inst getPlacementStatus]]"]
     }
   }
   foreach {name master} $spare_masters {
     if {![dict exists $cells $name]} {
-      lappend faults "$name missing"
+      lappend faults [list build $name "$name missing"]
     }
   }
 
@@ -613,8 +615,11 @@ proc cluster_faults {prefix cells} {
         } else {
           set wanted [lmap tie $ties {expr {[string match *hi $tie] ? "$tie/L_HI" : "$tie/L_LO"}}]
         }
-        if {[llength $drivers] != 1 || [lindex $drivers 0] ni $wanted} {
-          lappend faults "$pin on [expr {[llength $drivers] ? [join $drivers ,] : "nothing"}]"
+        # An open input is a fault even on a cell that a fix used.
+        if {[llength $drivers] == 0} {
+          lappend faults [list build $name "$pin on nothing"]
+        } elseif {[llength $drivers] != 1 || [lindex $drivers 0] ni $wanted} {
+          lappend faults [list use $name "$pin on [join $drivers ,]"]
         }
       } elseif {[llength $others]} {
         # Tie outputs stay inside the cluster, the gate clocks the flop
@@ -627,7 +632,7 @@ proc cluster_faults {prefix cells} {
           set outside $others
         }
         if {[llength $outside]} {
-          lappend faults "$pin drives [join [lrange $outside 0 2] ,]"
+          lappend faults [list use $name "$pin drives [join [lrange $outside 0 2] ,]"]
         }
       }
     }
@@ -648,9 +653,41 @@ proc cluster_faults {prefix cells} {
     set ux [expr {$ux eq "" ? [$box xMax] : max($ux, [$box xMax])}]
   }
   if {[llength $rows] > 1 || $ux - $lx > 2 * $width} {
-    lappend faults [format "cells over %d rows and %.1f um" [llength $rows] [um [expr {$ux - $lx}]]]
+    lappend faults [list build {} [format "cells over %d rows and %.1f um" [llength $rows] [um [expr {$ux - $lx}]]]]
   }
   return $faults
+}
+
+# Spare cells that a fix used, from a list of "cluster cell instance" lines,
+# which may go on with other fields. Returns a dict of cluster to cells;
+# problems with the list go to errors.
+proc read_spares_used {path clusters errors_name} {
+  upvar $errors_name errors
+  set used [dict create]
+  if {[catch {open $path} handle]} {
+    lappend errors "cannot read $path"
+    return $used
+  }
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#.*)?$} $line]} continue
+    if {![regexp {^\s*(spare_\d+)\s+(\w+)\s+(\S+)(\s|$)} $line -> prefix cell instance]} {
+      lappend errors "line $number of [file tail $path] unread: [string trim $line]"
+      continue
+    }
+    if {$instance ne "${prefix}_$cell"} {
+      lappend errors "line $number names $instance for $prefix $cell"
+    } elseif {![dict exists $clusters $prefix $cell]} {
+      lappend errors "$instance is not in the layout"
+    } elseif {[dict exists $used $prefix] && $cell in [dict get $used $prefix]} {
+      lappend errors "$instance listed twice"
+    } else {
+      dict lappend used $prefix $cell
+    }
+  }
+  close $handle
+  return $used
 }
 
 proc check_spares {} {
@@ -688,6 +725,19 @@ proc check_spares {} {
     }
   }
 
+  # Clusters that a fix used, when CHECK_SPARES_USED names its list. Such a
+  # cluster must differ from a complete one at the listed cells' pins alone,
+  # and every listed cell must have been rewired, so that the list and the
+  # layout agree. It then no longer counts as complete.
+  set listed [info exists ::env(CHECK_SPARES_USED)]
+  set list_errors {}
+  set used [dict create]
+  if {$listed} {
+    set used [read_spares_used $::env(CHECK_SPARES_USED) $clusters list_errors]
+  }
+  set fixed {}
+  set misused {}
+
   # complete clusters and their centres
   set complete {}
   set incomplete {}
@@ -696,8 +746,34 @@ proc check_spares {} {
   foreach prefix [lsort -dictionary [dict keys $clusters]] {
     set members [dict get $clusters $prefix]
     set faults [cluster_faults $prefix $members]
+    if {[dict exists $used $prefix]} {
+      set named [dict get $used $prefix]
+      set rewired {}
+      set wrong {}
+      foreach fault $faults {
+        lassign $fault kind cell message
+        if {$kind eq "use" && $cell in $named} {
+          lappend rewired $cell
+        } elseif {$kind eq "use"} {
+          lappend wrong "$message ($cell not listed)"
+        } else {
+          lappend wrong $message
+        }
+      }
+      foreach cell $named {
+        if {$cell ni $rewired} {
+          lappend wrong "$cell listed but untouched"
+        }
+      }
+      if {[llength $wrong]} {
+        lappend misused "$prefix: [join $wrong {, }]"
+      } else {
+        lappend fixed "$prefix ([join $named { }])"
+      }
+      continue
+    }
     if {[llength $faults]} {
-      lappend incomplete "$prefix: [join $faults {, }]"
+      lappend incomplete "$prefix: [join [lmap fault $faults {lindex $fault 2}] {, }]"
       continue
     }
     set lx {}
@@ -720,10 +796,24 @@ proc check_spares {} {
   }
   set detail "[llength $complete] complete clusters of [expr {[llength $::spare_masters] / 2}] cells ($cells cells),\
     [llength $incomplete] incomplete"
+  if {$listed} {
+    append detail ", [llength $fixed] used by the fix"
+  }
   if {[llength $incomplete]} {
     append detail ": [join [lrange $incomplete 0 2] {; }]"
   }
   check spare_clusters [expr {[llength $complete] > 0 && [llength $incomplete] == 0}] $detail
+  if {$listed} {
+    set problems [concat $list_errors $misused]
+    set count [tcl::mathop::+ 0 {*}[lmap {prefix named} $used {llength $named}]]
+    set detail [expr {[dict size $used] ? "[dict size $used] clusters and $count cells listed" : "no spare cell listed"}]
+    if {[llength $problems]} {
+      append detail ", [llength $problems] faults: [join [lrange $problems 0 3] {; }]"
+    } elseif {[llength $fixed]} {
+      append detail ": [join $fixed {, }]"
+    }
+    check spare_used [expr {[llength $problems] == 0}] $detail
+  }
   puts [format "NOTE %-22s %.1f um2 in complete clusters, %.2f%% of %.0f um2 of standard cells" \
     spare_area $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}] $cell_area]
 
@@ -762,9 +852,17 @@ proc check_spares {} {
     return
   }
   set worst [um $worst]
-  check spare_distance [expr {$worst <= $::spare_max_distance}] \
-    [format "%.1f um at most, limit %.0f um, from %s to %s, %d of %d logic cells beyond (left out: %s)" \
-      $worst $::spare_max_distance $worst_cell $worst_cluster $beyond [llength $logic] $out]
+  set detail [format "%.1f um at most, limit %.0f um, from %s to %s, %d of %d logic cells beyond (left out: %s)" \
+    $worst $::spare_max_distance $worst_cell $worst_cluster $beyond [llength $logic] $out]
+
+  # The distance bar holds for the floorplan as released. The cluster pitch
+  # exceeds it, so a fix that takes any cluster breaks it by construction,
+  # and after a fix the distance to the clusters left is only reported.
+  if {$listed && [dict size $used]} {
+    puts "NOTE spare_distance_after_fix $detail; not judged, since the fix used clusters and the cluster pitch exceeds the bar"
+  } else {
+    check spare_distance [expr {$worst <= $::spare_max_distance}] $detail
+  }
 }
 
 check_spares

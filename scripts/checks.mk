@@ -14,6 +14,13 @@ CHECK_NETLIST_elnath_rcu ?= $(BUILD)/elnath_rcu/final.v
 CHECK_CHAINS_rcu_channel ?= $(BUILD)/rcu_channel/scan_chains.txt
 CHECK_CHAINS_elnath_rcu ?= $(BUILD)/elnath_rcu/scan_chains.txt
 
+# design files whose RTL the RTL runs read
+CHECK_DESIGN_rcu_channel ?= $(DESIGNS)/rcu_channel.json
+CHECK_DESIGN_elnath_rcu ?= $(DESIGNS)/elnath_rcu.json
+check_design_files = $(if $(wildcard $(CHECK_DESIGN_$(1))),$(shell $(PYTHON) -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN_$(1))),\
+	$(error $(CHECK_DESIGN_$(1)) is missing))
+
 # kit models and Liberty of the cells and SRAMs
 CHECK_MODELS := $(addprefix -v $(CHECK_KIT)/,sg13g2_stdcell/verilog/sg13g2_udp.v \
 	sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -64,7 +71,7 @@ check-xprop: check-xprop-rcu_channel-rtl check-xprop-rcu_channel-netlist \
 
 check-xprop-rcu_channel-rtl: tests/xprop/tb_xprop_channel.sv
 	$(call check_run,$(CHECKS_BUILD)/xprop_rcu_channel_rtl.log,XPROP PASS,\
-	  $(CHECK_MODELS) $(call design_files,rcu_channel) $< --top tb_xprop_channel)
+	  $(CHECK_MODELS) $(call check_design_files,rcu_channel) $< --top tb_xprop_channel)
 
 check-xprop-rcu_channel-netlist: tests/xprop/tb_xprop_channel.sv $(CHECK_NETLIST_rcu_channel)
 	$(call check_run,$(CHECKS_BUILD)/xprop_rcu_channel_netlist.log,XPROP PASS,\
@@ -72,7 +79,7 @@ check-xprop-rcu_channel-netlist: tests/xprop/tb_xprop_channel.sv $(CHECK_NETLIST
 
 check-xprop-elnath_rcu-rtl: tests/xprop/tb_xprop_top.sv
 	$(call check_run,$(CHECKS_BUILD)/xprop_elnath_rcu_rtl.log,XPROP PASS,\
-	  $(CHECK_MODELS) $(call design_files,elnath_rcu) $< --top tb_xprop_top)
+	  $(CHECK_MODELS) $(call check_design_files,elnath_rcu) $< --top tb_xprop_top)
 
 check-xprop-elnath_rcu-netlist: tests/xprop/tb_xprop_top.sv $(CHECK_NETLIST_elnath_rcu) $(CHECK_NETLIST_rcu_channel)
 	$(call check_run,$(CHECKS_BUILD)/xprop_elnath_rcu_netlist.log,XPROP PASS,\
@@ -137,3 +144,105 @@ check-floorplan-cases: $(FLOORPLAN_CASES_DEF) scripts/check_floorplan.tcl tests/
 	  echo "$$case: $$(cut -c1-160 $(FLOORPLAN_CASES)/$$case.reason)"; \
 	done
 	@echo "PASS: the floorplan check fails on every bad spare case"
+
+# Own checks of the metal-only fix in $(METAL_FIX). Each runs in a make of
+# its own that points the check's inputs at the fixed top and its outputs
+# at $(FIX_CHECKS). BUILD stays as it is, because the flow's stamps hold its
+# paths. The layouts of both levels are given as old (-o), so a check never
+# rebuilds a layout or walks the flow's stamps, and a missing file fails it.
+# The partition is the released one. The checks that read sign-off's
+# netlist and parasitics take those of the fix's own run.
+FIX_CHECKS ?= $(METAL_FIX)/checks
+FIX_SIGNOFF ?= $(BUILD)/signoff/elnath_rcu_metal_fix
+FIX_DESIGN ?= $(METAL_FIX_SOURCES)/designs/elnath_rcu.json
+FIX_SPARES ?= $(METAL_FIX)/spares_used.txt
+fix_layout = $(METAL_FIX)/elnath_rcu.$(1)
+
+fix_make = $(MAKE) --no-print-directory $(foreach type,odb def v gds,-o $(call fix_layout,$(type)) \
+	  $(foreach level,rcu_channel elnath_rcu,-o $(BUILD)/$(level)/final.$(type))) \
+	CHECKS_BUILD=$(FIX_CHECKS) CHECK_NETLIST_elnath_rcu=$(call fix_layout,v) CHECK_DESIGN_elnath_rcu=$(FIX_DESIGN) \
+	FLAT=$(FIX_CHECKS)/flat FLAT_SOURCE=signoff FLAT_SIGNOFF_elnath_rcu=$(FIX_SIGNOFF) \
+	POWER_BUILD=$(FIX_CHECKS)/power POWER_NETLIST_elnath_rcu=$(call fix_layout,v) \
+	POWER_DEF_elnath_rcu=$(call fix_layout,def) POWER_DESIGN=$(FIX_DESIGN) \
+	HANDOFF=$(FIX_CHECKS)/handoff HANDOFF_LEVELS=elnath_rcu HANDOFF_RESULTS_elnath_rcu=$(METAL_FIX) \
+	HANDOFF_STAGE_elnath_rcu=elnath_rcu
+
+# Fix checks given to one make run one after the other, in the order given,
+# because each is a make of its own and those of a group share files.
+fix_chain = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call fix_chain,$(wordlist 2,$(words $(1)),$(1))))
+$(call fix_chain,$(filter check-fix-% fix-%,$(MAKECMDGOALS)))
+
+.PHONY: check-fix-scan check-fix-xprop check-fix-gating check-fix-floorplan check-fix-floorplan-cases \
+	check-fix-flat-timing check-fix-clock-tree check-fix-power check-fix-power-peak check-fix-ir \
+	check-fix-current check-fix-tap-currents fix-power-table check-fix-views
+
+# scan shift, unknown outputs after reset (patched RTL and fixed netlist)
+# and the gating share
+check-fix-scan:
+	+$(fix_make) check-scan-elnath_rcu
+check-fix-xprop:
+	+$(fix_make) check-xprop-elnath_rcu-rtl check-xprop-elnath_rcu-netlist
+check-fix-gating:
+	+$(fix_make) check-gating-elnath_rcu
+
+# flat timing and the clock tree with the released partitions
+check-fix-flat-timing:
+	+$(fix_make) check-flat-timing
+check-fix-clock-tree:
+	+$(fix_make) check-clock-tree
+
+# power, IR drop, current density and tap currents
+check-fix-power:
+	+$(fix_make) check-power
+check-fix-power-peak:
+	+$(fix_make) check-power-peak
+check-fix-ir:
+	+$(fix_make) check-ir
+check-fix-current:
+	+$(fix_make) check-current-rcu_channel check-current-elnath_rcu
+check-fix-tap-currents:
+	+$(fix_make) check-tap-currents
+fix-power-table:
+	+$(fix_make) power-table
+
+# the top's hand-off views from the fixed database, and their check
+check-fix-views:
+	+$(fix_make) check-views
+
+# The floorplan check of a fixed layout with the list of spare cells that the
+# fix used. The used clusters are left out of the complete ones.
+# $(call floorplan_check_used,DEF,LIST,LOG)
+floorplan_check_used = $(call flow_env,elnath_rcu) CHECK_DEF=$(1) CHECK_SPARES_USED=$(2) \
+	$(OPENROAD) -exit -no_splash -threads 1 scripts/check_floorplan.tcl > $(3) 2>&1
+
+check-fix-floorplan:
+	mkdir -p $(FIX_CHECKS)
+	$(call floorplan_check_used,$(call fix_layout,def),$(FIX_SPARES),$(FIX_CHECKS)/floorplan.log); status=$$?; \
+	  grep -E '^(PASS|FAIL|NOTE) |^floorplan check' $(FIX_CHECKS)/floorplan.log || tail -20 $(FIX_CHECKS)/floorplan.log; \
+	  [ $$status -eq 0 ] && grep -qx 'floorplan check of elnath_rcu: passed' $(FIX_CHECKS)/floorplan.log
+
+# Lists that do not match the fixed layout, and a copy of the layout with
+# one more cluster rewired: each bad case must fail for the reason it was
+# made for. The case with that cluster listed must pass the spare checks.
+FIX_FLOORPLAN_CASES = $(FIX_CHECKS)/floorplan_cases
+
+check-fix-floorplan-cases: tests/cases/spares_used_bad.py scripts/check_floorplan.tcl
+	rm -rf $(FIX_FLOORPLAN_CASES)
+	$(PYTHON) tests/cases/spares_used_bad.py --def $(call fix_layout,def) --used $(FIX_SPARES) --out $(FIX_FLOORPLAN_CASES)
+	for folder in $(FIX_FLOORPLAN_CASES)/*; do \
+	  case=$$(basename $$folder); layout=$(call fix_layout,def); \
+	  if [ -f $$folder/elnath_rcu.def ]; then layout=$$folder/elnath_rcu.def; fi; \
+	  $(call floorplan_check_used,$$layout,$$folder/spares_used.txt,$$folder/check.log); status=$$?; \
+	  if [ ! -s $$folder/expected ]; then \
+	    grep -q '^PASS spare_clusters ' $$folder/check.log && grep -q '^PASS spare_used ' $$folder/check.log \
+	      && grep -q '^floorplan check of elnath_rcu: ' $$folder/check.log \
+	      || { echo "FAIL: the spare checks do not pass the $$case case"; grep -E '^FAIL|^Error' $$folder/check.log; exit 1; }; \
+	    echo "$$case: $$(grep '^PASS spare_used ' $$folder/check.log | cut -c1-160)"; \
+	    continue; \
+	  fi; \
+	  if [ $$status -eq 0 ]; then echo "FAIL: the floorplan check passed the $$case case"; exit 1; fi; \
+	  grep '^FAIL spare_' $$folder/check.log | grep -F -f $$folder/expected > $$folder/reason \
+	    || { echo "FAIL: the $$case case failed for another reason"; grep -E '^FAIL|^Error' $$folder/check.log; exit 1; }; \
+	  echo "$$case: $$(cut -c1-160 $$folder/reason)"; \
+	done
+	@echo "PASS: the floorplan check fails on every list that does not match the layout"

@@ -8,20 +8,28 @@ HANDOFF_INSTANCES_rcu_channel :=
 HANDOFF_INSTANCES_elnath_rcu := u_chan0 u_chan1 u_chan2 u_chan3
 HANDOFF_THREADS := 4
 
-# final layout of a level, from the ECO stage
-handoff_stage = final
-HANDOFF_ODB_rcu_channel = $(BUILD)/rcu_channel/$(call handoff_stage,rcu_channel).odb
-HANDOFF_ODB_elnath_rcu = $(BUILD)/elnath_rcu/$(call handoff_stage,elnath_rcu).odb
-HANDOFF_NETLIST_rcu_channel = $(BUILD)/rcu_channel/$(call handoff_stage,rcu_channel).v
-HANDOFF_NETLIST_elnath_rcu = $(BUILD)/elnath_rcu/$(call handoff_stage,elnath_rcu).v
+# Final layout of a level, from the ECO stage: FOLDER/STAGE.odb, .def, .v
+# and .gds. HANDOFF_RESULTS_LEVEL and HANDOFF_STAGE_LEVEL can name another
+# one, such as a metal-only fix's, and HANDOFF_LEVELS the levels to hand off.
+HANDOFF_LEVELS ?= $(LEVELS)
+HANDOFF_RESULTS_rcu_channel ?= $(BUILD)/rcu_channel
+HANDOFF_RESULTS_elnath_rcu ?= $(BUILD)/elnath_rcu
+HANDOFF_STAGE_rcu_channel ?= final
+HANDOFF_STAGE_elnath_rcu ?= final
+handoff_stage = $(HANDOFF_STAGE_$(1))
+handoff_layout = $(HANDOFF_RESULTS_$(1))/$(HANDOFF_STAGE_$(1)).$(2)
+HANDOFF_ODB_rcu_channel = $(call handoff_layout,rcu_channel,odb)
+HANDOFF_ODB_elnath_rcu = $(call handoff_layout,elnath_rcu,odb)
+HANDOFF_NETLIST_rcu_channel = $(call handoff_layout,rcu_channel,v)
+HANDOFF_NETLIST_elnath_rcu = $(call handoff_layout,elnath_rcu,v)
 HANDOFF_PARTITION_VIEWS := $(addprefix $(BUILD)/rcu_channel/rcu_channel,.lef _slow.lib _typ.lib _fast.lib)
 
 # Each level's own layout, and at the top also the partition's views, which
 # the top's abstract and models read
 HANDOFF_LAYOUT_rcu_channel = $(HANDOFF_ODB_rcu_channel) $(HANDOFF_NETLIST_rcu_channel) \
-	$(BUILD)/rcu_channel/final.def $(BUILD)/rcu_channel/final.gds $(HANDOFF_PARTITION_VIEWS)
+	$(call handoff_layout,rcu_channel,def) $(call handoff_layout,rcu_channel,gds) $(HANDOFF_PARTITION_VIEWS)
 HANDOFF_LAYOUT_elnath_rcu = $(HANDOFF_ODB_elnath_rcu) $(HANDOFF_NETLIST_elnath_rcu) \
-	$(BUILD)/elnath_rcu/final.def $(BUILD)/elnath_rcu/final.gds $(HANDOFF_PARTITION_VIEWS)
+	$(call handoff_layout,elnath_rcu,def) $(call handoff_layout,elnath_rcu,gds) $(HANDOFF_PARTITION_VIEWS)
 
 # Tolerances of the views check, in ns. The hand-off constraints must time
 # every port as the level's own constraints do, up to the rounding of the
@@ -36,7 +44,7 @@ handoff:
 	$(MAKE) --no-print-directory final-rcu_channel views final-elnath_rcu
 	$(MAKE) --no-print-directory handoff-views check-views
 
-handoff-views: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/views.txt)
+handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/views.txt)
 
 # $(call handoff_timer,LEVEL,MODE,CORNER,STEP,SDC)
 handoff_timer = HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_STEP=$(4) HANDOFF_SDC=$(5) \
@@ -57,7 +65,7 @@ $(HANDOFF)/$(1)/layout.sha: FORCE
 
 $(HANDOFF)/$(1)/extracted.max.spef $(HANDOFF)/$(1)/extracted.nom.spef $(HANDOFF)/$(1)/extracted.min.spef &: \
 		$(HANDOFF)/$(1)/layout.sha scripts/flat_extract.tcl
-	FLAT_DEF=$(BUILD)/$(1)/final.def FLAT_LEFS="$(FLAT_LEFS_$(1))" FLAT_RULES=$(FLAT_RULES) \
+	FLAT_DEF=$(call handoff_layout,$(1),def) FLAT_LEFS="$(FLAT_LEFS_$(1))" FLAT_RULES=$(FLAT_RULES) \
 	  FLAT_SPEF=$(HANDOFF)/$(1)/extracted $(PNR) -exit -no_splash -threads 1 \
 	  -log $(HANDOFF)/$(1)/extract.log scripts/flat_extract.tcl > /dev/null
 	for rc in max nom min; do mv $(HANDOFF)/$(1)/extracted.$$$$rc $(HANDOFF)/$(1)/extracted.$$$$rc.spef; done
@@ -101,7 +109,8 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
 HANDOFF_TOP_MODELS := $(HANDOFF)/elnath_rcu/model
 $(HANDOFF_TOP_MODELS)/elnath_rcu.lef: $(HANDOFF)/elnath_rcu/layout.sha flow/elnath_rcu/abstract.tcl
 	mkdir -p $(HANDOFF_TOP_MODELS)
-	$(call flow_env,elnath_rcu) FLOW_STAGE=$(call handoff_stage,elnath_rcu) FLOW_VIEWS=$(HANDOFF_TOP_MODELS) \
+	$(call flow_env,elnath_rcu) FLOW_RESULTS=$(HANDOFF_RESULTS_elnath_rcu) FLOW_STAGE=$(call handoff_stage,elnath_rcu) \
+	  FLOW_VIEWS=$(HANDOFF_TOP_MODELS) \
 	  $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(HANDOFF_TOP_MODELS)/abstract.log flow/elnath_rcu/abstract.tcl
 
 # The top's timing models, one mode and one corner a session, from the
@@ -138,7 +147,7 @@ define handoff_views_rules
 $(HANDOFF)/$(1)/views.txt: $(HANDOFF)/$(1)/layout.sha $(HANDOFF)/$(1)/extracted.max.spef \
 		$(filter $(HANDOFF)/%,$(HANDOFF_LEF_$(1)) $(HANDOFF_LIBS_$(1))) $(call handoff_sdcs,$(1))
 	mkdir -p $(HANDOFF)/$(1)/views && cd $(HANDOFF)/$(1)/views && rm -f *
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/views/$(1).gds
+	cp $(call handoff_layout,$(1),gds) $(HANDOFF)/$(1)/views/$(1).gds
 	cp $(HANDOFF_NETLIST_$(1)) $(HANDOFF)/$(1)/views/$(1).v
 	cp $(HANDOFF_LEF_$(1)) $(HANDOFF_LIBS_$(1)) $(call handoff_sdcs,$(1)) $(HANDOFF)/$(1)/views/
 	for pair in slow:max typ:nom fast:min; do \
@@ -169,16 +178,20 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	$(eval $(call handoff_arcs_rules,$(mode),$(corner)))))
 .PRECIOUS: $(HANDOFF)/elnath_rcu/%/arcs.sdc
 
-# The views against the layout they came from. CHECK_VIEWS_LEVELS and
-# CHECK_VIEWS_FOLDER can point it at other views.
-CHECK_VIEWS_LEVELS ?= $(LEVELS)
-check-views: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/views.txt) \
-		$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+# The views against the layout they came from. CHECK_VIEWS_LEVELS can
+# leave levels out. The check reads each level's DEF as LEVEL/final.def
+# under one folder, so links to the layouts are made there.
+CHECK_VIEWS_LEVELS ?= $(HANDOFF_LEVELS)
+check-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/views.txt) \
+		$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 		  $(HANDOFF)/$(level)/$(mode)_$(corner)/check/slack.txt))) \
 		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 		  $(HANDOFF)/elnath_rcu/$(mode)_$(corner)/flat/slack.txt $(HANDOFF)/elnath_rcu/$(mode)_$(corner)/model/slack.txt)) \
 		scripts/check_views.py
-	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF) --build $(BUILD) --levels $(CHECK_VIEWS_LEVELS) \
+	rm -rf $(HANDOFF)/layouts
+	$(foreach level,$(CHECK_VIEWS_LEVELS),mkdir -p $(HANDOFF)/layouts/$(level) && \
+	  ln -s $(abspath $(call handoff_layout,$(level),def)) $(HANDOFF)/layouts/$(level)/final.def && ) true
+	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF) --build $(HANDOFF)/layouts --levels $(CHECK_VIEWS_LEVELS) \
 	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --top elnath_rcu \
 	  --sdc-tolerance $(HANDOFF_SDC_TOLERANCE) --arc-tolerance $(HANDOFF_ARC_TOLERANCE) \
 	  --report $(HANDOFF)/check_views.rpt

@@ -8,9 +8,17 @@ POWER_OPENROAD ?= openroad
 POWER_STA ?= sta
 POWER_YOSYS ?= yosys
 POWER_PERIOD_NS := 7.27
-# stage whose layout and netlist are the final ones, and where the levels are
+# Stage whose layout and netlist are the final ones, and where the levels
+# are. POWER_NETLIST_LEVEL, POWER_DEF_LEVEL and POWER_TAPS can name others,
+# such as a metal-only fix's.
 POWER_FINAL ?= final
 POWER_LAYOUTS ?= build
+POWER_LEVELS := rcu_channel elnath_rcu
+POWER_NETLIST_rcu_channel ?= $(POWER_LAYOUTS)/rcu_channel/$(POWER_FINAL).v
+POWER_NETLIST_elnath_rcu ?= $(POWER_LAYOUTS)/elnath_rcu/$(POWER_FINAL).v
+POWER_DEF_rcu_channel ?= $(POWER_LAYOUTS)/rcu_channel/$(POWER_FINAL).def
+POWER_DEF_elnath_rcu ?= $(POWER_LAYOUTS)/elnath_rcu/$(POWER_FINAL).def
+POWER_TAPS ?= $(POWER_LAYOUTS)/elnath_rcu/supply_taps.txt
 POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 POWER_TECH_LEF := $(POWER_PLATFORM)/lef/sg13g2_tech.lef
@@ -31,17 +39,20 @@ POWER_CHANNELS := u_chan0 u_chan1 u_chan2 u_chan3
 power: $(POWER_BUILD)/power.rpt $(POWER_BUILD)/power_peak.rpt
 
 # Netlists without fill cells. Nets that share their name with an instance
-# are renamed, for the simulator and the power tools alike.
-$(POWER_BUILD)/%/sim.v: $(POWER_LAYOUTS)/%/$(POWER_FINAL).v scripts/power_netlist.py
-	mkdir -p $(dir $@)
-	$(POWER_PYTHON) scripts/power_netlist.py $< $@ $(POWER_BUILD)/$*/renamed.txt
+# are renamed, for the simulator and the power tools alike. Then the
+# parasitics of the routed layouts.
+define power_level_rules
+$(POWER_BUILD)/$(1)/sim.v: $(POWER_NETLIST_$(1)) scripts/power_netlist.py
+	mkdir -p $$(dir $$@)
+	$(POWER_PYTHON) scripts/power_netlist.py $$< $$@ $(POWER_BUILD)/$(1)/renamed.txt
 
-# parasitics of the routed layouts
-$(POWER_BUILD)/%/typ.spef: $(POWER_LAYOUTS)/%/$(POWER_FINAL).def scripts/power_extract.tcl
-	mkdir -p $(dir $@)
-	POWER_LEFS="$(POWER_LEFS_$*)" POWER_DEF=$< POWER_RCX_RULES=$(POWER_RCX_RULES) POWER_SPEF=$@ \
-	  $(POWER_OPENROAD) -exit -no_splash -threads 1 -log $(POWER_BUILD)/$*/extract.log scripts/power_extract.tcl
-	grep -q 'RCX-0443' $(POWER_BUILD)/$*/extract.log
+$(POWER_BUILD)/$(1)/typ.spef: $(POWER_DEF_$(1)) scripts/power_extract.tcl
+	mkdir -p $$(dir $$@)
+	POWER_LEFS="$(POWER_LEFS_$(1))" POWER_DEF=$$< POWER_RCX_RULES=$(POWER_RCX_RULES) POWER_SPEF=$$@ \
+	  $(POWER_OPENROAD) -exit -no_splash -threads 1 -log $(POWER_BUILD)/$(1)/extract.log scripts/power_extract.tcl
+	grep -q 'RCX-0443' $(POWER_BUILD)/$(1)/extract.log
+endef
+$(foreach level,$(POWER_LEVELS),$(eval $(call power_level_rules,$(level))))
 
 .PRECIOUS: $(POWER_BUILD)/%/typ.spef
 $(POWER_BUILD)/%/sim.spef: $(POWER_BUILD)/%/typ.spef $(POWER_BUILD)/%/sim.v scripts/power_spef.py
@@ -52,12 +63,21 @@ $(POWER_BUILD)/cells.v: $(POWER_CELL_LIB)
 	mkdir -p $(dir $@)
 	TMPDIR=/tmp $(POWER_YOSYS) -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@'
 
+# The testbench as a design file lists it, with the plusargs that the file
+# gives every one of its runs (a fixed layout's metal revision, say). The
+# run script passes only its own, so a wrapper adds those.
+POWER_DESIGN ?= $(DESIGNS)/elnath_rcu.json
+POWER_BENCH_FILES = $(shell $(POWER_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+	$(POWER_DESIGN))
+POWER_PLUSARGS ?= $(shell $(POWER_PYTHON) -c 'import json, sys; \
+	runs = [set(run.split()) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]; \
+	print(" ".join(sorted(word for word in set.intersection(*runs) if not word.startswith("+test=")) if runs else ""))' \
+	$(POWER_DESIGN))
 POWER_SIM_FILES = $(POWER_BUILD)/cells.v tests/power/sg13g2_slgcp_1.v \
 	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(POWER_BUILD)/rcu_channel/sim.v $(POWER_BUILD)/elnath_rcu/sim.v \
-	$(shell $(POWER_PYTHON) -c 'import json; print(" ".join(json.load(open("designs/elnath_rcu.json"))["bench"]["files"]))') \
-	tests/power/power_dump.sv
+	$(POWER_BENCH_FILES) tests/power/power_dump.sv
 
 $(POWER_BUILD)/sim/bench: $(POWER_SIM_FILES)
 	rm -rf $(POWER_BUILD)/sim/obj
@@ -66,12 +86,17 @@ $(POWER_BUILD)/sim/bench: $(POWER_SIM_FILES)
 	  || { tail -20 $(POWER_BUILD)/sim/build.log; exit 1; }
 	cp $(POWER_BUILD)/sim/obj/bench $@
 
+$(POWER_BUILD)/sim/run: $(POWER_BUILD)/sim/bench $(POWER_DESIGN)
+	printf '#!/bin/sh\nexec %s "$$@" %s\n' $(abspath $<) '$(POWER_PLUSARGS)' > $@
+	chmod +x $@
+	cat $@
+
 # activity of each run's windows
 POWER_CONVERTER_ARGS = --scope tb_elnath_rcu.dut --instances $(POWER_CHANNELS) --hierarchical rcu_channel \
 	--netlist =$(POWER_BUILD)/elnath_rcu/sim.v $(foreach channel,$(POWER_CHANNELS),$(channel)=$(POWER_BUILD)/rcu_channel/sim.v)
 
-$(POWER_BUILD)/saif/%.windows: $(POWER_BUILD)/sim/bench scripts/power_run.py scripts/vcd_window.py
-	$(POWER_PYTHON) scripts/power_run.py --bench $(POWER_BUILD)/sim/bench --run $* --period-ns $(POWER_PERIOD_NS) \
+$(POWER_BUILD)/saif/%.windows: $(POWER_BUILD)/sim/run scripts/power_run.py scripts/vcd_window.py
+	$(POWER_PYTHON) scripts/power_run.py --bench $(POWER_BUILD)/sim/run --run $* --period-ns $(POWER_PERIOD_NS) \
 	  --out $(POWER_BUILD)/saif --converter scripts/vcd_window.py --converter-args $(POWER_CONVERTER_ARGS)
 
 $(POWER_BUILD)/saif/full_load.saif $(POWER_BUILD)/saif/clear.saif $(POWER_BUILD)/saif/sweep.saif: $(POWER_BUILD)/saif/workload.windows
@@ -111,7 +136,7 @@ IR_TOTAL_PCT := 2.0
 IR_BUDGET_rcu_channel := 0.6
 IR_BUDGET_elnath_rcu := 1.0
 CURRENT_SHARE := 0.70
-IR_DEF = $(POWER_LAYOUTS)/$(1)/$(POWER_FINAL).def
+IR_DEF = $(POWER_DEF_$(1))
 
 .PRECIOUS: $(POWER_BUILD)/ir/%.instances $(POWER_BUILD)/ir/%.report
 $(POWER_BUILD)/ir/%.instances $(POWER_BUILD)/ir/%.report: $(POWER_BUILD)/saif/%.saif scripts/ir_instances.tcl \
@@ -134,7 +159,7 @@ $(POWER_BUILD)/ir/%/rcu_channel.map $(POWER_BUILD)/ir/%/elnath_rcu.map: \
 	  --sram-libs $(POWER_SRAM_LIBS) --channels $(POWER_CHANNELS) \
 	  --partition $(POWER_BUILD)/ir/$*/rcu_channel.map --top $(POWER_BUILD)/ir/$*/elnath_rcu.map
 
-$(POWER_BUILD)/ir/supply_taps_%.txt: $(POWER_LAYOUTS)/elnath_rcu/supply_taps.txt
+$(POWER_BUILD)/ir/supply_taps_%.txt: $(POWER_TAPS)
 	mkdir -p $(dir $@)
 	awk '$$1 == "$*" { print $$3, $$4, $$5 }' $< > $@
 
@@ -174,12 +199,10 @@ check-ir: $(foreach level,$(IR_LEVELS),$(call ir_logs,full_load,$(level)))
 .PHONY: power-table
 power-table: $(foreach window,$(IR_WINDOWS),$(foreach level,$(IR_LEVELS),$(call ir_logs,$(window),$(level)))) \
 		scripts/ir_table.py
-	for level in $(IR_LEVELS); do \
-	  $(POWER_PYTHON) scripts/check_current.py --currents $(POWER_BUILD)/ir/full_load/$$level --nets $(IR_NETS) \
-	    --def $(POWER_LAYOUTS)/$$level/$(POWER_FINAL).def --tech-lef $(POWER_TECH_LEF) --scale $(IR_SCALE) \
-	    --share $(CURRENT_SHARE) --out $(POWER_BUILD)/current_$$level.rpt > /dev/null; \
-	  grep -qE '^CURRENT (PASS|FAIL)$$' $(POWER_BUILD)/current_$$level.rpt || exit 1; \
-	done
+	$(foreach level,$(IR_LEVELS),$(POWER_PYTHON) scripts/check_current.py --currents $(POWER_BUILD)/ir/full_load/$(level) \
+	  --nets $(IR_NETS) --def $(call IR_DEF,$(level)) --tech-lef $(POWER_TECH_LEF) --scale $(IR_SCALE) \
+	  --share $(CURRENT_SHARE) --out $(POWER_BUILD)/current_$(level).rpt > /dev/null; \
+	  grep -qE '^CURRENT (PASS|FAIL)$$' $(POWER_BUILD)/current_$(level).rpt || exit 1;)
 	$(POWER_PYTHON) scripts/ir_table.py --ir $(POWER_BUILD)/ir --windows $(IR_WINDOWS) --channels $(POWER_CHANNELS) \
 	  --sram-libs $(POWER_SRAM_LIBS) --nets $(IR_NETS) --supply $(IR_VOLTS) --scale $(IR_SCALE) \
 	  --total-pct $(IR_TOTAL_PCT) --share $(CURRENT_SHARE) \
@@ -247,7 +270,7 @@ tap_currents = $(POWER_PYTHON) scripts/tap_currents.py --taps $(1) --def $(call 
 
 .PHONY: check-tap-currents check-tap-currents-cases
 check-tap-currents: $(call ir_logs,full_load,elnath_rcu) scripts/tap_currents.py
-	$(call tap_currents,$(POWER_LAYOUTS)/elnath_rcu/supply_taps.txt,$(TAP_ANALYSIS),$(TAP_OUT)/tap_currents)
+	$(call tap_currents,$(POWER_TAPS),$(TAP_ANALYSIS),$(TAP_OUT)/tap_currents)
 
 # Every bad case must fail, and for the reason that it was made for.
 TAP_CASES = $(TAP_OUT)/tap_cases
@@ -255,9 +278,9 @@ TAP_CASE_RUNS := halved low moved silent unparsed missing unfinished
 
 check-tap-currents-cases: $(call ir_logs,full_load,elnath_rcu) scripts/tap_currents.py tests/cases/tap_currents_bad.py
 	rm -rf $(TAP_CASES)
-	$(POWER_PYTHON) tests/cases/tap_currents_bad.py --taps $(POWER_LAYOUTS)/elnath_rcu/supply_taps.txt \
+	$(POWER_PYTHON) tests/cases/tap_currents_bad.py --taps $(POWER_TAPS) \
 	  --analysis $(TAP_ANALYSIS) --nets $(IR_NETS) --out $(TAP_CASES)
-	$(call tap_currents,$(POWER_LAYOUTS)/elnath_rcu/supply_taps.txt,$(TAP_ANALYSIS),$(TAP_CASES)/good) > /dev/null
+	$(call tap_currents,$(POWER_TAPS),$(TAP_ANALYSIS),$(TAP_CASES)/good) > /dev/null
 	for case in $(TAP_CASE_RUNS); do \
 	  if $(call tap_currents,$(TAP_CASES)/$$case/taps.txt,$(TAP_CASES)/$$case,$(TAP_CASES)/$$case/tap_currents) \
 	      > $(TAP_CASES)/$$case/run.log 2>&1; then \

@@ -33,12 +33,15 @@ flat_libs = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_$(FLAT_PVT_$(1)).lib \
 	$(FLAT_SRAMS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(FLAT_SRAM_PVT_$(1)).lib \
 	$(FLAT_SRAMS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(FLAT_SRAM_PVT_$(1)).lib
 
-# Sign-off's own netlists and parasitics by default. FLAT_SOURCE=flow takes
-# the routed netlists of the flow and extracts their DEF here.
+# Sign-off's own netlists and parasitics by default, from each level's run
+# folder (FLAT_SIGNOFF_LEVEL). FLAT_SOURCE=flow takes the routed netlists of
+# the flow and extracts their DEF here.
 FLAT_SOURCE ?= signoff
+FLAT_SIGNOFF_$(FLAT_PARTITION) ?= $(BUILD)/signoff/$(FLAT_PARTITION)
+FLAT_SIGNOFF_$(FLAT_TOP) ?= $(BUILD)/signoff/$(FLAT_TOP)
 ifeq ($(FLAT_SOURCE),signoff)
-flat_netlist = $(BUILD)/signoff/$(1)/layout/final.v
-flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(FLAT_PVT_$(2)).spef
+flat_netlist = $(FLAT_SIGNOFF_$(1))/layout/final.v
+flat_spef = $(FLAT_SIGNOFF_$(1))/parasitics/$(FLAT_PVT_$(2)).spef
 $(foreach level,$(FLAT_LEVELS),$(eval FLAT_LAYOUT_$(level) := $(call flat_netlist,$(level)) \
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(level),$(corner)))))
 else ifeq ($(FLAT_SOURCE),flow)

@@ -180,9 +180,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the test enables of inferred clock gates are added after synthesis"
 
-# project faults
+# project faults, planted in rtl/ and carried into the patched copy
 [[fault]]
 patch = "tests/faults/bist_stuck_bit.patch"
+build = "make -B metal-fix-sources"
 fails = "bench"
 
 # activity for power and IR, the workload's full-load window, with the supply
