@@ -225,12 +225,12 @@ signs off Release 1.2.
      - A driver that adds (new - old) mod 65,536 between polls is exact on Release 1.1. On Release 1.2, once a stalled point link has dropped 65,535 reports, every poll adds 0 while reports are still dropped, until a core reset. The plan told users of no change but ``ID``.
      - serious
      - The interface specification and the integration notes state that 65,535 means at least 65,535, that differences between reads are invalid once a counter holds, that only the core reset clears it, and that metal revision 1 (0x52430217) marks the behaviour.
-     - the bench's counter saturation run on the patched RTL and the fixed netlist (further events, a register-port reset, a core reset)
+     - the counter saturation check on the patched RTL and the fixed netlist (further events, a register-port reset, a core reset), and its failure on the released RTL and the Release 1.1 netlist
    * - E2
      - In the merger the "report does not fit" event also drives the header's per-frame drop field and the skip of the report's writes, which can share one net after synthesis. Gating that net would freeze the header field and write reports that do not fit once the counter holds.
      - serious
      - Only the counter's own loads move: the inputs of its own cone, the gates that feed its flops and nothing else, go to a new net from a spare MUX2. The event net and its other loads stay as they are.
-     - equivalence of the fixed netlist to the patched RTL, and its run against the released RTL, which must fail on the two counters and ``ID`` bit 4 alone; the bench's header drop-field checks on the fixed netlist
+     - equivalence of the fixed netlist to the patched RTL, and its run against the released RTL, which must fail on the two counters and ``ID`` bit 4 alone; the bench's header checks in sign-off's gate-level runs of the fixed netlist, and the saturation check there, which reads the header fields while the counters hold
    * - E3
      - With no layout committed, ``[frozen]`` compared the fix with its own rebuild of Release 1.1. A rebuild that differs from the release (another tool version or thread count) would pass, and metal masks that do not fit the released base layers would be signed off. The layers left alone were also to be read off the fix's result.
      - serious
@@ -244,5 +244,5 @@ signs off Release 1.2.
    * - E5
      - Each event takes a frame of at least the 366-cycle tail, so real events reach 65,535 only after some 24 million cycles per counter, on the RTL, the netlists and every mutant.
      - minor
-     - The bench deposits 65,533 on each counter's flops, named for the RTL and for the netlist, and real events then take it past 65,535.
-     - the bench's counter saturation run on the patched RTL and the fixed netlist
+     - The test deposits 65,533 on each counter's flops, named for the RTL and for the netlist, and real events then take it past 65,535. Sign-off's bench may not reach inside the design, so the deposits run in a check of the project's own, and sign-off's bench runs the same test from zero.
+     - the counter saturation check on the patched RTL and the fixed netlist

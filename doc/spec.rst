@@ -1294,17 +1294,37 @@ ways. The fixed netlist must be proved equal to the patched RTL, and a run
 against the released RTL must fail on the two counters and ``ID`` bit 4 alone.
 
 **Tests.** The testbench's patch sets each counter to 65,533 by a deposit on
-its flops, named for the RTL and for the netlist, lets real events take it to
-65,535 and beyond, and checks that it holds through further events and a
-register-port reset and clears on the core reset. A deposit is needed because
-each event takes a frame, which lasts at least its 366-cycle tail, so reaching
-65,535 from zero would take some 24 million cycles per counter on the RTL, the
-netlists and every mutant. The patch also reads the new ``ID``. The bench runs
-on the patched RTL and on the fixed netlist. Flat timing, the clock tree,
-power, IR, the top's hand-off views with their check and the floorplan check
-of the remaining spares are run on the fixed top. ``make signoff`` rebuilds
-Release 1.1 from a clean checkout, checks it against the release, applies the
-fix and signs off the fixed top after the two levels.
+its flops, lets real events take it to 65,535 and beyond, and checks that it
+holds through further events and a register-port reset and clears on the core
+reset, while the header's per-frame fields still count and saturate at 255. A
+deposit is needed because each event takes a frame, which lasts at least its
+366-cycle tail, so reaching 65,535 from zero would take some 24 million cycles
+per counter on the RTL, the netlists and every mutant. The patch also reads
+the new ``ID``.
+
+Sign-off's bench may not reach inside the design and has twelve runs at most,
+so the counter test runs at the end of the ``saturate`` run, and there it
+counts from zero, since no deposit hook is compiled in. The deposits are made
+in a check of our own, ``make check-saturation`` (``scripts/saturation.mk``).
+On the patched RTL, hooks bound into the merger and the sequencer assign the
+counters. On the fixed netlist, ``scripts/netlist_deposit.py`` finds each
+counter's 16 flops by the nets on their outputs and writes hooks that drive
+each flop's data input, behind its scan multiplexer, for one edge of the
+flop's own clock, so the flop then holds the value as its state. Both runs
+must pass, and the released RTL with the patched bench and the Release 1.1
+netlist must fail, because both counters wrap.
+
+Flat timing, the clock tree, power, IR, scan shift, the four-state check, the
+gating share, the top's hand-off views with their check and the floorplan
+check are run on the fixed top as well. The floorplan check takes the list of
+spares used: each cluster on it must be used at the listed cells alone, and
+every other cluster must still be complete. The distance from a logic cell to
+the nearest complete cluster is then reported, not judged. The cluster pitch
+(about 208 by 215 um) exceeds the 180 um bar, so a fix that takes any cluster
+in the grid breaks the bar by construction, and the bar holds for the
+floorplan as released. ``make signoff`` rebuilds Release 1.1 from a clean
+checkout, checks it against the release, applies the fix and signs off the
+fixed top after the two levels.
 
 RTL freeze
 ----------
