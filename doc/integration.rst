@@ -693,8 +693,9 @@ how the fix is made and checked.
 The fix takes 37 spare cells from eight of the top's 36 clusters, 18 for
 ``REPORT_DROPS`` and 19 for ``LATE_STARTS``. Each counter takes four complete
 clusters near its flops, the nearest free one in turn. The table is the metal
-fix stage's list (``build/metal_fix/spares_used.txt``), from the run that
-wrote the fixed DEF (SHA-256 5389e20b...). Instances are named after
+fix stage's list (``build/metal_fix/spares_used.txt``) from the clean run of
+commit 2468cf0, whose fixed DEF has the SHA-256 5389e20b... (run record
+Release 1.2 run). Instances are named after
 cluster and cell (``spare_22_nand2``), and the kit cells are those of the
 specification's cluster table. The position is the centre of the cluster's
 NAND2.
@@ -752,7 +753,10 @@ The used cells are part of the function from Release 1.2 on. The cells that
 these eight clusters keep (buffers, the unused inverters, clock gates and
 flops) stay free, but the clusters are no longer complete, so 28 complete
 clusters remain at the top for a later fix. The partitions' clusters are
-untouched.
+untouched. The floorplan check of the fixed top puts the logic round the
+merger and the sequencer up to 377.8 um from the nearest complete cluster,
+so a later fix there would take the free cells of these clusters or cells
+from clusters farther away.
 
 Hand-off views
 --------------

@@ -280,10 +280,43 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 0
      - 9,574
      - 150,374
+   * - :doc:`release_1_2`, whole run
+     - 2468cf0
+     - ``rcu_channel``
+     - signed off, released
+     - +0.587
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 19,184
+     - 324,612
+   * - :doc:`release_1_2`, whole run
+     - 2468cf0
+     - ``elnath_rcu``, Release 1.1 rebuilt
+     - signed off
+     - +1.366
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 9,574
+     - 150,374
+   * - :doc:`release_1_2`, whole run
+     - 2468cf0
+     - ``elnath_rcu``, metal fix
+     - metal-only fix, signed off, released
+     - +1.366
+     - 0
+     - +0.150
+     - n/a
+     - 0
+     - 9,574
+     - 150,374
 
-Rows marked "whole run" carry the sign-off command's figures, and so does the
-metal-only fix trial, from its whole sign-off; the others the flow's own
-timing. The top's cells include its 732 antenna diodes (736 in Release 1.1).
+Rows marked "whole run" carry the sign-off command's figures, and so do the
+rows of the metal-only fix trial, from its whole sign-off; the others the
+flow's own timing. The top's cells include its 732 antenna diodes (736 in Release 1.1).
 
 Two records are not flow runs: :doc:`gate_proof`, the proof of the top's
 local clock gates against the RTL before them, and

@@ -31,14 +31,14 @@ elnath_rcu_metal_fix,core_area_um2,7.1801e+06
 elnath_rcu_metal_fix,die_area_um2,7.4279e+06
 elnath_rcu_metal_fix,excepted_endpoints,200
 elnath_rcu_metal_fix,exceptions,9
-elnath_rcu_metal_fix,hold_slack_ns,0.150198
+elnath_rcu_metal_fix,hold_slack_ns,0.150213
 elnath_rcu_metal_fix,max_delays_ns,7.27
 elnath_rcu_metal_fix,period_ns,7.27
-elnath_rcu_metal_fix,power_mw,91.1491
-elnath_rcu_metal_fix,setup_slack_ns,1.36552
+elnath_rcu_metal_fix,power_mw,91.1503
+elnath_rcu_metal_fix,setup_slack_ns,1.36568
 elnath_rcu_metal_fix,synth_cells,8838
 elnath_rcu_metal_fix,timed_endpoints,6650
-elnath_rcu_metal_fix,wire_length_um,1.19802e+06
+elnath_rcu_metal_fix,wire_length_um,1.2094e+06
 rcu_channel,bench_full_load_end_ns,47265.9
 rcu_channel,bench_full_load_start_ns,36360.9
 rcu_channel,bench_idle_end_ns,37262.4
