@@ -31,6 +31,12 @@ EQUIV_PLACED_SCRIPT := tools/eqcheck/prove_placed.sh
 EQUIV_PLACED_JOB = tools/eqcheck/$(1)_placed.yaml
 # the top's netlist against the RTL of another commit, every point proved
 EQUIV_GATES_SCRIPT := tools/eqcheck/prove_gates.sh
+# two netlists of the top register by register; the job is cells (every
+# point paired, for a pass) or enables (every register that differs listed)
+EQUIV_PAIRED_SCRIPT := tools/eqcheck/prove_paired.sh
+EQUIV_PAIRED_JOB = tools/eqcheck/elnath_rcu_paired_$(1).yaml
+EQUIV_PASSED := python3 tools/eqcheck/check_report.py
+EQUIV_DIFFERENCES := python3 tools/eqcheck/differences.py
 
 # sign-off
 SIGNOFF := signoff
