@@ -163,7 +163,9 @@ module rcu_merger
           header_written <= 1'b1;
           drops_recent   <= '0;
         end else begin
-          report_drops <= report_drops + 16'd1;
+          if (report_drops != 16'hFFFF) begin
+            report_drops <= report_drops + 16'd1;
+          end
           if (drops_recent != 8'hFF) begin
             drops_recent <= drops_recent + 8'd1;
           end

@@ -13,6 +13,6 @@ module rcu_metal_rev (
     (* keep *) sg13g2_tiehi u_high (.L_HI(high[i]));
   end
 
-  assign revision = low;
+  assign revision = {low[3:1], high[0]};
 
 endmodule

@@ -333,7 +333,9 @@ module rcu_sequencer
       if (launch) begin
         frame_count <= frame_count + 16'd1;
         if ((state == IDLE) ? late : late_frame) begin
-          late_starts <= late_starts + 16'd1;
+          if (late_starts != 16'hFFFF) begin
+            late_starts <= late_starts + 16'd1;
+          end
           if (late_recent != 8'hFF) begin
             late_recent <= late_recent + 8'd1;
           end

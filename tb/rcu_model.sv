@@ -241,6 +241,11 @@ package rcu_model_pkg;
 
   endclass
 
+  // REPORT_DROPS and LATE_STARTS stop at 65,535 until the core reset
+  function automatic int unsigned error_count(longint events);
+    return events > MAX_COUNT ? MAX_COUNT : int'(events);
+  endfunction
+
   // register map
   localparam logic [7:0] REG_ID           = 8'h00;
   localparam logic [7:0] REG_CTRL         = 8'h01;

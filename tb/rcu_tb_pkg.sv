@@ -105,6 +105,16 @@ package rcu_tb_pkg;
     return -1;
   endfunction
 
+  // Counter deposits, made by hooks that the saturation check compiles in,
+  // for the RTL or for a netlist. A value below 0 leaves that counter alone,
+  // and each hook counts itself in deposits_made once it is done.
+  int   counter_hooks  = 0;
+  int   deposits_made  = 0;
+  int   deposit_drops  = -1;
+  int   deposit_starts = -1;
+  int   deposit_frames = -1;
+  event deposit;
+
   int marches_solid   = 0;
   int marches_checker = 0;
 
