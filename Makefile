@@ -17,6 +17,7 @@ include scripts/power.mk
 include scripts/antenna.mk
 include scripts/density.mk
 include scripts/gates.mk
+include scripts/fold.mk
 include scripts/metal_fix.mk
 include scripts/saturation.mk
 
@@ -131,14 +132,13 @@ $(BUILD)/rcu_channel/equiv_placed.pass: $(BUILD)/rcu_channel/4_place.odb $(BUILD
 .PHONY: equiv-placed-rcu_channel
 equiv-placed-rcu_channel: $(BUILD)/rcu_channel/equiv_placed.pass
 
-# Sign-off of both levels and of the metal-only fix from their sources. Both
-# levels are built to GDS first, and the fix is made on the top's final
-# database (its stage first checks the rebuilt layouts against the release).
-# The partition is then signed off, the top after it, since the top's LVS
-# takes the partition from the partition's passing run, and the fixed top
-# last. Beside them run the project's own checks that read only the layouts;
-# the checks that read sign-off's netlists, parasitics and currents follow at
-# the end. The fix's own checks (check-fix-*) are in scripts/checks.mk.
+# Sign-off of both levels from their sources. Both levels are built to GDS
+# first. The partition is then signed off and the top after it, since the
+# top's LVS takes the partition from the partition's passing run. Beside them
+# run the project's own checks that read only the layouts and netlists; the
+# checks that read sign-off's netlists, parasitics and currents follow at
+# the end. Release 1.2's metal-only fix on the 1.1 top is built and signed
+# off by commit 2468cf0, not here (scripts/metal_fix.mk).
 # A "+" joins checks that share build steps into one group, run in order.
 # SIGNOFF_FLAGS can add --record. A failed check stops nothing else, and the
 # target fails at the end if any did.
@@ -150,27 +150,24 @@ OWN_LAYOUT_CHECKS := check-timebase \
 	check-final-floorplan-rcu_channel+check-final-floorplan-elnath_rcu+check-floorplan-cases \
 	check-antenna-rcu_channel+check-antenna-elnath_rcu \
 	check-density+check-density-cases density-deck prove-lanes prove-gates+prove-gates-cases \
-	check-fix-scan+check-fix-xprop+check-fix-gating check-fix-floorplan-cases+check-fix-floorplan \
-	metal-fix-release-case+metal-fix-repeat check-saturation-rtl+check-saturation-netlist+check-saturation-cases
+	check-partition-release+check-partition-release-case \
+	prove-fold+prove-fold-cases+check-saturation-rtl+check-saturation-netlist+check-saturation-cases
 OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree \
 	check-power+check-power-peak+check-ir+check-current-rcu_channel+check-current-elnath_rcu+check-ir-cases+power-table+check-tap-currents+check-tap-currents-cases \
-	handoff-checked \
-	check-fix-flat-timing+check-fix-clock-tree \
-	check-fix-power+check-fix-power-peak+check-fix-ir+check-fix-current+check-fix-tap-currents+fix-power-table \
-	check-fix-views
+	handoff-checked
 
-.PHONY: signoff signoff-levels signoff-rcu_channel signoff-elnath_rcu signoff-metal-fix own-layout-checks \
+.PHONY: signoff signoff-levels signoff-rcu_channel signoff-elnath_rcu own-layout-checks \
 	own-signoff-checks handoff \
 	$(foreach level,$(LEVELS),check-final-floorplan-$(level))
 signoff:
 	@mkdir -p $(BUILD)/signoff; rm -f $(SIGNOFF_LOG); status=0; \
-	$(MAKE) --no-print-directory final-rcu_channel views final-elnath_rcu metal-fix metal-fix-sources || exit 1; \
+	$(MAKE) --no-print-directory final-rcu_channel views final-elnath_rcu || exit 1; \
 	$(MAKE) --no-print-directory --keep-going -j 3 signoff-levels own-layout-checks || status=1; \
 	$(MAKE) --no-print-directory --keep-going -j 3 own-signoff-checks || status=1; \
 	echo "own checks: $$(grep -c ' passed$$' $(SIGNOFF_LOG)) passed, $$(grep -c ' FAILED$$' $(SIGNOFF_LOG)) failed"; \
 	cat $(SIGNOFF_LOG); exit $$status
 
-signoff-levels: signoff-metal-fix
+signoff-levels: signoff-elnath_rcu
 
 signoff-rcu_channel: final-rcu_channel views
 	@mkdir -p $(BUILD)/signoff
@@ -182,12 +179,6 @@ signoff-elnath_rcu: signoff-rcu_channel final-elnath_rcu
 	set -o pipefail; $(SIGNOFF) run signoff/elnath_rcu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  | tee $(BUILD)/signoff/elnath_rcu.txt; status=$$?; \
 	printf 'sign-off elnath_rcu: %s\n' "$$(tail -1 $(BUILD)/signoff/elnath_rcu.txt)" >> $(SIGNOFF_LOG); exit $$status
-
-signoff-metal-fix: signoff-elnath_rcu metal-fix metal-fix-sources
-	set -o pipefail; $(SIGNOFF) run signoff/elnath_rcu_metal_fix.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  | tee $(BUILD)/signoff/elnath_rcu_metal_fix.txt; status=$$?; \
-	printf 'sign-off elnath_rcu_metal_fix: %s\n' "$$(tail -1 $(BUILD)/signoff/elnath_rcu_metal_fix.txt)" >> $(SIGNOFF_LOG); \
-	exit $$status
 
 own-layout-checks: $(addprefix own-,$(OWN_LAYOUT_CHECKS))
 own-signoff-checks: $(addprefix own-,$(OWN_SIGNOFF_CHECKS))
@@ -241,7 +232,7 @@ $(BUILD)/formal/lane_prefix.pass: $(FORMAL_LANES)
 
 # Continuous integration. Three steps run at a time, each on three threads
 # (the lane proof's tasks on up to three solvers): sign-off's bench with its coverage and mutants at each
-# level, the implementation steps, the lane proof, and the bench of Release 1.2.
+# level, the implementation steps, the lane proof, and the counter saturation test.
 # The implementation steps share the build folder, so they run one after
 # the other. A failed step skips only the steps that need it, and the run
 # then fails. Each step logs to build/ci/STEP.log and prints its time.
@@ -251,7 +242,7 @@ CI_BENCH_CHECKS := lock,design,bench,coverage
 CI_IMPLEMENTATION := lint check-timebase synth-rcu_channel place-rcu_channel check-floorplan-rcu_channel check-floorplan-cases \
 	equiv-placed-rcu_channel early-rcu_channel equiv-rcu_channel synth-elnath_rcu equiv-elnath_rcu \
 	abstract-rcu_channel early-elnath_rcu
-CI_SIMULATION := $(foreach level,$(LEVELS),bench-$(level) mutants-$(level)) prove-lanes eco-bench
+CI_SIMULATION := $(foreach level,$(LEVELS),bench-$(level) mutants-$(level)) prove-lanes saturation
 
 # $(call ci_step,NAME,COMMAND)
 ci_step = +@mkdir -p $(CI); start=$$(date +%s); \
@@ -273,7 +264,7 @@ ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): ci-$(word 1,$(1)))$(cal
 ci:
 	@rm -rf $(CI); mkdir -p $(CI); touch $(CI)/steps.txt; start=$$(date +%s); \
 	$(MAKE) --no-print-directory --keep-going -j 3 \
-	  ci-mutants-elnath_rcu ci-$(lastword $(CI_IMPLEMENTATION)) ci-mutants-rcu_channel ci-prove-lanes ci-eco-bench; status=$$?; \
+	  ci-mutants-elnath_rcu ci-$(lastword $(CI_IMPLEMENTATION)) ci-mutants-rcu_channel ci-prove-lanes ci-saturation; status=$$?; \
 	passed=$$(grep -c ' passed ' $(CI)/steps.txt); failed=$$(grep -c ' FAILED ' $(CI)/steps.txt); \
 	echo "ci: wall time $$(( $$(date +%s) - start )) s"; \
 	echo "ci: $$passed passed, $$failed failed, $$(( $(words $(CI_IMPLEMENTATION) $(CI_SIMULATION)) - passed - failed )) skipped"; \
@@ -293,15 +284,8 @@ ci-prove-lanes:
 $(foreach level,$(LEVELS),ci-mutants-$(level)): ci-mutants-%: ci-bench-%
 	$(call ci_step,mutants-$*,$(SIGNOFF) run signoff/$*.toml --only mutants -j $(CI_CORES) --out $(CI)/$*/mutants)
 
-# Release 1.2: the patches of eco/ on a copy of the frozen sources, so a
-# patch that no longer applies without fuzz fails here. Sign-off's design
-# check and bench run on that copy under the fixed top's configuration, and
-# the counter saturation test with its deposit hooks on the same copy.
-CI_ECO_CHECKS := lock,design,bench
-ci-eco-bench:
-	$(call ci_step,eco-bench,$(PYTHON) scripts/eco_sources.py $(DESIGNS)/elnath_rcu.json $(CI)/eco $(ECO_PATCHES) && \
-	  $(SIGNOFF) run signoff/elnath_rcu_metal_fix.toml -D design=$(CI)/eco/designs/elnath_rcu.json \
-	  --only $(CI_ECO_CHECKS) -j $(CI_CORES) --out $(CI)/eco/signoff && \
-	  $(MAKE) --no-print-directory check-saturation-rtl SATURATION_SOURCES=$(CI)/eco SATURATION=$(CI)/eco/saturation)
+# The counter saturation test with its deposit hooks on the RTL
+ci-saturation:
+	$(call ci_step,saturation,$(MAKE) --no-print-directory check-saturation-rtl SATURATION=$(CI)/saturation)
 
 FORCE:

@@ -1,12 +1,27 @@
-# Release 1.2: a metal-only fix on the Release 1.1 top's final database.
-# Included from the root Makefile after flow/flow.mk.
+# Metal-only fixes on a released top's final database, and the release
+# checks of rebuilt layouts. Included from the root Makefile after
+# flow/flow.mk.
+#
+# Release 1.2's fix on the 1.1 top is built by commit 2468cf0 (its stage
+# script, flow/elnath_rcu/metal_fix.tcl, and its patches are there).
+# Release 1.3 holds that change in rtl/ and has no fix. What the next fix
+# needs stays here: the patches of eco/ applied to a copy of the sources
+# (none at 1.3), the check of the rebuilt final DEFs against the SHA-256
+# recorded at the 1.3 release (eco/release_1_3.sha256, written by make
+# release-sha from the release run), the fixed top's sign-off configuration
+# (signoff/elnath_rcu_metal_fix.toml, with its [frozen] table) and the
+# checks of a fixed top (check-fix-*, scripts/checks.mk). The stage script
+# comes with the fix.
 
 METAL_FIX := $(BUILD)/metal_fix
 METAL_FIX_START := $(FLOW_BUILD)/elnath_rcu/final.odb
 METAL_FIX_CASES := tests/cases/metal_fix
 METAL_FIX_SOURCES := $(METAL_FIX)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-RELEASE_SHA := eco/release_1_1.sha256
+METAL_FIX_SCRIPT := flow/elnath_rcu/metal_fix.tcl
+RELEASE_SHA := eco/release_1_3.sha256
+PARTITION_RELEASE_SHA := eco/release_1_1.sha256
+RELEASE_CHECK := $(BUILD)/release_check
 
 .PHONY: metal-fix metal-fix-sources metal-fix-release metal-fix-release-case metal-fix-moved metal-fix-repeat
 
@@ -14,14 +29,14 @@ metal-fix: $(METAL_FIX)/elnath_rcu.odb $(METAL_FIX)/elnath_rcu.def $(METAL_FIX)/
 
 # The fix fits only the released layouts, and no layout is kept in the
 # repository, so the rebuilt final DEFs of both levels must match the
-# SHA-256 recorded at the 1.1 release before the stage may start.
+# SHA-256 recorded at the release before the stage may start.
 # $(call release_check,FOLDER)
 release_check = (cd $(1) && sha256sum --check --strict $(abspath $(RELEASE_SHA)))
 
 metal-fix-release: $(METAL_FIX)/release.pass
 $(METAL_FIX)/release.pass: $(RELEASE_SHA) $(FLOW_BUILD)/elnath_rcu/final.def $(FLOW_BUILD)/rcu_channel/final.def
 	@mkdir -p $(METAL_FIX); rm -f $@
-	$(call release_check,$(FLOW_BUILD)) || { echo "the rebuilt 1.1 layouts are not the released ones: no metal fix"; exit 1; }
+	$(call release_check,$(FLOW_BUILD)) || { echo "the rebuilt layouts are not the released ones: no metal fix"; exit 1; }
 	touch $@
 
 # A bad case for the release check: the released DEFs with one line added
@@ -34,13 +49,14 @@ metal-fix-release-case: $(FLOW_BUILD)/elnath_rcu/final.def $(FLOW_BUILD)/rcu_cha
 	echo "release check fails on an altered DEF, as it must"
 
 $(METAL_FIX)/inputs.sha: FORCE $(METAL_FIX_START)
-	@$(call content_stamp,$@,flow/elnath_rcu/metal_fix.tcl flow/elnath_rcu/setup.tcl $(FLOW_LIB) \
+	@test -f $(METAL_FIX_SCRIPT) || { echo "no metal fix: $(METAL_FIX_SCRIPT) comes with a fix, and Release 1.3 has none"; exit 1; }
+	@$(call content_stamp,$@,$(METAL_FIX_SCRIPT) flow/elnath_rcu/setup.tcl $(FLOW_LIB) \
 	  $(METAL_FIX_START),$(PNR_VERSION) $(FLOW_THREADS))
 
 $(METAL_FIX)/elnath_rcu.odb $(METAL_FIX)/elnath_rcu.def $(METAL_FIX)/elnath_rcu.v &: $(METAL_FIX)/inputs.sha $(METAL_FIX)/release.pass
 	mkdir -p $(METAL_FIX)
 	$(call flow_env,elnath_rcu) METAL_FIX_RESULTS=$(METAL_FIX) \
-	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(METAL_FIX)/metal_fix.log flow/elnath_rcu/metal_fix.tcl
+	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(METAL_FIX)/metal_fix.log $(METAL_FIX_SCRIPT)
 
 # GDS as the flow makes the top's
 $(METAL_FIX)/elnath_rcu.gds: $(METAL_FIX)/elnath_rcu.def flow/lib/gds.py \
@@ -54,12 +70,12 @@ $(METAL_FIX)/elnath_rcu.gds: $(METAL_FIX)/elnath_rcu.def flow/lib/gds.py \
 metal-fix-repeat: $(METAL_FIX)/elnath_rcu.def $(METAL_FIX)/elnath_rcu.v
 	rm -rf $(METAL_FIX)/repeat; mkdir -p $(METAL_FIX)/repeat
 	$(call flow_env,elnath_rcu) METAL_FIX_RESULTS=$(METAL_FIX)/repeat \
-	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(METAL_FIX)/repeat/metal_fix.log flow/elnath_rcu/metal_fix.tcl
+	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(METAL_FIX)/repeat/metal_fix.log $(METAL_FIX_SCRIPT)
 	cmp $(METAL_FIX)/elnath_rcu.def $(METAL_FIX)/repeat/elnath_rcu.def
 	cmp $(METAL_FIX)/elnath_rcu.v $(METAL_FIX)/repeat/elnath_rcu.v
 	echo "two runs of the metal fix give the same DEF and netlist"
 
-# Release 1.2's RTL and testbench: the frozen sources with the patches of
+# The next fix's RTL and testbench: the sources with the patches of
 # eco/ applied to a copy, and a design file that lists the copy. A patch
 # that no longer applies without fuzz stops here.
 metal-fix-sources: $(METAL_FIX_SOURCES)/designs/elnath_rcu.json
@@ -74,3 +90,30 @@ $(METAL_FIX)/moved_cell/elnath_rcu.def: $(METAL_FIX)/elnath_rcu.odb $(METAL_FIX_
 	cp $(METAL_FIX)/elnath_rcu.v $(METAL_FIX)/moved_cell/elnath_rcu.v
 	METAL_FIX_RESULTS=$(METAL_FIX) $(PNR) -exit -no_splash -threads $(FLOW_THREADS) \
 	  -log $(METAL_FIX)/moved_cell/moved_cell.log $(METAL_FIX_CASES)/moved_cell.tcl
+
+# The SHA-256 of both levels' final DEFs, written from the release run's
+# build into $(RELEASE_SHA), which the next fix's release check reads.
+.PHONY: release-sha check-partition-release check-partition-release-case
+release-sha: $(FLOW_BUILD)/elnath_rcu/final.def $(FLOW_BUILD)/rcu_channel/final.def
+	(cd $(FLOW_BUILD) && sha256sum elnath_rcu/final.def rcu_channel/final.def) > $(RELEASE_SHA)
+	cat $(RELEASE_SHA)
+
+# Release 1.3 leaves the partition's RTL, constraints and flow as at 1.1, so
+# the rebuilt partition must be the released one: its final DEF must have
+# the SHA-256 recorded at the 1.1 release.
+partition_release_line = grep -E ' [*]?rcu_channel/final.def$$' $(PARTITION_RELEASE_SHA) > $(1) \
+	  || { echo "FAIL: $(PARTITION_RELEASE_SHA) has no line for rcu_channel/final.def"; exit 1; }
+check-partition-release: $(FLOW_BUILD)/rcu_channel/final.def $(PARTITION_RELEASE_SHA)
+	@mkdir -p $(RELEASE_CHECK)
+	$(call partition_release_line,$(RELEASE_CHECK)/partition.sha256)
+	cd $(FLOW_BUILD) && sha256sum --check --strict $(abspath $(RELEASE_CHECK)/partition.sha256)
+	@echo "PASS: the rebuilt partition's final DEF has the SHA-256 of Release 1.1, $$(cut -c1-16 $(RELEASE_CHECK)/partition.sha256)"
+
+# Bad case: the partition's final DEF with one line added must fail it.
+check-partition-release-case: $(FLOW_BUILD)/rcu_channel/final.def $(PARTITION_RELEASE_SHA)
+	rm -rf $(RELEASE_CHECK)/case; mkdir -p $(RELEASE_CHECK)/case/rcu_channel
+	$(call partition_release_line,$(RELEASE_CHECK)/case/partition.sha256)
+	sed '1a # altered' $(FLOW_BUILD)/rcu_channel/final.def > $(RELEASE_CHECK)/case/rcu_channel/final.def
+	if (cd $(RELEASE_CHECK)/case && sha256sum --check --strict $(abspath $(RELEASE_CHECK)/case/partition.sha256)); then \
+	  echo "FAIL: an altered partition DEF passed the release check"; exit 1; fi
+	@echo "PASS: the partition's release check fails on an altered DEF, as it must"

@@ -1,18 +1,22 @@
-# Release 1.2's counter saturation on the patched RTL and on the fixed netlist
+# The saturating counters (Release 1.2, in rtl/ since Release 1.3) on the
+# RTL and on the top's final netlist
 
 # The counter_saturation test deposits on both counters through hooks that
 # reach inside the design, which sign-off's bench may not do, so only these
-# runs compile hooks in: tb/rcu_counter_deposit.sv of the patched bench on
-# the RTL, and on a netlist the file that scripts/netlist_deposit.py writes
-# from that netlist. CHECK_SIM and CHECK_MODELS come from scripts/checks.mk.
+# runs compile hooks in: tb/rcu_counter_deposit.sv on the RTL, and on a
+# netlist the file that scripts/netlist_deposit.py writes from that netlist.
+# CHECK_SIM and CHECK_MODELS come from scripts/checks.mk. SATURATION_SOURCES
+# is the folder that holds the design file, the RTL and the bench: the
+# checkout, or a copy with patches applied (scripts/eco_sources.py).
 
-SATURATION ?= $(METAL_FIX)/saturation
-SATURATION_SOURCES ?= $(METAL_FIX_SOURCES)
-SATURATION_NETLIST ?= $(METAL_FIX)/elnath_rcu.v
-SATURATION_RELEASED ?= $(BUILD)/elnath_rcu/final.v
+SATURATION ?= $(BUILD)/saturation
+SATURATION_SOURCES ?= .
+SATURATION_NETLIST ?= $(BUILD)/elnath_rcu/final.v
 SATURATION_PARTITION ?= $(BUILD)/rcu_channel/final.v
-SATURATION_BENCH_PATCH := eco/testbench.patch
+SATURATION_WRAP_PATCH := tests/cases/saturation/wrap.patch
 SATURATION_CELLS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# the Release 1.1 RTL as the flow's synthesis script maps it (scripts/fold.mk)
+SATURATION_WRAP_NETLIST ?= $(FOLD)/release_1_1/synth/elnath_rcu.v
 
 # files of a patched design file: files (RTL and bench) or bench (bench alone)
 # $(call saturation_files,DESIGN,WHICH)
@@ -78,19 +82,19 @@ check-saturation-netlist: $(SATURATION_SOURCES)/designs/elnath_rcu.json scripts/
 	  $(SATURATION)/netlist_deposit.sv,)
 	$(call saturation_passed,$(SATURATION)/netlist.log,$(SATURATION)/netlist.expected)
 
-# The released RTL with only the testbench patch, and the released top's
-# netlist with its own hooks: both counters must wrap there. Both report
+# Bad cases: rtl/ with the change taken back by $(SATURATION_WRAP_PATCH),
+# and the Release 1.1 RTL synthesized by the flow's script (make prove-fold
+# writes it) with its own hooks. Both counters must wrap on both. Both report
 # metal revision 0, which +metal_revision=0 expects, so that the ID check
 # passes and only the counters fail.
-check-saturation-cases: scripts/eco_sources.py $(SATURATION_BENCH_PATCH) scripts/netlist_deposit.py
-	$(PYTHON) scripts/eco_sources.py $(DESIGNS)/elnath_rcu.json $(SATURATION)/released $(SATURATION_BENCH_PATCH)
-	files=$$($(call saturation_files,$(SATURATION)/released/designs/elnath_rcu.json,files)) || exit 1; \
-	$(call saturation_run,$(SATURATION)/released_rtl.log,$$files $(SATURATION)/released/tb/rcu_counter_deposit.sv,\
-	  +metal_revision=0)
-	$(call saturation_wrapped,$(SATURATION)/released_rtl.log)
-	$(call saturation_hooks,$(SATURATION_RELEASED),$(SATURATION)/released_deposit.sv)
-	files=$$($(call saturation_files,$(SATURATION)/released/designs/elnath_rcu.json,bench)) || exit 1; \
-	$(call saturation_run,$(SATURATION)/released_netlist.log,$(SATURATION_PARTITION) $(SATURATION_RELEASED) $$files \
-	  $(SATURATION)/released_deposit.sv,+metal_revision=0)
-	$(call saturation_wrapped,$(SATURATION)/released_netlist.log)
-	@echo "PASS: the counters wrap on the released RTL and on the released netlist, and the test fails on both"
+check-saturation-cases: scripts/eco_sources.py $(SATURATION_WRAP_PATCH) scripts/netlist_deposit.py $(FOLD)/fold.pass
+	$(PYTHON) scripts/eco_sources.py $(DESIGNS)/elnath_rcu.json $(SATURATION)/wrap $(SATURATION_WRAP_PATCH)
+	files=$$($(call saturation_files,$(SATURATION)/wrap/designs/elnath_rcu.json,files)) || exit 1; \
+	$(call saturation_run,$(SATURATION)/wrap_rtl.log,$$files tb/rcu_counter_deposit.sv,+metal_revision=0)
+	$(call saturation_wrapped,$(SATURATION)/wrap_rtl.log)
+	$(call saturation_hooks,$(SATURATION_WRAP_NETLIST),$(SATURATION)/wrap_deposit.sv)
+	files=$$($(call saturation_files,$(DESIGNS)/elnath_rcu.json,bench)) || exit 1; \
+	$(call saturation_run,$(SATURATION)/wrap_netlist.log,$(SATURATION_PARTITION) $(SATURATION_WRAP_NETLIST) $$files \
+	  $(SATURATION)/wrap_deposit.sv,+metal_revision=0)
+	$(call saturation_wrapped,$(SATURATION)/wrap_netlist.log)
+	@echo "PASS: the counters wrap on the RTL without the change and on the Release 1.1 netlist, and the test fails on both"

@@ -1,9 +1,14 @@
 # Elnath-RCU top level: sign-off configuration
 include = "signoff/elnath_rcu.limits.toml"
-design = "designs/elnath_rcu.json"
+design = "$design"
 
 # four partitions and a 7.4 mm2 die: every tool gets twice its time-out
 patience = 2
+
+# The design file; -D design=FILE names another, such as an earlier
+# release's RTL for the equivalence check of the RTL change of Release 1.3.
+[vars]
+design = "designs/elnath_rcu.json"
 
 [files]
 synth = "build/elnath_rcu/synth/elnath_rcu.v"

@@ -1,4 +1,10 @@
-# Elnath-RCU top level, Release 1.2: the metal-only fix on the Release 1.1 top
+# Elnath-RCU top level: a metal-only fix on the released top
+#
+# Release 1.2's fix on the Release 1.1 top was signed off with this
+# configuration at commit 2468cf0. Release 1.3 has no fix, and make signoff
+# does not run it. It stays as the configuration of the next fix on the
+# Release 1.3 top: that fix's stage writes build/metal_fix, and its start is
+# the rebuilt 1.3 final DEF, checked against eco/release_1_3.sha256.
 include = "signoff/elnath_rcu.limits.toml"
 design = "$design"
 
@@ -23,8 +29,7 @@ gds = "$fix/elnath_rcu.gds"
 # The released layout, which the fix may change only in the wires and vias
 # of Metal1 to Metal4. Metal5, Via4 and the supply grid's TopVia1, TopMetal1,
 # TopVia2 and TopMetal2 are kept. The start is the rebuilt final DEF, which
-# the fix's stage has checked against the SHA-256 recorded at the 1.1
-# release. The netlist and the logic are not kept, because the fix changes
+# the fix's stage has checked against the SHA-256 recorded at the release. The netlist and the logic are not kept, because the fix changes
 # them; the function is left to rtl.
 [frozen]
 start = "build/elnath_rcu/final.def"
