@@ -315,7 +315,10 @@ Error counters and metal revision
 
 Software reads ``ID`` once at start-up. It checks the layout version in
 [15:8] (2) and then takes the metal revision from [7:4]. Release 1.1 parts
-read 0x52430207 (revision 0) and Release 1.2 parts 0x52430217 (revision 1).
+read 0x52430207 (revision 0), and Release 1.2 and Release 1.3 parts read
+0x52430217 (revision 1). A 1.3 part has the same function as a 1.2 part, with
+the change in its RTL rather than in its metal layers, so a driver treats
+them alike. A later metal-only fix on Release 1.3 raises the revision to 2.
 The revision decides how ``REPORT_DROPS`` and ``LATE_STARTS`` behave once they
 reach 65,535. They wrap to 0 at revision 0 and hold at revision 1 (Elnath-RCU
 interface, Top registers).

@@ -460,9 +460,15 @@ revision and the lane count. Software takes the lane count from [3:0] and the
 metal revision from [7:4]. The revision bits come from tie cells beside the
 register block, and a fix made on the metal layers alone raises the revision.
 Release 1.2 is such a fix and reads 0x52430217 (seven lanes, metal revision
-1). Release 1.1 parts are at metal revision 0 and read 0x52430207. Release
-1.0 used layout version 1, with ``N_LANES`` in [7:0] (0x52430107), and
-software should check [15:8] before it decodes the low byte.
+1). Release 1.3 holds the same change in its RTL and is laid out anew, and it
+reads 0x52430217 too: the saturating counters belong to metal revision 1, and
+the register layout, version 2 in [15:8], has not changed. A 1.3 part and a
+1.2 part have the same function and the same ``ID``; only the chip's own mask
+revision tells them apart. A later metal-only fix on Release 1.3 raises the
+revision to 2. Release 1.1 parts are at metal revision 0 and read
+0x52430207. Release 1.0 used layout version 1, with ``N_LANES`` in [7:0]
+(0x52430107), and software should check [15:8] before it decodes the low
+byte.
 
 ``REPORT_DROPS`` and ``LATE_STARTS`` count dropped reports and delayed frame
 starts from the core reset. From metal revision 1 on, each counter stops at

@@ -1220,8 +1220,10 @@ integration notes say what a driver must do.
 We make the change as it would be made after tape-out of Release 1.1: on the
 metal layers alone, on the released top's routed database, with the top's
 spare cells. The partition is not touched. The RTL in ``rtl/``, the
-constraints and the flow stay as released, so ``make`` still builds Release
-1.1 exactly, and the fix is a stage that runs on that build.
+constraints and the flow stayed as released, so ``make`` still built Release
+1.1 exactly, and the fix was a stage that ran on that build. This section
+describes Release 1.2 as commit 2468cf0 builds it; Release 1.3 has taken the
+change into ``rtl/`` (Release 1.3: the counter fix in the RTL).
 
 **Patches.** The new function is ``eco/rtl.patch``. In the merger
 ``report_drops`` and in the sequencer ``late_starts`` increment only while
@@ -1322,9 +1324,78 @@ every other cluster must still be complete. The distance from a logic cell to
 the nearest complete cluster is then reported, not judged. The cluster pitch
 (about 208 by 215 um) exceeds the 180 um bar, so a fix that takes any cluster
 in the grid breaks the bar by construction, and the bar holds for the
-floorplan as released. ``make signoff`` rebuilds Release 1.1 from a clean
-checkout, checks it against the release, applies the fix and signs off the
-fixed top after the two levels.
+floorplan as released. At commit 2468cf0, ``make signoff`` rebuilds Release 1.1
+from a clean checkout, checks it against the release, applies the fix and
+signs off the fixed top after the two levels.
+
+Release 1.3: the counter fix in the RTL
+---------------------------------------
+
+Release 1.2 held its function in ``eco/rtl.patch`` and ``eco/testbench.patch``,
+applied to a copy, and in a metal fix on the rebuilt 1.1 top, so ``rtl/`` and
+``tb/`` no longer described the released part, and no full-layer work could
+start from them. Release 1.3 takes the 1.2 change into ``rtl/`` and ``tb/`` as
+the two patches stood: ``report_drops`` in the merger and ``late_starts`` in
+the sequencer increment only below 0xFFFF, ``rcu_metal_rev`` takes bit 0 from
+the tie-high of its pair, and the bench has the counter saturation test,
+frame numbers that wrap at 16 bits and the check of ``ID`` at metal revision 1.
+``rtl/`` is now the 1.2 patched RTL byte for byte, and the patches are gone
+from ``eco/``. This is an RTL change under the freeze (RTL freeze), and its
+reason is the released 1.2 fix.
+
+``ID`` stays 0x52430217. Its [15:8] is the register layout's version, which
+has not changed, and the interface ties the saturating counters to metal
+revision 1, so a 1.3 part reads revision 1 and behaves as a 1.2 part. The two
+have the same function and ``ID``, and only the chip's own mask revision
+tells them apart. A later metal fix on 1.3 raises the revision to 2.
+
+**The fold is exact.** ``make prove-fold`` (``scripts/fold.mk``) reads the
+earlier RTL from the history: Release 1.2 as commit 2468cf0 built it, its
+``rtl/`` with its ``eco/rtl.patch`` applied, and Release 1.1 as commit 815d396
+holds it. ``rtl/``'s synthesized netlist, which ``make equiv`` proves equal to
+``rtl/``, is proved equal to the 1.2 RTL at every output, partition pin and
+register input that the equivalence job compares. Both earlier RTLs are then
+synthesized by the flow's script, each netlist is proved equal to its own
+RTL, and the netlists are compared with ``rtl/``'s register by register, the
+registers paired by name. The 1.2 netlist is equal at every compare point.
+The 1.1 netlist differs at exactly the 33 registers that
+``tests/cases/fold/release_1_1.txt`` lists, the 16 flops of each counter and
+``u_regs.host_rdata[4]``, which reads ``ID`` bit 4. ``make prove-fold-cases``
+shows the check failing on a comparison without a difference, on a list one
+register short, and on ``rtl/``'s netlist against the 1.1 RTL.
+
+Sign-off's own RTL check was tried for the same comparison. Run on the 1.3
+synthesized netlist with the 1.1 RTL as the design file, it passed every
+register, although the two RTLs differ in 33 registers and the netlist
+saturates in simulation; on the 1.2 fixed netlist it had failed on those 33.
+It therefore stands as a tool item in ``signoff/pending``, and the project's
+proof above takes its place.
+
+**Layout.** The partition's RTL, constraints and flow are those of Release
+1.1, so its rebuilt final DEF must have the SHA-256 recorded at that release:
+``make check-partition-release`` checks it against ``eco/release_1_1.sha256``
+and fails on an altered copy. The top is synthesized, placed and routed anew
+by the released flow, with its floorplan, constraints, spare clusters, clock
+tree, grid and ECO stage unchanged, so all 36 of its spare clusters are
+complete again and the floorplan check holds every logic cell within 180 um
+of a complete cluster.
+
+**Checks.** ``make check-saturation`` deposits on the counters of ``rtl/`` and
+of the top's final netlist, as at 1.2. Its bad cases are ``rtl/`` with the
+change taken back (``tests/cases/saturation/wrap.patch``) and the 1.1 RTL as
+``make prove-fold`` synthesizes it: both counters must wrap there. ``make
+signoff`` signs off the two levels and runs these checks with the others.
+The stage that rebuilt 1.1 and fixed it has left ``make signoff``; commit
+2468cf0 builds Release 1.2, as commit 49106fd builds 1.0.
+
+**The next metal fix.** What it needs stays: patches in ``eco/`` applied to a
+copy by ``make metal-fix-sources`` (none at 1.3), the fixed top's sign-off
+configuration ``signoff/elnath_rcu_metal_fix.toml`` with its ``[frozen]``
+table, the checks of a fixed top (``check-fix-*``), and the SHA-256 of the
+1.3 final DEFs of both levels, which ``make release-sha`` writes from the
+release run into ``eco/release_1_3.sha256`` and against which ``make
+metal-fix-release`` checks a rebuild before a fix may start. The stage
+script comes with the fix. No limit changes.
 
 RTL freeze
 ----------
@@ -1337,9 +1408,11 @@ reason in its commit message and in the run records. Two changes have been
 made since: the top's four local clock gates (commit dc75f69, design review
 R20, Clock gating at the top), which the closure sign-off of 0b6f8e3 and
 Release 1.0 include, and the ``ID`` layout with its metal revision field
-(commit 2137c97, design review S3) for Release 1.1. Release 1.2 changes no
-file in ``rtl/``. Its RTL change is ``eco/rtl.patch``, applied to a copy
-(Release 1.2: saturating error counters). The partition's RTL is unchanged
+(commit 2137c97, design review S3) for Release 1.1. Release 1.2 changed no
+file in ``rtl/``. Its RTL change was ``eco/rtl.patch``, applied to a copy
+(Release 1.2: saturating error counters). Release 1.3 takes that patch into
+``rtl/`` unchanged (commit 2e530eb), with the released 1.2 fix as its reason
+(Release 1.3: the counter fix in the RTL). The partition's RTL is unchanged
 since 4b2c734. Layout, constraints, testbench and scripts may still change.
 
 The partition outline was set from the first routed layout, where the cells
