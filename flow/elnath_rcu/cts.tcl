@@ -50,13 +50,26 @@ foreach gate $gates x [list $west_x $east_x $west_x $east_x] y [list $upper_y $u
   $gate setPlacementStatus FIRM
 }
 
-# channel trunks
+# Channel trunks. Each gate drives a buffer beside it, which drives the
+# trunk. Driven straight from the gate, the first 185 um of trunk made the
+# gate's delay follow that wire's load: on the Release 1.3 layout sign-off's
+# extraction put the north channels' registers 0.09 ns after the south ones'
+# (flat clock check at slow), where the flow's own extraction saw all four
+# trunks alike.
 set trunk_cells {}
 foreach inst $partitions gate $gates {
   set driver [$gate findITerm GCLK]
   set load [$inst findITerm clk]
-  set buffers [build_trunk [$driver getNet] {*}[iterm_centre $driver] {*}[iterm_centre $load] \
+  set head [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] [$inst getName]_clock_buffer_0]
+  [$head findITerm A] connect [$driver getNet]
+  set head_net [odb::dbNet_create $block [$inst getName]_clock_0]
+  $head_net setSigType CLOCK
+  [$head findITerm X] connect $head_net
+  $head setLocation {*}[iterm_centre $driver]
+  $head setPlacementStatus PLACED
+  set buffers [build_trunk $head_net {*}[iterm_centre $driver] {*}[iterm_centre $load] \
     $trunk_buffers $trunk_buffer $trunk_last_buffer [$inst getName]_clock]
+  set buffers [linsert $buffers 0 $head]
   $load disconnect
   $load connect [[[lindex $buffers end] findITerm X] getNet]
   set trunk_cells [concat $trunk_cells $buffers]
@@ -145,12 +158,36 @@ set branch [odb::dbInst_create $block [[ord::get_db] findMaster $sram_branch_buf
 [$branch findITerm X] connect $root
 $branch setLocation {*}[iterm_centre [$sram_gate findITerm GCLK]]
 $branch setPlacementStatus PLACED
+set sram_target [expr {$merger_time - $sram_clock_advance}]
 foreach inst $srams {
   set buffer [attach_clock_buffer $inst $sram_clock_pins $sram_clock_buffer]
   [$buffer findITerm A] connect $root
   choose_clock_tap $buffer [get_pins [$inst getName]/[lindex $sram_clock_pins 0]] $root \
-    [expr {$merger_time - $sram_clock_advance}] $merger_time $sram_clock_corner
+    $sram_target $merger_time $sram_clock_corner
 }
+
+# The branch has few taps, so the earliest SRAM can stand well ahead of its
+# target (0.14 ns at slow on the Release 1.3 layout). Delay buffers ahead of
+# the branch buffer, beside the gate, bring it to within 30 ps of the target.
+set sram_pins [lmap inst $srams {get_pins [$inst getName]/[lindex $sram_clock_pins 0]}]
+for {set round 0} {1} {incr round} {
+  set earliest [tcl::mathfunc::min {*}[lmap pin $sram_pins {clock_arrival $pin $sram_clock_corner}]]
+  if {$earliest >= $sram_target - 0.03 || $round == 8} break
+  set input [$branch findITerm A]
+  set source [$input getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] merger_sram_clock_delay_$round]
+  [$delay findITerm A] connect $source
+  set delayed [odb::dbNet_create $block merger_sram_clock_delay_$round]
+  $delayed setSigType CLOCK
+  [$delay findITerm X] connect $delayed
+  $input disconnect
+  $input connect $delayed
+  $delay setLocation {*}[iterm_centre [$sram_gate findITerm GCLK]]
+  $delay setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+puts [format "clock: %d delay buffers ahead of the SRAM branch, earliest SRAM at %.3f ns for %.3f ns (%s)" \
+  $round $earliest $sram_target $sram_clock_corner]
 
 # The tree builder balances the emitter's and merger's root gates against
 # the ungated branch only coarsely, and the SRAM branch adds to the merger's

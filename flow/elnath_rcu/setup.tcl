@@ -107,10 +107,17 @@ set clock_balance_offset -0.10
 
 # The point buffer SRAMs are clocked ahead of the merger's registers, as
 # far as their gate's tree allows, which settles most of the hold on their
-# inputs.
+# inputs. The flat clock check judges their lead at the slow corner, where
+# it is largest, so the tap is chosen there. Chosen at the fast corner for
+# 0.35 ns, it came to 0.91 ns at slow on the Release 1.3 layout, and the SRAM
+# window to 0.732 ns against 0.70. Sign-off's flat timing puts the SRAMs about
+# 0.2 ns further ahead of the merger's registers than the tree's estimate
+# does (0.86 ns for 0.65 in a trial), so the estimate aims at 0.45 ns, for
+# about the 0.72 ns lead of Release 1.1. Delay buffers ahead of the SRAMs'
+# branch take the earliest SRAM to the target (cts.tcl).
 set sram_clock_pins {A_CLK A_BIST_CLK}
-set sram_clock_advance 0.35
-set sram_clock_corner fast
+set sram_clock_advance 0.45
+set sram_clock_corner slow
 set sram_clock_buffer sg13g2_buf_4
 set sram_branch_buffer sg13g2_buf_8
 
