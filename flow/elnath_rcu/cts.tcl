@@ -177,7 +177,7 @@ for {set round 0} {1} {incr round} {
   set source [$input getNet]
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] merger_sram_clock_delay_$round]
   [$delay findITerm A] connect $source
-  set delayed [odb::dbNet_create $block merger_sram_clock_delay_$round]
+  set delayed [odb::dbNet_create $block merger_sram_clock_delayed_$round]
   $delayed setSigType CLOCK
   [$delay findITerm X] connect $delayed
   $input disconnect
