@@ -1375,10 +1375,19 @@ proof above takes its place.
 1.1, so its rebuilt final DEF must have the SHA-256 recorded at that release:
 ``make check-partition-release`` checks it against ``eco/release_1_1.sha256``
 and fails on an altered copy. The top is synthesized, placed and routed anew
-by the released flow, with its floorplan, constraints, spare clusters, clock
-tree, grid and ECO stage unchanged, so all 36 of its spare clusters are
-complete again and the floorplan check holds every logic cell within 180 um
-of a complete cluster.
+by the released flow, with its floorplan, constraints, spare clusters, grid
+and ECO stage unchanged, so all 36 of its spare clusters are complete again
+and the floorplan check holds every logic cell within 180 um of a complete
+cluster. The new layout missed the SRAM window of the flat clock check
+(0.732 ns against 0.70 at slow), and the top's clock tree script was mended
+at the two causes (commit 78313cb). Each channel gate drove the first
+185 um of its trunk itself, which made the north channels' registers 0.09 ns
+later than the south ones' in sign-off's extraction, so a buffer beside each
+gate now drives the trunk. The point buffer SRAMs' tap was chosen at the fast
+corner, and their lead came to 0.91 ns at slow. It is now chosen at slow, and
+delay buffers ahead of the SRAMs' branch bring the earliest SRAM to its
+target (run record Release 1.3 run; the delay nets were renamed in cf9091a,
+because sign-off's netlist reader refused a net named like its buffer).
 
 **Checks.** ``make check-saturation`` deposits on the counters of ``rtl/`` and
 of the top's final netlist, as at 1.2. Its bad cases are ``rtl/`` with the

@@ -313,10 +313,54 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 0
      - 9,574
      - 150,374
+   * - :doc:`release_1_3`, first run
+     - cc7c233
+     - ``rcu_channel``
+     - signed off
+     - +0.587
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 19,184
+     - 324,612
+   * - :doc:`release_1_3`, first run
+     - cc7c233
+     - ``elnath_rcu``
+     - signed off, flat clock check failed
+     - +0.466
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 9,721
+     - 150,849
+   * - :doc:`release_1_3`, second run
+     - 78313cb
+     - ``rcu_channel``
+     - signed off
+     - +0.587
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 19,184
+     - 324,612
+   * - :doc:`release_1_3`, second run
+     - 78313cb
+     - ``elnath_rcu``
+     - sign-off failed on a netlist name
+     - +1.276
+     - 0
+     - +0.154
+     - 0
+     - 0
+     - 9,675
+     - 151,227
 
-Rows marked "whole run" carry the sign-off command's figures, and so do the
-rows of the metal-only fix trial, from its whole sign-off; the others the
-flow's own timing. The top's cells include its 732 antenna diodes (736 in Release 1.1).
+Rows marked "whole run", "first run" or "second run" carry the sign-off
+command's figures, and so do the rows of the metal-only fix trial, from its
+whole sign-off; the others the flow's own timing. The top's cells include its 732 antenna diodes (736 in Release 1.1).
 
 Two records are not flow runs: :doc:`gate_proof`, the proof of the top's
 local clock gates against the RTL before them, and
