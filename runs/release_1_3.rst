@@ -271,6 +271,13 @@ Not run or not covered
   cf9091a was checked on a development build only, with sign-off's
   parasitics, the flat timing and clock tree checks (window 0.642 ns) and
   sign-off's netlist checks above.
+* The new top's signal pins are not where Release 1.1 and 1.2 have them. The
+  pin placer keeps each group's order and stretch but places the pins anew
+  within it: 190 of the 326 pins in the final DEF of 78313cb stand up to
+  17.3 um from their 1.1 positions. The outline, rows, supply grid, supply
+  taps and partition placements are unchanged. A chip laid out around the
+  1.1 pins needs them back, so the top's pin placement has to take the
+  released positions before Release 1.3 can be released.
 * Sign-off's RTL check cannot show the difference against the 1.1 RTL (above);
   the project's register-by-register proof does.
 * Sign-off's bench and gate-level runs take the counter test from zero, so
