@@ -150,7 +150,7 @@ OWN_LAYOUT_CHECKS := check-timebase \
 	check-final-floorplan-rcu_channel+check-final-floorplan-elnath_rcu+check-floorplan-cases \
 	check-antenna-rcu_channel+check-antenna-elnath_rcu \
 	check-density+check-density-cases density-deck prove-lanes prove-gates+prove-gates-cases \
-	check-partition-release+check-partition-release-case \
+	check-partition-release+check-partition-release-case+check-top-pins+check-top-pins-case \
 	prove-fold+prove-fold-cases+check-saturation-rtl+check-saturation-netlist+check-saturation-cases
 OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree \
 	check-power+check-power-peak+check-ir+check-current-rcu_channel+check-current-elnath_rcu+check-ir-cases+power-table+check-tap-currents+check-tap-currents-cases \

@@ -117,3 +117,33 @@ check-partition-release-case: $(FLOW_BUILD)/rcu_channel/final.def $(PARTITION_RE
 	if (cd $(RELEASE_CHECK)/case && sha256sum --check --strict $(abspath $(RELEASE_CHECK)/case/partition.sha256)); then \
 	  echo "FAIL: an altered partition DEF passed the release check"; exit 1; fi
 	@echo "PASS: the partition's release check fails on an altered DEF, as it must"
+
+# The top is laid out anew at 1.3, but a chip is laid out around the
+# released pins: every signal pin of the top's final DEF must have the
+# layer and rectangle that Release 1.1 gave it. The table is generated
+# (release-pins-table) from the 1.1 top's final DEF, which commit 815d396
+# builds and whose SHA-256 the generator checks against $(PARTITION_RELEASE_SHA).
+RELEASE_PINS := flow/elnath_rcu/release_pins.txt
+RELEASE_PINS_DEF ?=
+.PHONY: release-pins-table check-top-pins check-top-pins-case
+release-pins-table:
+	@test -n "$(RELEASE_PINS_DEF)" || { echo "FAIL: give RELEASE_PINS_DEF=the Release 1.1 top's final DEF"; exit 1; }
+	$(PYTHON) scripts/release_pins.py table --def $(RELEASE_PINS_DEF) --release-sha $(PARTITION_RELEASE_SHA) \
+	  --out $(RELEASE_PINS)
+
+check-top-pins: $(FLOW_BUILD)/elnath_rcu/final.def $(RELEASE_PINS) scripts/release_pins.py
+	$(PYTHON) scripts/release_pins.py check --def $< --table $(RELEASE_PINS)
+
+# Bad case: the table with clk one track to the east and pt_valid on
+# another layer (tests/cases/pins/moved.sed) must fail it on those two.
+check-top-pins-case: $(FLOW_BUILD)/elnath_rcu/final.def $(RELEASE_PINS) scripts/release_pins.py tests/cases/pins/moved.sed
+	@mkdir -p $(RELEASE_CHECK)
+	sed -f tests/cases/pins/moved.sed $(RELEASE_PINS) > $(RELEASE_CHECK)/pins_moved.txt
+	if $(PYTHON) scripts/release_pins.py check --def $< --table $(RELEASE_CHECK)/pins_moved.txt \
+	    > $(RELEASE_CHECK)/pins_moved.log 2>&1; then \
+	  echo "FAIL: the top's pin check passed a table with moved pins"; exit 1; fi
+	cat $(RELEASE_CHECK)/pins_moved.log
+	grep -q '^clk: ' $(RELEASE_CHECK)/pins_moved.log && grep -q '^pt_valid: ' $(RELEASE_CHECK)/pins_moved.log \
+	  && grep -q '^FAIL: 2 of 326 ' $(RELEASE_CHECK)/pins_moved.log \
+	  || { echo "FAIL: the pin check did not name exactly clk and pt_valid"; exit 1; }
+	@echo "PASS: the top's pin check fails on a table with moved pins, as it must"

@@ -105,31 +105,60 @@ foreach inst $gates {
   set gate_x [expr {$gate_x + $gate_pitch}]
 }
 
-# Ports on the spine's north and south edges: the register port, ts0, ts1 and
-# the laser trigger to the north, the rest to the south.
-set spine_span [expr {$spine_ux - $spine_lx}]
-proc spine_group {edge from to ports} {
-  global spine_lx spine_span
-  set names {}
-  foreach pattern $ports {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
+# Signal pins at their released positions. A chip is laid out around the
+# released pins, so the top takes each one from the table of Release 1.1's
+# pins (scripts/release_pins.py made it from that release's final DEF). The
+# 1.1 floorplan put them in ordered groups on the spine's north edge (the
+# register port, ts0, ts1 and the laser trigger) and south edge (the rest);
+# a netlist change moved pins within those groups, which a released part
+# cannot allow. Every signal port must be in the table, and every pin must
+# come out at its rectangle.
+set pin_table [file join [file dirname [info script]] release_pins.txt]
+set released {}
+set handle [open $pin_table]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
   }
-  set names [lsort -dictionary $names]
-  set lo [expr {$spine_lx + $from * $spine_span}]
-  set hi [expr {$spine_lx + $to * $spine_span}]
-  set_io_pin_constraint -pin_names $names -region $edge:$lo-$hi
-  set_io_pin_constraint -pin_names $names -group -order
+  if {[llength $line] != 6} {
+    error "$pin_table: expected 6 fields: $line"
+  }
+  dict set released [lindex $line 0] [lrange $line 1 end]
 }
-spine_group top 0.02 0.30 {ts0_valid ts0_ready ts0_data*}
-spine_group top 0.34 0.66 {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* laser_trig tb_zero}
-spine_group top 0.70 0.98 {ts1_valid ts1_ready ts1_data*}
-spine_group bottom 0.02 0.30 {ts2_valid ts2_ready ts2_data*}
-spine_group bottom 0.30 0.50 {pt_valid pt_ready pt_data*}
-spine_group bottom 0.50 0.70 {clk rst_n scan_clk test_mode scan_en scan_in* scan_out*}
-spine_group bottom 0.70 0.98 {ts3_valid ts3_ready ts3_data*}
-place_pins -hor_layers Metal3 -ver_layers $pin_layer
+close $handle
+set signal_ports {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    lappend signal_ports [$bterm getName]
+  }
+}
+set missing [lmap name $signal_ports {expr {[dict exists $released $name] ? [continue] : $name}}]
+set unknown [lmap name [dict keys $released] {expr {$name in $signal_ports ? [continue] : $name}}]
+if {[llength $missing] || [llength $unknown]} {
+  error "pins: [llength $missing] ports not in $pin_table ([lrange $missing 0 4]),\
+    [llength $unknown] table pins not ports ([lrange $unknown 0 4])"
+}
+dict for {name pin} $released {
+  lassign $pin layer llx lly urx ury
+  place_pin -pin_name $name -layer $layer -placed_status \
+    -location [list [expr {($llx + $urx) / 2.0 / $dbu}] [expr {($lly + $ury) / 2.0 / $dbu}]] \
+    -pin_size [list [expr {($urx - $llx) / double($dbu)}] [expr {($ury - $lly) / double($dbu)}]]
+}
+set moved 0
+dict for {name pin} $released {
+  set bterm [$block findBTerm $name]
+  set box [$bterm getBBox]
+  set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set placed [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$placed ne $pin} {
+    puts "pin $name at $placed, released at $pin"
+    incr moved
+  }
+}
+if {$moved} {
+  error "$moved of [dict size $released] pins not at their released rectangles"
+}
+puts "pins: [dict size $released] signal pins at their released rectangles"
 
 # scan flops
 replace_scan_flops $scan_map

@@ -57,7 +57,6 @@ set sdc_tolerated {STA-3793}
 
 # layers
 set signal_layers Metal2-Metal5
-set pin_layer Metal2
 
 # scan: four chains of the top's own, on the scan ports that no partition takes
 set scan_chains 4
