@@ -11,19 +11,22 @@ given in the interface specification (Elnath-RCU interface). These notes cover
 what the chip around the block must do.
 
 Unless a figure names another run, the layout figures come from the
-signed-off layout of Release 1.1, commit 91a35f4 (``make signoff
-SIGNOFF_FLAGS=--record`` from a clean checkout): the top's final DEF (SHA-256
-be835e3e...) and GDS (98a2ad63...) and the partition's GDS (c0b79c58...) and
-abstract (b4dcc245...), which are the inputs that its sign-off report lists.
-The GDS files differ from those of the earlier clean run of c5736bf only in
-their date records, and the DEFs and abstract are the same.
+signed-off layout of Release 1.3, made by the clean run of b117cd1 (``make
+signoff SIGNOFF_FLAGS=--record`` from a clean checkout): the top's final DEF
+(SHA-256 e4b008d0...) and GDS (9d93d286...) and the partition's GDS
+(481bf7f8...) and abstract (b4dcc245...), which are the inputs that the top's
+sign-off report lists. The partition's layout is that of Release 1.1. Its
+final DEF has the SHA-256 recorded at that release (77bf16ab...), its
+abstract is the same, and its GDS differs from that of a Release 1.1 build
+only in its date records.
 
 Release 1.2 is a fix on the top's metal layers alone (Spare cells and
 metal-only fixes). It keeps the outline, pins, supply grid, placement and
-partitions of Release 1.1, so the chip's floorplan and supply connections are
-the same for both. The figures in these notes were measured on Release 1.1.
-What software sees differently is given under Error counters and metal
-revision.
+partitions of Release 1.1. Release 1.3 takes the same change into the RTL,
+and its top is placed and routed anew. It keeps the outline, signal pins,
+supply grid and partitions of Release 1.1, so the chip's floorplan and supply
+connections are the same for all three. What software sees differently is
+given under Error counters and metal revision.
 
 Outline and pins
 ----------------
@@ -36,7 +39,10 @@ wiring to the block converges on the middle of those two edges.
 
 Every signal pin is a 0.2 x 0.72 um Metal2 rectangle on the die edge, with
 0.96 um between neighbours and bit 0 at the west end of its bus. The table
-gives the pin centres from the top's final DEF.
+gives the pin centres from the top's final DEF. The floorplan places every
+signal pin from a table of the Release 1.1 pins, and in the clean run of
+b117cd1 all 326 stood at their Release 1.1 layer and rectangle (``make
+check-top-pins``), so the table is that of Release 1.1 and 1.2 as well.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +118,8 @@ is about 3.7 ns before derates (0.6 ns to the root, 0.9 ns through the root
 gate and trunk, 2.2 ns inside the channel). On the signed-off layout the
 arrival of ``clk`` at the block's 11,433 core registers, late and with the
 SDC's 5% derates, measured from the ``clk`` pin through the hierarchy by the
-clock tree check of ``make signoff`` on 91a35f4, which leaves out the 120
-spare flops behind their tied-off gates, is:
+clock tree check in the clean run of b117cd1, which leaves out the 120 spare
+flops behind their tied-off gates, is:
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +129,17 @@ spare flops behind their tied-off gates, is:
      - Earliest (ns)
      - Latest (ns)
    * - slow, 1.08 V, 125 C
-     - 3.55
-     - 3.44
-     - 3.70
+     - 3.35
+     - 3.25
+     - 3.50
    * - typical, 1.2 V, 25 C
-     - 2.23
-     - 2.16
-     - 2.33
+     - 2.12
+     - 2.03
+     - 2.24
    * - fast, 1.32 V, -40 C
-     - 1.49
      - 1.43
-     - 1.58
+     - 1.35
+     - 1.53
 
 The hand-off constraints (Hand-off views) write the latency of each corner
 into the port delays as a number, measured the same way on the hand-off
@@ -434,17 +440,17 @@ and of our own grid analysis.
 The block's own static drop, counted from the taps, may take 2% per rail at
 1.25 times full-load power (1.6% at full load), and the chip grid's drop up to
 the taps comes on top of it. Our own IR check (``make check-ir``) on the final
-layouts of commit 91a35f4 gives 0.361% on ``VDD`` and 0.304% on ``VSS`` at
-1.25 times full-load power, the partition's and the top's drops added. These
-are estimates, because the SRAMs' share of the power rests on typical-only
-SRAM data.
+layouts of the clean run of b117cd1 gives 0.359% on ``VDD`` and 0.311% on
+``VSS`` at 1.25 times full-load power, the partition's and the top's drops
+added. These are estimates, because the SRAMs' share of the power rests on
+typical-only SRAM data.
 
 Idle, with the laser disabled, is far lower than full load, because the
 channels, the emission generator and the merger stop at their root gates, and
 the top's own registers that change only on an access or a frame event sit
 behind local gates. The sweep at frame end and the clear passes stay below
-full-load power. By workload, from ``make power-table`` in the ``make
-signoff`` run of 91a35f4 (typical corner, power of every instance from the
+full-load power. By workload, from ``make power-table`` in the clean run
+of b117cd1 (typical corner, power of every instance from the
 workload run, IR at 1 times the power):
 
 .. list-table::
@@ -468,20 +474,20 @@ workload run, IR at 1 times the power):
      - 0.046
    * - full load
      - top, own logic
-     - 1.85
-     - 1.50
+     - 1.84
+     - 1.41
      - 0.00
-     - 3.36
+     - 3.25
      - 
      - 
    * - full load
      - whole block
-     - 31.79
-     - 24.98
+     - 31.78
+     - 24.89
      - 67.58
-     - 124.35
-     - 0.289
-     - 0.243
+     - 124.25
+     - 0.287
+     - 0.249
    * - one channel
      - partition (u_chan0)
      - 7.24
@@ -493,19 +499,19 @@ workload run, IR at 1 times the power):
    * - one channel
      - top, own logic
      - 1.79
-     - 1.18
+     - 1.05
      - 0.00
-     - 2.97
+     - 2.84
      - 
      - 
    * - one channel
      - whole block
      - 9.04
-     - 7.05
+     - 6.92
      - 16.80
-     - 32.89
+     - 32.76
      - 0.214
-     - 0.159
+     - 0.158
    * - idle
      - partition (u_chan1)
      - 0.01
@@ -517,33 +523,33 @@ workload run, IR at 1 times the power):
    * - idle
      - top, own logic
      - 0.91
-     - 0.66
+     - 0.59
      - 0.00
-     - 1.57
+     - 1.51
      - 
      - 
    * - idle
      - whole block
      - 0.94
-     - 0.70
+     - 0.64
      - 0.00
-     - 1.64
-     - 0.037
-     - 0.039
+     - 1.58
+     - 0.038
+     - 0.038
 
 Figures marked * rest on the typical-only SRAM data and are estimates. The
 partition row is the busiest channel. At 1.25 times full load the summed drop
-is 0.361% (``VDD``) and 0.304% (``VSS``) against 2%, and the highest current
-density is 59.8% of the DC limit in the partition (TopVia1) and 55.6% at the
+is 0.359% (``VDD``) and 0.311% (``VSS``) against 2%, and the highest current
+density is 59.8% of the DC limit in the partition (TopVia1) and 52.0% at the
 top (Via1 to Via4), against 70%.
 
 The power run on the same layouts (``make power-table``, typical corner, in
-the full-load window of the workload run) gives 124.3 mW for the whole block,
-of which the SRAMs take 67.6 mW. That is 103.6 mA a rail at 1.2 V
+the full-load window of the workload run) gives 124.2 mW for the whole block,
+of which the SRAMs take 67.6 mW. That is 103.5 mA a rail at 1.2 V
 (*estimate*). The grid analysis of the top solves each rail with every
 instance at its full-load power, and ``make check-tap-currents`` sums, for
 each tap, the currents of the grid segments and vias that leave its pin. The
-taps of each rail carry the rail current to within 0.002%, and the check fails
+taps of each rail carry the rail current to within 0.001%, and the check fails
 beyond 0.1%. The figures are at 1 times full load, so at the 1.25 times of the
 IR target every tap carries a quarter more. Per tap, in mA (*estimates*):
 
@@ -556,38 +562,38 @@ IR target every tap carries a quarter more. Per tap, in mA (*estimates*):
      - ``VSS`` south
      - ``VSS`` north
    * - 373.58
-     - 12.03
-     - 11.03
+     - 12.04
+     - 11.01
      - 10.62
-     - 11.77
+     - 11.75
    * - 1,120.75
      - 11.29
-     - 10.58
+     - 10.56
      - 10.64
-     - 11.82
+     - 11.81
    * - 1,867.92
      - 6.33
-     - 7.61
      - 7.60
-     - 6.38
+     - 7.60
+     - 6.37
    * - 2,615.08
      - 11.36
-     - 10.64
+     - 10.62
      - 10.60
-     - 11.76
+     - 11.74
    * - 3,362.25
      - 11.84
-     - 10.90
-     - 10.62
-     - 11.81
+     - 10.88
+     - 10.61
+     - 11.79
    * - Edge total
      - 52.86
-     - 50.77
-     - 50.09
-     - 53.54
+     - 50.68
+     - 50.08
+     - 53.46
 
 The middle taps, over the spine, carry less than the others, and the highest
-is the south ``VDD`` tap at x = 373.58 um with 12.03 mA. Every tap carries
+is the south ``VDD`` tap at x = 373.58 um with 12.04 mA. Every tap carries
 some current, so a tap that the chip leaves unconnected moves its share onto
 its neighbours and raises the block's drop.
 
@@ -598,8 +604,9 @@ Test
 reset synchronizers. ``scan_en`` at 1 then shifts the 20 chains, with
 ``scan_in`` and ``scan_out`` at 10 ns on the 40 ns ``scan_clk``. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]`` and stays inside one level. The lengths
-are those of the stitching listings of 91a35f4, checked against the scan
-flops of the routed netlists by the scan checks of its ``make signoff`` run:
+are those of the stitching listings of the clean run of b117cd1, checked
+against the scan flops of the routed netlists by the scan checks of that
+``make signoff`` run:
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +628,7 @@ flops of the routed netlists by the scan checks of its ``make signoff`` run:
      - 649, 649, 649, 646
    * - 16 to 19
      - top
-     - 285, 285, 285, 287
+     - 285, 286, 286, 285
 
 That is 11,514 flops (the 120 spare flops are on no chain), and a full load
 or unload of the longest chain takes 649 ``scan_clk`` cycles (26.0 us). The
@@ -649,9 +656,10 @@ NOR2, AOI21, OAI21, MUX2, a buffer, two inverters, a clock gate
 (``sg13g2_slgcp_1``) with its clock input tied low, a plain reset flop
 (``sg13g2_dfrbp_1``) clocked from that gate, and the cluster's tie-high and two
 tie-lows. Every input is tied and every output is open. The specification
-(Elnath-RCU specification, Spare cells) gives the grid and the distances: no
-logic cell is more than 164.8 um from a complete cluster in a partition, or
-147.7 um at the top. ``make check-final-floorplan-LEVEL`` lists them.
+(Elnath-RCU specification, Spare cells) gives the grid and the distances on
+the Release 1.1 layouts: no logic cell is more than 164.8 um from a complete
+cluster in a partition, or 147.7 um at the top. ``make
+check-final-floorplan-LEVEL`` lists them.
 
 A fix uses a spare without moving any cell. On the routed database we:
 
@@ -752,14 +760,25 @@ NAND2.
      - NAND2, AOI21, NOR2, MUX2, INV
      - AND of four bits, NAND of eight
 
-The used cells are part of the function from Release 1.2 on. The cells that
+The used cells are part of the function of Release 1.2. The cells that
 these eight clusters keep (buffers, the unused inverters, clock gates and
 flops) stay free, but the clusters are no longer complete, so 28 complete
 clusters remain at the top for a later fix. The partitions' clusters are
-untouched. The floorplan check of the fixed top puts the logic round the
-merger and the sequencer up to 377.8 um from the nearest complete cluster,
-so a later fix there would take the free cells of these clusters or cells
-from clusters farther away.
+untouched. The floorplan check of the fixed top in the same run puts the
+logic round the merger and the sequencer up to 377.8 um from the nearest
+complete cluster, so a later fix there would take the free cells of these
+clusters or cells from clusters farther away.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 has the change in its RTL, so no spare is used. Its top is placed
+and routed anew, and all 36 of the top's clusters are complete again, with
+the partitions' 21 each as before. The final floorplan check of the clean run
+of b117cd1 (``make check-final-floorplan-LEVEL``) finds every logic cell
+within 148.3 um of a complete cluster at the top and within 164.8 um in the
+partition, against the check's limit of 180 um. A metal fix on Release 1.3
+starts from these clusters.
 
 Hand-off views
 --------------
@@ -815,18 +834,18 @@ abstract's pins must match the final DEF in name, direction, use, layer and
 shape. The hand-off constraints must time every port as the level's own
 constraints do, within 0.005 ns, and the top's models must give every port's
 slack within 0.05 ns of flat timing on the same netlists and parasitics. On
-the signed-off layouts of commit 91a35f4 the largest differences were
-0.0024 ns for the constraints (at the partition) and 0.021 ns for the models
-(``scan_out[5]`` setup at the slow corner). ``make check-views-cases`` shows
-the check failing on 16 bad cases (generators in ``tests/cases/views_*``),
-each for its own reason and in its own file alone. They are a moved and a turned pin, and at each level an
-input's ``-max`` delay 0.02 ns larger in the func slow, func fast and shift
-slow constraints, an input's ``-min`` delay and an output's ``-max`` delay
-0.02 ns larger, and at the top a model's setup arc 0.2 ns later at func slow,
-func fast and shift slow and a hold arc 0.2 ns later at func slow. The check
-compares each port's worst slack, so an error on a port's better clock or
-edge, or one that keeps a model's late table above its early one, is not
-seen.
+the signed-off layouts of the clean run of b117cd1 the largest differences
+were 0.0024 ns for the constraints (at the partition) and 0.021 ns for the
+models (``ts3_data[12]`` setup in shift mode at the slow corner). ``make
+check-views-cases`` shows the check failing on 16 bad cases (generators in
+``tests/cases/views_*``), each for its own reason and in its own file alone.
+They are a moved and a turned pin, and at each level an input's ``-max``
+delay 0.02 ns larger in the func slow, func fast and shift slow constraints,
+an input's ``-min`` delay and an output's ``-max`` delay 0.02 ns larger, and
+at the top a model's setup arc 0.2 ns later at func slow, func fast and shift
+slow and a hold arc 0.2 ns later at func slow. The check compares each port's
+worst slack, so an error on a port's better clock or edge, or one that keeps
+a model's late table above its early one, is not seen.
 
 Fill and density
 ----------------
@@ -841,8 +860,9 @@ layout's extent (the block has no prBoundary or edge seal), and in 800 x 800 um
 windows stepped by 400 um, with an extra row and column of windows that end on
 the north and east edges.
 
-The top's GDS holds the partitions, so its figures are the block's. On the GDS
-of the signed-off layout of 91a35f4 (36 windows, ``make signoff``) they are:
+The top's GDS holds the partitions, so its figures are the block's. On the
+top's GDS from the clean run of b117cd1 (36 windows, ``make signoff``) they
+are:
 
 .. list-table::
    :header-rows: 1
@@ -856,7 +876,7 @@ of the signed-off layout of 91a35f4 (36 windows, ``make signoff``) they are:
    * - Activ
      - 31.61%
      - 35 to 55%
-     - 29.12%
+     - 28.97%
      - 25%
      - 3.39 points overall (252,000 um²)
    * - GatPoly
@@ -868,33 +888,33 @@ of the signed-off layout of 91a35f4 (36 windows, ``make signoff``) they are:
    * - Metal1
      - 22.67%
      - 35 to 60%
-     - 15.28%
+     - 14.98%
      - 25%
-     - 12.33 points overall (916,000 um²), 9.72 points in the lowest window, 23 windows below
+     - 12.33 points overall (916,000 um²), 10.02 points in the lowest window, 23 windows below
    * - Metal2
      - 13.06%
      - 35 to 60%
-     - 3.02%
+     - 3.07%
      - 25%
-     - 21.94 points overall (1,630,000 um²), 21.98 points in the lowest window, all 36 windows below
+     - 21.94 points overall (1,629,000 um²), 21.93 points in the lowest window, all 36 windows below
    * - Metal3
-     - 15.92%
+     - 15.98%
      - 35 to 60%
-     - 3.15%
+     - 3.42%
      - 25%
-     - 19.08 points overall (1,417,000 um²), 21.85 points in the lowest window, 27 windows below
+     - 19.02 points overall (1,413,000 um²), 21.58 points in the lowest window, 27 windows below
    * - Metal4
-     - 14.89%
+     - 14.83%
      - 35 to 60%
-     - 4.38%
+     - 4.40%
      - 25%
-     - 20.11 points overall (1,493,000 um²), 20.62 points in the lowest window, 32 windows below
+     - 20.17 points overall (1,498,000 um²), 20.60 points in the lowest window, 32 windows below
    * - Metal5
-     - 13.31%
+     - 13.25%
      - 35 to 60%
-     - 11.71%
+     - 11.39%
      - 25%
-     - 21.69 points overall (1,611,000 um²), 13.29 points in the lowest window, all 36 windows below
+     - 21.75 points overall (1,616,000 um²), 13.61 points in the lowest window, all 36 windows below
    * - TopMetal1
      - 9.35%
      - 25 to 70%
@@ -926,9 +946,11 @@ counts and lowest windows and overall figures within 0.02 points of the
 script's (Activ 31.62%, Metal1 22.61%). No maximum, slit (Slt.i) or LBE rule
 has a marker. The partition's GDS on its own also marks TM2.c, because the
 partition draws no TopMetal2, which the top's straps supply. The run record
-is "Kit density deck on Release 1.0" in runs/. On the Release 1.1 GDS of
-91a35f4 (``make density-deck`` in its ``make signoff`` run) the deck finds the
+is "Kit density deck on Release 1.0" in runs/. On the Release 1.3 GDS of the
+clean run of b117cd1 (``make density-deck`` in that run) the deck finds the
 same rules below their minimum, 12 at the top and 13 at the partition, where
-TM2.c is the extra one. ``make check-density-cases`` measures a small layout
+TM2.c is the extra one. At the top its window counts and lowest windows are
+those of the table above, and its overall figures are within 0.01 points of
+the script's. ``make check-density-cases`` measures a small layout
 of known densities and shows the report failing on an empty, a missing and an
 incomplete layout.

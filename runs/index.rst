@@ -357,10 +357,34 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 0
      - 9,675
      - 151,227
+   * - :doc:`release_1_3`, third run
+     - b117cd1
+     - ``rcu_channel``
+     - signed off, released
+     - +0.587
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 19,184
+     - 324,612
+   * - :doc:`release_1_3`, third run
+     - b117cd1
+     - ``elnath_rcu``
+     - signed off, released
+     - +1.263
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 9,608
+     - 150,042
 
-Rows marked "whole run", "first run" or "second run" carry the sign-off
-command's figures, and so do the rows of the metal-only fix trial, from its
-whole sign-off; the others the flow's own timing. The top's cells include its 732 antenna diodes (736 in Release 1.1).
+Rows marked "whole run", "first run", "second run" or "third run" carry the
+sign-off command's figures, and so do the rows of the metal-only fix trial,
+from its whole sign-off; the others the flow's own timing. The top's cells
+include its antenna diodes (732 from the route stage in the third Release 1.3
+run, 736 in Release 1.1).
 
 Two records are not flow runs: :doc:`gate_proof`, the proof of the top's
 local clock gates against the RTL before them, and

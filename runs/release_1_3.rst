@@ -6,15 +6,16 @@ Release 1.3 holds the saturating error counters of Release 1.2 in its RTL
 the released flow. ``ID`` stays 0x52430217. The partition's RTL, constraints
 and flow are those of Release 1.1, so its layout is rebuilt unchanged.
 
-Two clean runs have been made, and neither releases. Each ran ``make signoff
-SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder and an
-empty home, with the locked limits beside the checkout before it started.
-The first, of commit cc7c233, passed both sign-offs and both release runs,
-but the project's flat clock check failed on the SRAM window. The top's clock
-tree script was mended (commit 78313cb). The second run, of that commit,
-passed the partition's sign-off and failed the top's, on a name that the
-mend gave twice. Commit cf9091a renames the net. The release run is still to
-be made.
+Three clean runs were made. Each ran ``make signoff SIGNOFF_FLAGS=--record``
+in a fresh clone with an empty build folder and an empty home, with the
+locked limits beside the checkout before it started. The first, of commit
+cc7c233, passed both sign-offs and both release runs, but the project's flat
+clock check failed on the SRAM window, and the top's clock tree script was
+mended (commit 78313cb). The second, of that commit, failed the top's
+sign-off on a name that the mend gave twice (renamed in cf9091a), and its
+top had moved 190 signal pins from their released positions (placed from a
+table of the 1.1 pins since 01d82fa). The third, of commit b117cd1, passed
+both sign-offs, every own check and both release runs. It is Release 1.3.
 
 First run, cc7c233
 ------------------
@@ -111,12 +112,55 @@ the trial build of 78313cb (SRAM window 0.642 ns, register skew 0.262 ns,
 insertion 3.617 ns at slow). The rest of the top's sign-off and of the own
 checks has not been run on a clean build of cf9091a.
 
+The pins
+--------
+
+The second run's top placed 190 of its 326 signal pins up to 17.3 um from
+their Release 1.1 positions, ``clk`` and ``rst_n`` among them. The
+floorplan's pin placer kept each group on its edge, stretch and order, but
+its result follows the netlist, and the 1.3 netlist is a new synthesis. A chip
+laid out around the 1.1 pins cannot take that. Commit 01d82fa places every
+signal pin from ``flow/elnath_rcu/release_pins.txt``, which
+``scripts/release_pins.py`` writes from the 1.1 top's final DEF after checking
+its SHA-256 against ``eco/release_1_1.sha256``. The floorplan stops if a port
+is missing from the table or a pin comes out elsewhere. ``make
+check-top-pins`` compares the final DEF with the table, and its bad case, the
+table with ``clk`` one track east and ``pt_valid`` on Metal3, fails on those
+two. On the third run::
+
+    pins: 326 signal pins at their released rectangles
+    PASS: all 326 signal pins at their released layer and rectangle
+    FAIL: 2 of 326 released signal pins differ (2 moved)
+    PASS: the top's pin check fails on a table with moved pins, as it must
+
+Third run, b117cd1
+------------------
+
+Both sign-offs passed, the lock check among them at both levels, and so did
+every own check group::
+
+    sign-off rcu_channel: SIGNOFF PASS rcu_channel: 30 passed; not applicable: frozen, rebuilt, levels, record
+    sign-off elnath_rcu: SIGNOFF PASS elnath_rcu: 31 passed; not applicable: frozen, rebuilt, record
+    own checks: 13 passed, 0 failed
+
+With the pins back, the top's clock tree found the SRAM tap late enough
+without delay buffers, and the clock tree check held at all three corners::
+
+    clock: 0 delay buffers ahead of the SRAM branch, earliest SRAM at 2.903 ns for 2.712 ns (slow)
+      pass: insertion 3.502 ns, at most 5.10
+      pass: register skew 0.256 ns, at most 0.70
+      pass: SRAM window 0.649 ns with the SRAMs' 0.32 ns lead taken off, at most 0.70
+
+The top's final DEF has the SHA-256 e4b008d0..., and a development build of
+the same commit gave the same DEF. ``eco/release_1_3.sha256`` holds both
+levels' SHA-256 from this run (``make release-sha``).
+
 The fold
 --------
 
 ``make prove-fold`` read the 1.2 RTL from commit 2468cf0 with its
-``eco/rtl.patch``, and the 1.1 RTL from commit 815d396. It passed in both
-clean runs, with the same lines::
+``eco/rtl.patch``, and the 1.1 RTL from commit 815d396. It passed in all
+three clean runs, with the same lines::
 
     rtl/ is the 1.2 RTL (commit 2468cf0 with eco/rtl.patch) byte for byte
     1. rtl/'s netlist against the 1.2 RTL
@@ -145,23 +189,28 @@ netlist against the 1.1 RTL in the proof of step 1.
 
 Sign-off's own RTL check was tried for the same comparison, with ``signoff run
 signoff/elnath_rcu.toml -D design=`` the 1.1 design file ``--only rtl`` on the
-1.3 synthesized netlist. It passed::
+1.3 synthesized netlist. At first it passed every register::
 
     registers   1147 of 1147 registers' next states proved equal to the RTL
-    outputs     104 of 104 outputs proved equal to the RTL
 
-The same check on the Release 1.2 fixed netlist failed on the 33 registers
-(run record Release 1.2 run), and failed so again when run on the 1.2 build
-beside this comparison.
-The 1.3 netlist saturates both counters in the deposit check below and reads
-metal revision 1, so the pass is wrong. ``signoff/pending`` holds it as a tool
-item, and ``make prove-fold`` stands in.
+and it stood as a tool item in ``signoff/pending``. Run again on the same
+installed version (1.6d) with the same netlist, which the third run's
+synthesis gave byte for byte, it fails on exactly the 33 registers of the
+list, and passes against the 1.2 patched RTL::
+
+    FAIL  rtl          5 of 6 items passed, 22 s
+            fail registers: 33 of 1147 registers' next states differ from the RTL: u_merger.report_drops[0], ... and 28 more
+    PASS  rtl          6 of 6 items passed, 10 s
+
+Its list of points names the 16 flops of each counter and
+``u_regs.host_rdata[4]``, as ``tests/cases/fold/release_1_1.txt`` does. The
+tool item has left ``signoff/pending``, which is now empty.
 
 The partition
 -------------
 
 ``make check-partition-release`` compares the rebuilt partition with the
-SHA-256 recorded at the Release 1.1 release. Both clean runs passed it::
+SHA-256 recorded at the Release 1.1 release. All three clean runs passed it::
 
     rcu_channel/final.def: OK
     PASS: the rebuilt partition's final DEF has the SHA-256 of Release 1.1, 77bf16ab037b9288
@@ -184,102 +233,118 @@ netlist. The first run's netlist gave::
 Its bad cases, ``rtl/`` with the change taken back
 (``tests/cases/saturation/wrap.patch``) and the 1.1 RTL as ``make
 prove-fold`` synthesizes it, both failed on the wrap of both counters. The
-check passed in the second run as well.
+check passed in the second and third runs as well.
 
 Release runs
 ------------
 
-On the build of the first run, cc7c233, ``signoff run --release`` passed at
+On the build of the third run, b117cd1, ``signoff run --release`` passed at
 both levels, each with its own output folder and 8 jobs::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS rcu_channel: 31 passed; not applicable: frozen, rebuilt, levels
     PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS elnath_rcu: 32 passed; not applicable: frozen, rebuilt
 
-With the flat clock check failed in the same run, that build is not released.
-No release run was made on the second run's build.
+On the first run's build, cc7c233, both release runs had passed as well
+(31 and 32 checks), but with its flat clock check failed that build was not
+released. No release run was made on the second run's build.
 
-First run against Release 1.2
------------------------------
+Release 1.3 against Release 1.2
+-------------------------------
 
-Release 1.2 is the fixed top of the clean run of 2468cf0, the other column
-the top of the first 1.3 run, cc7c233, whose clock tree has since changed.
-Sign-off figures are the sign-off command's, the others those of the
-project's own scripts in the same ``make signoff``. The partition is the same
-layout in both. The figures of the released 1.3 top will come from its own
-clean run.
+Release 1.2 is the fixed top of the clean run of 2468cf0. The first run's
+column is the top of cc7c233, whose clock tree and pins have since changed,
+and Release 1.3 is the third run, b117cd1. Sign-off figures are the sign-off
+command's, the others those of the project's own scripts in the same ``make
+signoff``. The partition is the same layout in all three, and its figures
+(setup +0.587 ns, hold +0.117 ns, 19,184 cells) are unchanged. The flat
+setup and hold limits lie inside the partitions, so they equal 1.2's.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2
-     - Release 1.3
+     - first run, cc7c233
+     - Release 1.3, b117cd1
    * - top setup / hold (sign-off)
      - +1.366 / +0.150 ns
      - +0.466 / +0.116 ns
+     - +1.263 / +0.141 ns
    * - flat func setup, func hold, shift hold
      - +0.663, +0.122, +0.122 ns
      - +0.475, +0.116, +0.116 ns
+     - +0.663, +0.122, +0.122 ns
    * - flat clock at slow: insertion, register skew, SRAM window
      - 3.699, 0.258, 0.661 ns
      - 3.737, 0.324, 0.732 ns
+     - 3.502, 0.256, 0.649 ns
    * - top power (sign-off)
      - 91.150 mW
      - 91.212 mW
+     - 91.035 mW
    * - full load, cells / SRAMs / total (power script)
      - 56.770 / 67.581 / 124.351 mW
      - 56.83 / 67.58 / 124.41 mW
+     - 56.67 / 67.58 / 124.25 mW
    * - idle, one channel, totals (power script)
      - 1.645, 32.892 mW
      - 1.63, 32.96 mW
+     - 1.58, 32.76 mW
    * - summed IR at 1.25 x, VDD / VSS (own grid analysis)
      - 0.361% / 0.304%
      - 0.361% / 0.311%
+     - 0.359% / 0.311%
    * - current density at 1.25 x, partition / top
      - 59.8% / 55.6%
      - 59.8% / 48.9%
+     - 59.8% / 52.0%
    * - flops behind clock gates, chip with / without spares
+     - 98.76% / 98.75%
      - 98.76% / 98.75%
      - 98.76% / 98.75%
    * - top wire length (sign-off)
      - 1,209.4 mm
      - 1,189.2 mm
+     - 1,172.1 mm
    * - top cells, placed
      - 9,574
      - 9,721
+     - 9,608
    * - complete spare clusters at the top
      - 28
+     - 36
      - 36
    * - largest distance from a logic cell to a complete cluster, top
      - 377.8 um, reported, not judged
      - 147.8 um (at most 180)
+     - 148.3 um (at most 180)
    * - top line / branch coverage (sign-off)
      - 99.075% / 98.069% (patched RTL)
+     - 99.075% / 98.069%
      - 99.075% / 98.069%
    * - top mutants, all / control (sign-off)
      - 30 of 30, 20 of 20 (patched RTL)
      - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
 
+The top's setup slack is 0.10 ns under 1.2's, and 0.80 ns over the first
+run's. The first run's worst top path was not traced, since that layout was
+replaced. Power, IR and the partition's current density are within 0.2% of
+1.2's. The top's highest current density (52.0% against 55.6%) was not
+traced to a cause either.
 
 Not run or not covered
 ----------------------
 
-* Release 1.3 has no passing clean run yet. The clock tree of 78313cb and
-  cf9091a was checked on a development build only, with sign-off's
-  parasitics, the flat timing and clock tree checks (window 0.642 ns) and
-  sign-off's netlist checks above.
-* The new top's signal pins are not where Release 1.1 and 1.2 have them. The
-  pin placer keeps each group's order and stretch but places the pins anew
-  within it: 190 of the 326 pins in the final DEF of 78313cb stand up to
-  17.3 um from their 1.1 positions. The outline, rows, supply grid, supply
-  taps and partition placements are unchanged. A chip laid out around the
-  1.1 pins needs them back, so the top's pin placement has to take the
-  released positions before Release 1.3 can be released.
-* Sign-off's RTL check cannot show the difference against the 1.1 RTL (above);
-  the project's register-by-register proof does.
+* The pin table and its check cover the 326 signal pins. The supply pins
+  come from the grid script, unchanged since 1.1, and no check compares them
+  with the 1.1 DEF.
+* The first two runs' figures were not followed up once their layouts were
+  replaced, apart from the two causes named above.
 * Sign-off's bench and gate-level runs take the counter test from zero, so
   only the project's saturation check takes the counters to 65,535.
 * The stuck-at faults of the spare cells are not measured.

@@ -6,19 +6,19 @@ elnath_rcu,bench_idle_start_ns,7898.9
 elnath_rcu,bench_one_channel_end_ns,18476.7
 elnath_rcu,bench_one_channel_start_ns,7571.7
 elnath_rcu,bench_updates_per_cycle,3.714
-elnath_rcu,cell_area_um2,150374
+elnath_rcu,cell_area_um2,150042
 elnath_rcu,core_area_um2,7.1801e+06
 elnath_rcu,die_area_um2,7.4279e+06
-elnath_rcu,excepted_endpoints,200
+elnath_rcu,excepted_endpoints,184
 elnath_rcu,exceptions,9
-elnath_rcu,hold_slack_ns,0.150198
+elnath_rcu,hold_slack_ns,0.140907
 elnath_rcu,max_delays_ns,7.27
 elnath_rcu,period_ns,7.27
-elnath_rcu,power_mw,91.1486
-elnath_rcu,setup_slack_ns,1.36552
-elnath_rcu,synth_cells,5288
+elnath_rcu,power_mw,91.0349
+elnath_rcu,setup_slack_ns,1.2626
+elnath_rcu,synth_cells,5327
 elnath_rcu,timed_endpoints,6650
-elnath_rcu,wire_length_um,1.19803e+06
+elnath_rcu,wire_length_um,1.17209e+06
 elnath_rcu_metal_fix,bench_full_load_end_ns,47265.9
 elnath_rcu_metal_fix,bench_full_load_start_ns,36360.9
 elnath_rcu_metal_fix,bench_idle_end_ns,37262.4
