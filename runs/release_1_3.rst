@@ -143,8 +143,9 @@ every own check group::
     sign-off elnath_rcu: SIGNOFF PASS elnath_rcu: 31 passed; not applicable: frozen, rebuilt, record
     own checks: 13 passed, 0 failed
 
-With the pins back, the top's clock tree found the SRAM tap late enough
-without delay buffers, and the clock tree check held at all three corners::
+In this layout the tree's tap for the point buffer SRAMs already lay later
+than the target, so no delay buffer was added, and the clock tree check held
+at all three corners::
 
     clock: 0 delay buffers ahead of the SRAM branch, earliest SRAM at 2.903 ns for 2.712 ns (slow)
       pass: insertion 3.502 ns, at most 5.10
