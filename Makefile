@@ -4,8 +4,23 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# Outline: standard is Release 1.3's, compact the smaller derivative of
+# Release 1.4. Each builds in a folder of its own and has its own sign-off
+# configurations; the levels keep their designs and flow scripts.
+OUTLINE ?= standard
+ifeq ($(OUTLINE),standard)
 BUILD := build
+OUTLINE_SUFFIX :=
+else ifeq ($(OUTLINE),compact)
+BUILD := build/compact
+OUTLINE_SUFFIX := _compact
+else
+$(error OUTLINE is standard or compact)
+endif
 LEVELS := rcu_channel elnath_rcu
+SIGNOFF_CONFIG_rcu_channel := signoff/rcu_channel$(OUTLINE_SUFFIX).toml
+SIGNOFF_CONFIG_elnath_rcu := signoff/elnath_rcu$(OUTLINE_SUFFIX).toml
+SIGNOFF_OUT := $(BUILD)/signoff
 PYTHON := python3
 DESIGNS := designs
 
@@ -88,10 +103,10 @@ lint-$(1): $(BUILD)/kit.vlt
 	  $(BUILD)/kit.vlt $$(LINT_MODELS) $$(call design_files,$(1)) 2>&1 | tee $(BUILD)/$(1)/lint.log
 
 bench-$(1):
-	$(SIGNOFF) run signoff/$(1).toml --only design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_$(1)) --only design,bench --out $(BUILD)/$(1)/bench
 
 early-$(1): $(EARLY_NEEDS_$(1))
-	$(SIGNOFF) run signoff/$(1).toml --early $(EARLY_INPUT_$(1)) -j $(SIGNOFF_CORES) --out $(BUILD)/$(1)/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_$(1)) --early $(EARLY_INPUT_$(1)) -j $(SIGNOFF_CORES) --out $(BUILD)/$(1)/early
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -145,12 +160,16 @@ equiv-placed-rcu_channel: $(BUILD)/rcu_channel/equiv_placed.pass
 comma := ,
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff/signoff.txt
+# The standard outline must rebuild Release 1.3's layouts exactly. The
+# compact outline's pins follow Release 1.3's on its own edges.
+OWN_RELEASE_CHECKS_standard := check-partition-release+check-partition-release-case+check-outline-release+check-outline-release-case+check-top-pins+check-top-pins-case
+OWN_RELEASE_CHECKS_compact := check-top-pins+check-top-pins-case
 OWN_LAYOUT_CHECKS := check-timebase \
 	check-scan-rcu_channel+check-scan-elnath_rcu+check-xprop+check-gating-rcu_channel+check-gating-elnath_rcu \
 	check-final-floorplan-rcu_channel+check-final-floorplan-elnath_rcu+check-floorplan-cases \
 	check-antenna-rcu_channel+check-antenna-elnath_rcu \
 	check-density+check-density-cases density-deck prove-lanes prove-gates+prove-gates-cases \
-	check-partition-release+check-partition-release-case+check-top-pins+check-top-pins-case \
+	$(OWN_RELEASE_CHECKS_$(OUTLINE)) \
 	prove-fold+prove-fold-cases+check-saturation-rtl+check-saturation-netlist+check-saturation-cases
 OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree \
 	check-power+check-power-peak+check-ir+check-current-rcu_channel+check-current-elnath_rcu+check-ir-cases+power-table+check-tap-currents+check-tap-currents-cases \
@@ -171,13 +190,13 @@ signoff-levels: signoff-elnath_rcu
 
 signoff-rcu_channel: final-rcu_channel views
 	@mkdir -p $(BUILD)/signoff
-	set -o pipefail; $(SIGNOFF) run signoff/rcu_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  | tee $(BUILD)/signoff/rcu_channel.txt; status=$$?; \
+	set -o pipefail; $(SIGNOFF) run $(SIGNOFF_CONFIG_rcu_channel) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/rcu_channel | tee $(BUILD)/signoff/rcu_channel.txt; status=$$?; \
 	printf 'sign-off rcu_channel: %s\n' "$$(tail -1 $(BUILD)/signoff/rcu_channel.txt)" >> $(SIGNOFF_LOG); exit $$status
 
 signoff-elnath_rcu: signoff-rcu_channel final-elnath_rcu
-	set -o pipefail; $(SIGNOFF) run signoff/elnath_rcu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  | tee $(BUILD)/signoff/elnath_rcu.txt; status=$$?; \
+	set -o pipefail; $(SIGNOFF) run $(SIGNOFF_CONFIG_elnath_rcu) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/elnath_rcu | tee $(BUILD)/signoff/elnath_rcu.txt; status=$$?; \
 	printf 'sign-off elnath_rcu: %s\n' "$$(tail -1 $(BUILD)/signoff/elnath_rcu.txt)" >> $(SIGNOFF_LOG); exit $$status
 
 own-layout-checks: $(addprefix own-,$(OWN_LAYOUT_CHECKS))

@@ -2,12 +2,12 @@
 # PNR is the place-and-route command from tools/tools.mk.
 
 FLOW_THREADS ?= 4
-FLOW_BUILD ?= build
+FLOW_BUILD ?= $(BUILD)
 FLOW_LEVELS := rcu_channel elnath_rcu
 OPENROAD ?= openroad
 
-FLOW_NETLIST_rcu_channel ?= build/rcu_channel/synth/rcu_channel.v
-FLOW_NETLIST_elnath_rcu ?= build/elnath_rcu/synth/elnath_rcu.v
+FLOW_NETLIST_rcu_channel ?= $(FLOW_BUILD)/rcu_channel/synth/rcu_channel.v
+FLOW_NETLIST_elnath_rcu ?= $(FLOW_BUILD)/elnath_rcu/synth/elnath_rcu.v
 FLOW_SDC_rcu_channel ?= constraints/rcu_channel.sdc
 FLOW_SDC_elnath_rcu ?= constraints/elnath_rcu.sdc
 
@@ -18,6 +18,7 @@ FLOW_MODELS := $(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/rcu_channel/rcu_ch
 
 # $(call flow_env,LEVEL)
 flow_env = FLOW_LEVEL=$(1) \
+	FLOW_OUTLINE=$(OUTLINE) \
 	FLOW_RESULTS=$(FLOW_BUILD)/$(1) \
 	FLOW_NETLIST=$(FLOW_NETLIST_$(1)) \
 	FLOW_SDC=$(FLOW_SDC_$(1)) \
@@ -121,6 +122,11 @@ $(FLOW_BUILD)/%/7_eco.png: $(FLOW_BUILD)/%/7_eco.odb flow/lib/picture.tcl
 	$(call flow_env,$*) FLOW_STAGE=7_eco QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) flow/lib/picture.tcl
 
+# global route of the placed level in the open router, for its congestion
+$(FLOW_BUILD)/%/4_place.congestion.log: $(FLOW_BUILD)/%/4_place.odb scripts/congestion.tcl
+	$(call flow_env,$*) FLOW_STAGE=4_place \
+	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) -log $@ scripts/congestion.tcl
+
 # Floorplan and scan check of the placed level; CHECK_DEF=FILE checks another DEF.
 $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level)): check-floorplan-%: \
 		$(FLOW_BUILD)/%/4_place.odb scripts/check_floorplan.tcl
@@ -129,7 +135,7 @@ $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level)): check-floorplan-%: \
 
 .PHONY: $(foreach level,$(FLOW_LEVELS), \
 	floorplan-$(level) pdn-$(level) place-$(level) cts-$(level) route-$(level) gds-$(level) final-$(level) \
-	picture-$(level) route-picture-$(level) eco-$(level) final-picture-$(level) check-floorplan-$(level)) \
+	picture-$(level) congestion-$(level) route-picture-$(level) eco-$(level) final-picture-$(level) check-floorplan-$(level)) \
 	abstract-rcu_channel views
 $(foreach level,$(FLOW_LEVELS),floorplan-$(level)): floorplan-%: $(FLOW_BUILD)/%/2_floorplan.odb
 $(foreach level,$(FLOW_LEVELS),pdn-$(level)): pdn-%: $(FLOW_BUILD)/%/3_pdn.odb
@@ -141,6 +147,7 @@ $(foreach level,$(FLOW_LEVELS),gds-$(level)): gds-%: $(FLOW_BUILD)/%/final.gds
 $(foreach level,$(FLOW_LEVELS),final-$(level)): final-%: $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.def \
 	$(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.gds
 $(foreach level,$(FLOW_LEVELS),picture-$(level)): picture-%: $(FLOW_BUILD)/%/4_place.png
+$(foreach level,$(FLOW_LEVELS),congestion-$(level)): congestion-%: $(FLOW_BUILD)/%/4_place.congestion.log
 $(foreach level,$(FLOW_LEVELS),route-picture-$(level)): route-picture-%: $(FLOW_BUILD)/%/6_route.png
 $(foreach level,$(FLOW_LEVELS),final-picture-$(level)): final-picture-%: $(FLOW_BUILD)/%/7_eco.png
 abstract-rcu_channel views: $(FLOW_BUILD)/rcu_channel/rcu_channel.lef $(FLOW_MODELS) \

@@ -98,6 +98,24 @@ release-sha: $(FLOW_BUILD)/elnath_rcu/final.def $(FLOW_BUILD)/rcu_channel/final.
 	(cd $(FLOW_BUILD) && sha256sum elnath_rcu/final.def rcu_channel/final.def) > $(RELEASE_SHA)
 	cat $(RELEASE_SHA)
 
+# The standard outline is Release 1.3's: its build must give that release's
+# final DEFs at both levels, whatever was changed in the scripts that the
+# outlines share.
+.PHONY: check-outline-release check-outline-release-case
+check-outline-release: $(FLOW_BUILD)/elnath_rcu/final.def $(FLOW_BUILD)/rcu_channel/final.def $(RELEASE_SHA)
+	@test "$(OUTLINE)" = standard || { echo "FAIL: $(RELEASE_SHA) holds the standard outline's layouts"; exit 1; }
+	$(call release_check,$(FLOW_BUILD))
+	@echo "PASS: both final DEFs have the SHA-256 of Release 1.3"
+
+# Bad case: the top's final DEF with one line added must fail it.
+check-outline-release-case: $(FLOW_BUILD)/elnath_rcu/final.def $(FLOW_BUILD)/rcu_channel/final.def $(RELEASE_SHA)
+	rm -rf $(RELEASE_CHECK)/outline_case; mkdir -p $(RELEASE_CHECK)/outline_case/elnath_rcu $(RELEASE_CHECK)/outline_case/rcu_channel
+	cp $(FLOW_BUILD)/rcu_channel/final.def $(RELEASE_CHECK)/outline_case/rcu_channel/final.def
+	sed '1a # altered' $(FLOW_BUILD)/elnath_rcu/final.def > $(RELEASE_CHECK)/outline_case/elnath_rcu/final.def
+	if $(call release_check,$(RELEASE_CHECK)/outline_case); then \
+	  echo "FAIL: an altered top DEF passed the outline's release check"; exit 1; fi
+	@echo "PASS: the outline's release check fails on an altered DEF, as it must"
+
 # Release 1.3 leaves the partition's RTL, constraints and flow as at 1.1, so
 # the rebuilt partition must be the released one: its final DEF must have
 # the SHA-256 recorded at the 1.1 release.
@@ -123,23 +141,28 @@ check-partition-release-case: $(FLOW_BUILD)/rcu_channel/final.def $(PARTITION_RE
 # layer and rectangle that Release 1.1 gave it. The table is generated
 # (release-pins-table) from the 1.1 top's final DEF, which commit 815d396
 # builds and whose SHA-256 the generator checks against $(PARTITION_RELEASE_SHA).
+# The compact top takes the same table, moved onto its own die.
 RELEASE_PINS := flow/elnath_rcu/release_pins.txt
 RELEASE_PINS_DEF ?=
+TOP_PINS_TABLE := $(RELEASE_PINS)
+TOP_PINS_OPTIONS_standard :=
+TOP_PINS_OPTIONS_compact := --table-die 3735.84 1988.28
+TOP_PINS_OPTIONS := $(TOP_PINS_OPTIONS_$(OUTLINE))
 .PHONY: release-pins-table check-top-pins check-top-pins-case
 release-pins-table:
 	@test -n "$(RELEASE_PINS_DEF)" || { echo "FAIL: give RELEASE_PINS_DEF=the Release 1.1 top's final DEF"; exit 1; }
 	$(PYTHON) scripts/release_pins.py table --def $(RELEASE_PINS_DEF) --release-sha $(PARTITION_RELEASE_SHA) \
 	  --out $(RELEASE_PINS)
 
-check-top-pins: $(FLOW_BUILD)/elnath_rcu/final.def $(RELEASE_PINS) scripts/release_pins.py
-	$(PYTHON) scripts/release_pins.py check --def $< --table $(RELEASE_PINS)
+check-top-pins: $(FLOW_BUILD)/elnath_rcu/final.def $(TOP_PINS_TABLE) scripts/release_pins.py
+	$(PYTHON) scripts/release_pins.py check --def $< --table $(TOP_PINS_TABLE) $(TOP_PINS_OPTIONS)
 
 # Bad case: the table with clk one track to the east and pt_valid on
 # another layer (tests/cases/pins/moved.sed) must fail it on those two.
-check-top-pins-case: $(FLOW_BUILD)/elnath_rcu/final.def $(RELEASE_PINS) scripts/release_pins.py tests/cases/pins/moved.sed
+check-top-pins-case: $(FLOW_BUILD)/elnath_rcu/final.def $(TOP_PINS_TABLE) scripts/release_pins.py tests/cases/pins/moved.sed
 	@mkdir -p $(RELEASE_CHECK)
-	sed -f tests/cases/pins/moved.sed $(RELEASE_PINS) > $(RELEASE_CHECK)/pins_moved.txt
-	if $(PYTHON) scripts/release_pins.py check --def $< --table $(RELEASE_CHECK)/pins_moved.txt \
+	sed -f tests/cases/pins/moved.sed $(TOP_PINS_TABLE) > $(RELEASE_CHECK)/pins_moved.txt
+	if $(PYTHON) scripts/release_pins.py check --def $< --table $(RELEASE_CHECK)/pins_moved.txt $(TOP_PINS_OPTIONS) \
 	    > $(RELEASE_CHECK)/pins_moved.log 2>&1; then \
 	  echo "FAIL: the top's pin check passed a table with moved pins"; exit 1; fi
 	cat $(RELEASE_CHECK)/pins_moved.log

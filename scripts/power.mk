@@ -2,7 +2,7 @@
 # grid. Included by the root Makefile; the simulator's command is POWER_SIM
 # from tools/tools.mk.
 
-POWER_BUILD ?= build/power
+POWER_BUILD ?= $(BUILD)/power
 POWER_PYTHON ?= python3
 POWER_OPENROAD ?= openroad
 POWER_STA ?= sta
@@ -12,7 +12,7 @@ POWER_PERIOD_NS := 7.27
 # are. POWER_NETLIST_LEVEL, POWER_DEF_LEVEL and POWER_TAPS can name others,
 # such as a metal-only fix's.
 POWER_FINAL ?= final
-POWER_LAYOUTS ?= build
+POWER_LAYOUTS ?= $(BUILD)
 POWER_LEVELS := rcu_channel elnath_rcu
 POWER_NETLIST_rcu_channel ?= $(POWER_LAYOUTS)/rcu_channel/$(POWER_FINAL).v
 POWER_NETLIST_elnath_rcu ?= $(POWER_LAYOUTS)/elnath_rcu/$(POWER_FINAL).v
@@ -30,7 +30,7 @@ POWER_SRAM_LIBS := $(addprefix $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_,2P_256x3
 POWER_LEFS_rcu_channel := $(POWER_TECH_LEF) $(POWER_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(POWER_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 POWER_LEFS_elnath_rcu := $(POWER_TECH_LEF) $(POWER_PLATFORM)/lef/sg13g2_stdcell.lef \
-	$(POWER_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef build/rcu_channel/rcu_channel.lef
+	$(POWER_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(POWER_LAYOUTS)/rcu_channel/rcu_channel.lef
 
 POWER_WINDOWS := full_load clear sweep idle one_channel
 POWER_CHANNELS := u_chan0 u_chan1 u_chan2 u_chan3

@@ -10,9 +10,14 @@ must put every signal pin where the released part has it.
   check  compares a final DEF's signal pins with that table: the same pins,
          each on the same layer with the same rectangle. Any difference, a
          pin the DEF or the table lacks, or a line that does not parse fails.
+         With --table-die, the table was written for a die of that size and
+         the DEF's die may differ: its pins are then expected where the
+         floorplan moves them, with the die's centre to the nearest track and
+         the north edge's pins with that edge, so that edges and order stay.
 
 Rectangles are absolute, in the DEF's database units.
 """
+import math
 import argparse
 import hashlib
 import re
@@ -21,6 +26,34 @@ import sys
 PIN_START = re.compile(r"^\s*- (\S+) \+ NET (\S+)")
 LAYER = re.compile(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 PLACEMENT = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
+
+
+def read_die(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", line)
+            if match:
+                return int(match.group(1)), int(match.group(2))
+            if line.startswith("COMPONENTS "):
+                break
+    raise SystemExit(f"FAIL: {path}: no DIEAREA of two points from the origin")
+
+
+def moved_table(pins, units, table_die, def_die, track):
+    """The table's pins where the floorplan puts them on the DEF's die."""
+    table_width, table_height = (round(value * units) for value in table_die)
+    track = round(track * units)
+    steps = (def_die[0] - table_width) / 2.0 / track
+    shift_x = int(math.copysign(math.floor(abs(steps) + 0.5), steps)) * track
+    shift_y = def_die[1] - table_height
+    moved = {}
+    for name, (layer, llx, lly, urx, ury) in pins.items():
+        if ury > table_height:
+            raise SystemExit(f"FAIL: pin {name} lies above the table's die")
+        dy = shift_y if ury == table_height else 0
+        moved[name] = (layer, llx + shift_x, lly + dy, urx + shift_x, ury + dy)
+    print(f"table moved {shift_x / units:.2f} um east, north edge {shift_y / units:.2f} um north")
+    return moved
 
 
 def read_pins(path):
@@ -132,6 +165,9 @@ def check(options):
     table_units, expected = read_table(options.table)
     if def_units != table_units:
         raise SystemExit(f"FAIL: the DEF has {def_units} units a micron, the table {table_units}")
+    if options.table_die:
+        expected = moved_table(expected, table_units, options.table_die, read_die(options.def_file),
+                               options.track)
     misses = []
     for name in sorted(set(expected) - set(actual)):
         misses.append(f"{name}: in the table, not in the DEF")
@@ -165,6 +201,9 @@ def main():
     compare = commands.add_parser("check")
     compare.add_argument("--def", dest="def_file", required=True)
     compare.add_argument("--table", required=True)
+    compare.add_argument("--table-die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                         help="die of the table's layout, in um")
+    compare.add_argument("--track", type=float, default=0.48, help="pin track pitch, in um")
     options = parser.parse_args()
     table(options) if options.command == "table" else check(options)
 

@@ -20,12 +20,13 @@ if {[llength $partitions] != 4 || [llength $srams] != 2} {
 }
 
 # Outline from the partition's size. The core's edges meet the partitions'
-# outer edges, so rows lie only in the spine and the channels.
+# outer edges, so rows lie only in the spine and the channels. A width that
+# is a whole number of sites must not gain one from rounding.
 set partition [[lindex $partitions 0] getMaster]
 set partition_width [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
-set sites [expr {int(ceil((2 * $partition_width + $spine_width) / $site_width))}]
-set rows [expr {int(ceil((2 * $partition_height + $channel_width) / $row_height))}]
+set sites [expr {int(ceil((2 * $partition_width + $spine_width) / $site_width - 1e-6))}]
+set rows [expr {int(ceil((2 * $partition_height + $channel_width) / $row_height - 1e-6))}]
 set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
 set core_lx $margin_x
@@ -113,7 +114,7 @@ foreach inst $gates {
 # a netlist change moved pins within those groups, which a released part
 # cannot allow. Every signal port must be in the table, and every pin must
 # come out at its rectangle.
-set pin_table [file join [file dirname [info script]] release_pins.txt]
+set pin_table [file join [file dirname [info script]] $pin_table]
 set released {}
 set handle [open $pin_table]
 while {[gets $handle line] >= 0} {
@@ -126,6 +127,25 @@ while {[gets $handle line] >= 0} {
   dict set released [lindex $line 0] [lrange $line 1 end]
 }
 close $handle
+
+# pins of another die: with the spine's centre, and the north edge
+set die [$block getDieArea]
+lassign $pin_table_die table_width table_height
+set table_width [expr {round($table_width * $dbu)}]
+set table_height [expr {round($table_height * $dbu)}]
+set track [expr {round($site_width * $dbu)}]
+set shift_x [expr {round(([$die dx] - $table_width) / 2.0 / $track) * $track}]
+set shift_y [expr {[$die dy] - $table_height}]
+if {$shift_x || $shift_y} {
+  dict for {name pin} $released {
+    lassign $pin layer llx lly urx ury
+    set dy [expr {$ury == $table_height ? $shift_y : 0}]
+    dict set released $name [list $layer [expr {$llx + $shift_x}] [expr {$lly + $dy}] \
+      [expr {$urx + $shift_x}] [expr {$ury + $dy}]]
+  }
+  puts [format "pins moved %.2f um east, north edge %.2f um north" \
+    [expr {$shift_x / double($dbu)}] [expr {$shift_y / double($dbu)}]]
+}
 set signal_ports {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {

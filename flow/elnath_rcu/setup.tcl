@@ -36,8 +36,30 @@ set row_height 3.78
 set site_width 0.48
 
 # Outline: four partitions round a vertical spine, sized from the partition's
-# abstract. Plain channels separate the partitions north from south.
-set spine_width 850.0
+# abstract. Plain channels separate the partitions north from south. The
+# outline is chosen by OUTLINE in make. The compact spine is 10 um narrower,
+# which still leaves about 28 um beside each point buffer SRAM.
+#
+# Signal pins come from a table of released pins, written for a die of the
+# size given with it. On another die they keep their edges and order: they
+# move with the spine's centre, to the nearest track, and the north edge's
+# pins with that edge.
+set outline $::env(FLOW_OUTLINE)
+switch $outline {
+  standard {
+    set spine_width 850.0
+    set pin_table release_pins.txt
+    set pin_table_die {3735.84 1988.28}
+  }
+  compact {
+    set spine_width 840.0
+    set pin_table release_pins.txt
+    set pin_table_die {3735.84 1988.28}
+  }
+  default {
+    error "unknown outline $outline"
+  }
+}
 set channel_width 30.0
 set die_margin 20.0
 

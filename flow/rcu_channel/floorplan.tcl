@@ -18,35 +18,19 @@ if {[llength $srams] != 4} {
   error "expected 4 instances of $sram_master, found [llength $srams]"
 }
 
-# core size
+# Core and die on whole sites and rows, so the die starts at the origin and
+# the rows line up with the tracks.
 set sram [[lindex $srams 0] getMaster]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
-if {$core_width eq ""} {
-  set cell_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-  set sram_area [expr {4 * $sram_width * $sram_height}]
-  set core_area [expr {($cell_growth * $cell_area + $sram_area) / $target_utilization}]
-  set core_width [expr {sqrt($core_area * $core_aspect)}]
-  set core_height [expr {$core_width / $core_aspect}]
-  puts [format "core sized from %.0f um2 of cells and %.0f um2 of SRAM: %.1f x %.1f um" \
-    $cell_area $sram_area $core_width $core_height]
-}
-
-# Core and die snapped to whole sites and rows, so the die starts at the origin
-# and the rows line up with the tracks.
-set sites [expr {int(round($core_width / $site_width))}]
-set rows [expr {int(round($core_height / $row_height))}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_lx $margin_x
 set core_ly $margin_y
-set core_ux [expr {$margin_x + $sites * $site_width}]
-set core_uy [expr {$margin_y + $rows * $row_height}]
+set core_ux [expr {$margin_x + $core_sites * $site_width}]
+set core_uy [expr {$margin_y + $core_rows * $row_height}]
+puts [format "%s outline: core %d sites by %d rows, %.2f x %.2f um" $outline $core_sites $core_rows \
+  [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
 initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}]] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
@@ -64,13 +48,18 @@ set_routing_layers -signal $signal_layers
 # SRAM column
 # Every SRAM pin is on its south edge in R0. Banks 0 and 2 are mirrored (MX) so
 # their pins face up, and banks 1 and 3 face down into the same pin channel.
+lassign $sram_margins bottom_margin top_margin
 set pair_pitch [expr {ceil(($sram_height + $pin_channel) / $row_height) * $row_height}]
-set top_y [expr {$core_ly + floor(($core_uy - $core_ly - $sram_height) / $row_height) * $row_height}]
+set bottom_y [expr {$core_ly + ceil($bottom_margin / $row_height) * $row_height}]
+set top_y [expr {$core_ly + floor(($core_uy - $core_ly - $sram_height - $top_margin) / $row_height) * $row_height}]
 set bank_y [list \
-  $core_ly \
-  [expr {$core_ly + $pair_pitch}] \
+  $bottom_y \
+  [expr {$bottom_y + $pair_pitch}] \
   [expr {$top_y - $pair_pitch}] \
   $top_y]
+puts [format "SRAM column: margins %.2f, %.2f and %.2f um, pin channels %.2f um" \
+  [expr {$bottom_y - $core_ly}] [expr {$top_y - $pair_pitch - $bottom_y - $pair_pitch - $sram_height}] \
+  [expr {$core_uy - $top_y - $sram_height}] [expr {$pair_pitch - $sram_height}]]
 set bank_orient {MX R0 MX R0}
 foreach inst $srams y $bank_y orient $bank_orient {
   place_macro -macro_name [$inst getName] -location [list $core_lx $y] -orientation $orient

@@ -15,11 +15,14 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # straps, which are the partition's supply pins. The rails and the Metal5
 # straps run in parallel, so both join the grid at the TopMetal1 straps. The
 # Metal5 straps lie between rails, since one over a rail of the other net
-# would block that rail's via stacks.
+# would block that rail's via stacks, so each VSS strap lies a whole number
+# of rows above its VDD strap, half the pitch or just under.
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch 30.24 -offset 9.45
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 60.0 -offset 20.0 -extend_to_boundary
+lassign $strap_pitches metal5_pitch topmetal1_pitch
+add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch $metal5_pitch -offset 9.45 \
+  -spacing [format %.2f [expr {floor($metal5_pitch / 2 / $row_height) * $row_height - 1.6}]]
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch $topmetal1_pitch -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

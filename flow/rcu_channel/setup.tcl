@@ -28,21 +28,44 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 
-# Outline. The core is first sized from the synthesized cell area as
-# (1.3 x cells + SRAMs) / 0.53 at 3:2, which allows for scan, the clock tree and
-# repair; once the outline is frozen, core_width and core_height are set here.
-set target_utilization 0.53
-set cell_growth 1.3
-set core_aspect 1.5
-set core_width {}
-set core_height {}
+# Outline, chosen by OUTLINE in make. The standard outline is Release 1.3's,
+# at 53% utilization; the compact one holds the same cells and SRAMs at 62%.
+# The core is given in whole sites and rows. The SRAM column keeps its place
+# and size in both, and the core height beside it is shared between the two
+# pin channels (rounded up to whole rows for each facing pair) and the margins
+# below the lowest and above the highest SRAM, the middle one taking the rest.
+# The compact grid is pitched from its east region, whose current per unit
+# area rises by about 1.27: Metal5 one row tighter and TopMetal1 about 12%,
+# so a TopVia1 crossing carries no more current than at 1.3.
+set outline $::env(FLOW_OUTLINE)
+switch $outline {
+  standard {
+    set core_sites 2938
+    set core_rows 249
+    set target_utilization 0.53
+    set pin_channel 150.0
+    set pin_channel_density 50
+    set sram_margins {0.0 0.0}
+    set strap_pitches {30.24 60.0}
+  }
+  compact {
+    set core_sites 2730
+    set core_rows 231
+    set target_utilization 0.62
+    set pin_channel 138.0
+    set pin_channel_density 50
+    set sram_margins {15.0 15.0}
+    set strap_pitches {26.46 53.0}
+  }
+  default {
+    error "unknown outline $outline"
+  }
+}
 set core_margin 6.0
 
 # SRAM column on the west edge
 set sram_halo_x 10.0
 set sram_halo_y 5.0
-set pin_channel 150.0
-set pin_channel_density 50
 
 # layers
 set signal_layers Metal2-Metal5
