@@ -251,9 +251,9 @@ $(BUILD)/formal/lane_prefix.pass: $(FORMAL_LANES)
 
 # Continuous integration. Three steps run at a time, each on three threads
 # (the lane proof's tasks on up to three solvers): sign-off's bench with its coverage and mutants at each
-# level, the implementation steps, the lane proof, and the counter saturation test.
-# The implementation steps share the build folder, so they run one after
-# the other. A failed step skips only the steps that need it, and the run
+# level, the implementation steps of both outlines, the lane proof, and the
+# counter saturation test. The implementation steps share the build folder,
+# so they run one after the other. A failed step skips only the steps that need it, and the run
 # then fails. Each step logs to build/ci/STEP.log and prints its time.
 CI := $(BUILD)/ci
 CI_CORES := 3
@@ -262,6 +262,9 @@ CI_IMPLEMENTATION := lint check-timebase synth-rcu_channel place-rcu_channel che
 	equiv-placed-rcu_channel early-rcu_channel equiv-rcu_channel synth-elnath_rcu equiv-elnath_rcu \
 	abstract-rcu_channel early-elnath_rcu
 CI_SIMULATION := $(foreach level,$(LEVELS),bench-$(level) mutants-$(level)) prove-lanes saturation
+# the compact outline's early checks, after the standard ones
+CI_COMPACT := place-rcu_channel check-floorplan-rcu_channel early-rcu_channel abstract-rcu_channel early-elnath_rcu
+CI_CHAIN := $(CI_IMPLEMENTATION) $(addprefix compact-,$(CI_COMPACT))
 
 # $(call ci_step,NAME,COMMAND)
 ci_step = +@mkdir -p $(CI); start=$$(date +%s); \
@@ -277,22 +280,25 @@ ci_step = +@mkdir -p $(CI); start=$$(date +%s); \
 # $(call ci_chain,STEPS): each step after the one before it
 ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): ci-$(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
 
-.PHONY: ci $(addprefix ci-,$(CI_IMPLEMENTATION) $(CI_SIMULATION))
+.PHONY: ci $(addprefix ci-,$(CI_CHAIN) $(CI_SIMULATION))
 
 # The top's mutants take longest, so they come first.
 ci:
 	@rm -rf $(CI); mkdir -p $(CI); touch $(CI)/steps.txt; start=$$(date +%s); \
 	$(MAKE) --no-print-directory --keep-going -j 3 \
-	  ci-mutants-elnath_rcu ci-$(lastword $(CI_IMPLEMENTATION)) ci-mutants-rcu_channel ci-prove-lanes ci-saturation; status=$$?; \
+	  ci-mutants-elnath_rcu ci-$(lastword $(CI_CHAIN)) ci-mutants-rcu_channel ci-prove-lanes ci-saturation; status=$$?; \
 	passed=$$(grep -c ' passed ' $(CI)/steps.txt); failed=$$(grep -c ' FAILED ' $(CI)/steps.txt); \
 	echo "ci: wall time $$(( $$(date +%s) - start )) s"; \
-	echo "ci: $$passed passed, $$failed failed, $$(( $(words $(CI_IMPLEMENTATION) $(CI_SIMULATION)) - passed - failed )) skipped"; \
+	echo "ci: $$passed passed, $$failed failed, $$(( $(words $(CI_CHAIN) $(CI_SIMULATION)) - passed - failed )) skipped"; \
 	exit $$status
 
 $(addprefix ci-,$(CI_IMPLEMENTATION)): ci-%:
 	$(call ci_step,$*,$(MAKE) --no-print-directory SYNTH_THREADS=$(CI_CORES) EQUIV_THREADS=$(CI_CORES) \
 	  FLOW_THREADS=$(CI_CORES) SIGNOFF_CORES=$(CI_CORES) $*)
-$(call ci_chain,$(CI_IMPLEMENTATION))
+$(addprefix ci-compact-,$(CI_COMPACT)): ci-compact-%:
+	$(call ci_step,compact-$*,$(MAKE) --no-print-directory OUTLINE=compact SYNTH_THREADS=$(CI_CORES) \
+	  EQUIV_THREADS=$(CI_CORES) FLOW_THREADS=$(CI_CORES) SIGNOFF_CORES=$(CI_CORES) $*)
+$(call ci_chain,$(CI_CHAIN))
 
 $(foreach level,$(LEVELS),ci-bench-$(level)): ci-bench-%:
 	$(call ci_step,bench-$*,$(SIGNOFF) run signoff/$*.toml --only $(CI_BENCH_CHECKS) -j $(CI_CORES) --out $(CI)/$*/bench)

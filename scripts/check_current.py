@@ -10,6 +10,11 @@ area of all cuts of the via placed there, with the currents of all segments
 inside that via summed. Where the DEF has no wire or via at a segment (macro
 and cell pins, for one), the layer's minimum width or a single cut is taken,
 which can only overstate the density.
+
+The worst of each layer is also given by region of the level, from its
+macros: in a partition the SRAM column (west of the SRAMs' east edge) and
+the east region, at the top over the partitions and in the spine and
+channels.
 """
 import argparse
 import bisect
@@ -26,7 +31,28 @@ parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--scale", type=float, required=True, help="current scale, 1.25 for 1.25 x full load")
 parser.add_argument("--share", type=float, required=True, help="allowed fraction of the DC limit")
 parser.add_argument("--out", required=True)
+parser.add_argument("--macro-lef", nargs="+", required=True, help="LEF views of the level's macros")
+parser.add_argument("--regions", choices=("column", "spine"), required=True,
+                    help="column: SRAM column and east region; spine: over the partitions, and the rest")
+parser.add_argument("--partition", help="the partition's macro, for the spine's regions")
 args = parser.parse_args()
+
+# macro sizes
+sizes = {}
+for path in args.macro_lef:
+    if not os.path.exists(path):
+        sys.exit(f"{path} is missing")
+    macro = None
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+        elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+            sizes[macro] = (float(words[1]), float(words[3]))
+if not sizes:
+    sys.exit("no macro size in " + " ".join(args.macro_lef))
+if args.regions == "spine" and args.partition not in sizes:
+    sys.exit(f"no LEF view of the partition {args.partition}")
 
 # technology: layer order, minimum widths, DC limits, fixed vias
 routing = []
@@ -111,6 +137,32 @@ for name, item in lef_vias.items():
 smallest_cut = {}
 for cut_layer, _, area, _, _ in def_vias.values():
     smallest_cut[cut_layer] = min(smallest_cut.get(cut_layer, area), area)
+
+# placed macros and the level's regions
+macros = []
+section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+for name, master, x, y, orient in re.findall(
+        r"^\s*- (\S+) (\S+)\s+(?:\+ SOURCE \S+ )?\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)",
+        section.group(1) if section else "", re.M):
+    if master in sizes:
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = int(x) / units, int(y) / units
+        macros.append((master, x, y, x + width, y + height))
+if not macros:
+    sys.exit(f"{definition}: no macro of " + " ".join(sorted(sizes)))
+column_edge = max(box[3] for box in macros)
+
+
+def region(x, y):
+    if args.regions == "column":
+        return "column" if x <= column_edge else "east"
+    for master, x0, y0, x1, y1 in macros:
+        if master == args.partition and x0 <= x <= x1 and y0 <= y <= y1:
+            return "partitions"
+    return "spine"
+
 
 special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
 if not special:
@@ -198,7 +250,16 @@ for path in files:
     through = {}
 
     worst = {}
+    regional = {}
     guessed = {}
+
+    def record(name, ratio, milliamps, limit, x, y):
+        if name not in worst or ratio > worst[name][0]:
+            worst[name] = (ratio, milliamps, limit, x, y)
+        key = (region(x, y), name)
+        if key not in regional or ratio > regional[key][0]:
+            regional[key] = (ratio, milliamps, limit, x, y)
+
     rows = 0
     with open(path) as handle:
         for row in csv.reader(handle):
@@ -228,22 +289,16 @@ for path in files:
                     if name not in smallest_cut:
                         sys.exit(f"{path}: no via on {name} gives its cut size")
                     limit = limits[name] * smallest_cut[name]
-                    ratio = milliamps / limit
-                    if name not in worst or ratio > worst[name][0]:
-                        worst[name] = (ratio, milliamps, limit, x0, y0)
+                    record(name, milliamps / limit, milliamps, limit, x0, y0)
                 else:
                     through[placed] = through.get(placed, 0.0) + milliamps
                 continue
-            ratio = milliamps / limit
-            if name not in worst or ratio > worst[name][0]:
-                worst[name] = (ratio, milliamps, limit, x0, y0)
+            record(name, milliamps / limit, milliamps, limit, x0, y0)
     if rows == 0:
         sys.exit(f"{path}: no segments")
     for (name, x, y, count, area, _, _), milliamps in through.items():
         limit = limits[name] * count * area
-        ratio = milliamps / limit
-        if name not in worst or ratio > worst[name][0]:
-            worst[name] = (ratio, milliamps, limit, x, y)
+        record(name, milliamps / limit, milliamps, limit, x, y)
 
     if not worst:
         sys.exit(f"{path}: no segment was measured")
@@ -255,6 +310,11 @@ for path in files:
         failed += verdict == "FAIL"
         lines.append(f"  {name:10} {milliamps:10.4f} {limit:10.4f} {ratio:9.1%} {x:10.2f}, {y:10.2f} "
                      f"{guessed.get(name, 0):10d}  {verdict}")
+    lines.append(f"  {'region':10} {'layer':10} {'worst mA':>10} {'of limit':>9} {'at x, y (um)':>22}")
+    order = routing + list(cuts)
+    for (place, name) in sorted(regional, key=lambda key: (key[0], order.index(key[1]) if key[1] in order else 99)):
+        ratio, milliamps, limit, x, y = regional[place, name]
+        lines.append(f"  {place:10} {name:10} {milliamps:10.4f} {ratio:9.1%} {x:10.2f}, {y:10.2f}")
     lines.append("")
 lines.append("The estimated column counts segments whose width or cuts were not found in the DEF.")
 lines.append("CURRENT FAIL" if failed else "CURRENT PASS")

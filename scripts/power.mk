@@ -136,6 +136,10 @@ IR_TOTAL_PCT := 2.0
 IR_BUDGET_rcu_channel := 0.6
 IR_BUDGET_elnath_rcu := 1.0
 CURRENT_SHARE := 0.70
+# regions by which the current check gives each layer's worst
+CURRENT_REGIONS_rcu_channel = --macro-lef $(filter %bist.lef,$(POWER_LEFS_rcu_channel)) --regions column
+CURRENT_REGIONS_elnath_rcu = --macro-lef $(filter-out $(POWER_TECH_LEF) %stdcell.lef,$(POWER_LEFS_elnath_rcu)) \
+	--regions spine --partition rcu_channel
 IR_DEF = $(POWER_DEF_$(1))
 
 .PRECIOUS: $(POWER_BUILD)/ir/%.instances $(POWER_BUILD)/ir/%.report
@@ -187,7 +191,7 @@ ir_logs = $(foreach net,$(IR_NETS),$(POWER_BUILD)/ir/$(1)/$(2)/$(net).log)
 $(addprefix check-current-,rcu_channel elnath_rcu): check-current-%: $(call ir_logs,full_load,%)
 	$(POWER_PYTHON) scripts/check_current.py --currents $(POWER_BUILD)/ir/full_load/$* --nets $(IR_NETS) \
 	  --def $(call IR_DEF,$*) --tech-lef $(POWER_TECH_LEF) --scale $(IR_SCALE) --share $(CURRENT_SHARE) \
-	  --out $(POWER_BUILD)/current_$*.rpt
+	  $(CURRENT_REGIONS_$*) --out $(POWER_BUILD)/current_$*.rpt
 
 # static IR drop of both levels together, at 1.25 times full-load power
 check-ir: $(foreach level,$(IR_LEVELS),$(call ir_logs,full_load,$(level)))
@@ -201,7 +205,7 @@ power-table: $(foreach window,$(IR_WINDOWS),$(foreach level,$(IR_LEVELS),$(call 
 		scripts/ir_table.py
 	$(foreach level,$(IR_LEVELS),$(POWER_PYTHON) scripts/check_current.py --currents $(POWER_BUILD)/ir/full_load/$(level) \
 	  --nets $(IR_NETS) --def $(call IR_DEF,$(level)) --tech-lef $(POWER_TECH_LEF) --scale $(IR_SCALE) \
-	  --share $(CURRENT_SHARE) --out $(POWER_BUILD)/current_$(level).rpt > /dev/null; \
+	  --share $(CURRENT_SHARE) $(CURRENT_REGIONS_$(level)) --out $(POWER_BUILD)/current_$(level).rpt > /dev/null; \
 	  grep -qE '^CURRENT (PASS|FAIL)$$' $(POWER_BUILD)/current_$(level).rpt || exit 1;)
 	$(POWER_PYTHON) scripts/ir_table.py --ir $(POWER_BUILD)/ir --windows $(IR_WINDOWS) --channels $(POWER_CHANNELS) \
 	  --sram-libs $(POWER_SRAM_LIBS) --nets $(IR_NETS) --supply $(IR_VOLTS) --scale $(IR_SCALE) \
@@ -240,7 +244,7 @@ check-ir-cases: $(foreach level,$(IR_LEVELS),$(POWER_BUILD)/ir/full_load/$(level
 	    --out $(IR_CASES)/$${case}_ir.rpt > /dev/null; echo "$$? $$case ir" >> $(IR_CASES)/verdicts; \
 	  $(POWER_PYTHON) scripts/check_current.py --currents $(IR_CASES)/$$case/elnath_rcu --nets $(IR_NETS) \
 	    --def $(call IR_DEF,elnath_rcu) --tech-lef $(POWER_TECH_LEF) --scale $(IR_SCALE) --share $(CURRENT_SHARE) \
-	    --out $(IR_CASES)/$${case}_current.rpt > /dev/null; echo "$$? $$case current" >> $(IR_CASES)/verdicts; \
+	    $(CURRENT_REGIONS_elnath_rcu) --out $(IR_CASES)/$${case}_current.rpt > /dev/null; echo "$$? $$case current" >> $(IR_CASES)/verdicts; \
 	done
 	cat $(IR_CASES)/verdicts
 	if $(POWER_PYTHON) scripts/check_ir.py --supply $(IR_VOLTS) --scale $(IR_SCALE) --total-pct $(IR_TOTAL_PCT) --nets $(IR_NETS) \
