@@ -379,6 +379,17 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 0
      - 9,608
      - 150,042
+   * - :doc:`compact_placement`
+     - 3c526ac
+     - ``rcu_channel_compact``
+     - placed
+     - +1.002
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 16,771
+     - 304,533
 
 Rows marked "whole run", "first run", "second run" or "third run" carry the
 sign-off command's figures, and so do the rows of the metal-only fix trial,
