@@ -15,8 +15,8 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # straps, which are the partition's supply pins. The rails and the Metal5
 # straps run in parallel, so both join the grid at the TopMetal1 straps. The
 # Metal5 straps lie between rails, since one over a rail of the other net
-# would block that rail's via stacks, so each VSS strap lies a whole number
-# of rows above its VDD strap, half the pitch or just under.
+# would block that rail's via stacks, so the two nets' straps lie a whole
+# number of rows apart, half the pitch or just under.
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 lassign $strap_pitches metal5_pitch topmetal1_pitch

@@ -19,6 +19,8 @@ check_constraints 4_place
 # Spare clusters come after stitching and are fixed, so neither the chains
 # nor the later placement see them: a grid east of the SRAM column, and a
 # row in each gap between SRAMs for the bank pipelines and the logic there.
+# A gap without a whole row between the halos gets none, since its clusters
+# would all land together at the column's east edge.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -35,6 +37,9 @@ foreach lower [lrange $srams 0 end-1] upper [lrange $srams 1 end] {
     [expr {[[$lower getBBox] yMax] / double($dbu) + $sram_halo_y}] \
     [expr {[[$lower getBBox] xMax] / double($dbu)}] \
     [expr {[[$upper getBBox] yMin] / double($dbu) - $sram_halo_y}]]
+  set core_ly [expr {[$core yMin] / double($dbu)}]
+  set first_row [expr {$core_ly + ceil(([lindex $gap 1] - $core_ly) / $row_height - 1e-6) * $row_height}]
+  if {$first_row + $row_height > [lindex $gap 3] + 1e-6} continue
   lappend points {*}[spare_grid $gap \
     [expr {int(ceil(([lindex $gap 2] - [lindex $gap 0]) / $spare_pitch))}] 1]
 }
