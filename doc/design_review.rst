@@ -246,3 +246,47 @@ signs off Release 1.2.
      - minor
      - The test deposits 65,533 on each counter's flops, named for the RTL and for the netlist, and real events then take it past 65,535. Sign-off's bench may not reach inside the design, so the deposits run in a check of the project's own, and sign-off's bench runs the same test from zero.
      - the counter saturation check on the patched RTL and the fixed netlist
+
+Release 1.4 plan
+----------------
+
+These faults were found in the plan for the compact outline, before its
+settings were written, by working its areas, rows, heights, widths, pins,
+grid, clocks and port budgets through. The specification (Release 1.4: the
+compact outline) holds each fix. The last column names the check that covers
+a fault, and its result belongs to the run that signs off Release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the compact partitions on whole sites and rows (1,322.88 x 888.30 um), an 850 um spine, 30 um channels and the 20 um margin on 42 sites and 6 rows, the top came to 3,536.16 x 1,852.20 um, about 6,549,700 um², over its limit of 6,540,000 um².
+     - serious
+     - The spine is narrowed to 840 um, which leaves about 28 um beside each point buffer SRAM, and the die comes to 3,526.08 x 1,852.20 um (6,531,005 um²). The limit stands.
+     - sign-off's ``die_area_um2`` goal on ``elnath_rcu_compact``, and the top's floorplan check (spine width and channels)
+   * - C2
+     - The plan's core of about 1,310 x 874 um rounds to 232 rows, a die of about 1,180,100 um² against the partition's limit of 1,176,000 um², so only 231 rows fit. The plan also took its 1.3 baselines from the early 980 um outline (432 um of height beside the SRAM column instead of the released 393.34 um, and a wider east region).
+     - serious on the budget
+     - The compact core is 2,730 sites by 231 rows (1,310.40 x 873.18 um, 62.0%). The pin channels and margins share exactly 325.30 um, and every baseline is taken from the released layout.
+     - sign-off's ``die_area_um2`` goal on ``rcu_channel_compact``, and the partition's floorplan check (utilization and pin channel heights)
+   * - C3
+     - The grid was scaled by the core's shrink (1.16), but the SRAM column keeps its size, so the whole shrink falls on the east region, whose cells go from about 39% to 49% of its area, a current ratio of about 1.27. With the 1.3 strap pitches its TopVia1 crossings would reach about 76% of the DC limit if the 1.3 peak of 59.8% lay there, and pitches set from the core's ratio would still leave them 9% above 1.3.
+     - serious
+     - The Metal5 and TopMetal1 pitches are set from the east region's ratio (26.46 and 53.0 um against 30.24 and 60.0 um), so the area served by one crossing falls by 1.294 and no TopVia1 crossing carries more current than at 1.3. TopVia2 under the top's straps is checked too, and the current check reports each layer's worst density by region.
+     - the current density check by layer and region (``check-current-rcu_channel`` and ``check-current-elnath_rcu`` with ``OUTLINE=compact``), and the IR check at 1.25 times full load
+   * - C4
+     - Measured from an ideal clock at the ``clk`` pin, ``laser_trig`` (3.6 ns outside) and the point link (3.2 ns) would be due before the top's registers, clocked at the partitions' mean latency of up to 3.7 ns, had launched. The plan did not say from where the port budgets count.
+     - no fault
+     - The plan now says that port budgets count from the mean clock arrival at the block's registers, as the specification and the constraints have done since R15, with the integration notes stating what the chip's clock tree must give. No design change.
+     - sign-off's port budget and port skew checks on ``elnath_rcu_compact``
+
+The standard outline staying exactly as released, given that its settings are
+the 1.3 values written as numbers, was found sound, and so were the
+partition's ports on the 888 um east edge, the top's pins on the 840 um spine
+edges, the spare reach on the 1.3 grid and the shorter clock trunks.

@@ -854,13 +854,21 @@ Partition
 
 The partition is a 3:2 rectangle. Utilization is standard-cell area, without
 fill and decap, plus the SRAMs, over the core, measured on the final layout,
-and it must come out at 53%. Each bank SRAM is 702.83 x 136.97 um (from its
-LEF), 96,267 um², so the four take 385,066 um². Scan adds about 10% to the
-synthesized cell area and the tree and repairs another 15 to 20%, so the first
-core is sized from (1.3 x synthesized area + 4 SRAMs) / 0.53. With about
-290,000 um² synthesized (*estimate*, 17 um² a cell for 17,000 cells) that is
-(377,000 + 385,066) / 0.53 = 1,438,000 um², which at 3:2 is about 1,470 x 980
-um. The outline is corrected from the first routed layout before it is frozen.
+and it must come out at 53% in the standard outline described here (62% in
+the compact one, see Release 1.4: the compact outline). Each bank SRAM is
+702.83 x 136.97 um (from its LEF), 96,267 um², so the four take 385,066 um².
+
+Scan adds about 10% to the synthesized cell area and the tree and repairs
+another 15 to 20%, so the first core was sized from (1.3 x synthesized area +
+4 SRAMs) / 0.53 at 3:2. The plan's estimate of 290,000 um² synthesized (17 um²
+a cell for 17,000 cells) gave about 1,470 x 980 um, and the first synthesis
+gave about 1,410 x 940 um (run record First placement of both levels). The
+first routed layout came to 52.9%, so the rule stood, and on the released
+netlists it gave a core of 2,938 sites by 249 rows, 1,410.24 x 941.22 um
+(1,327,346 um²). A ring of 13 sites across and 2 rows up and down (6.24 and
+7.56 um) makes the die 1,422.72 x 956.34 um. The flow now sets the core as
+these numbers and no longer applies the rule on a build, so a change in the
+synthesized netlist cannot move the outline.
 
 Seen as ``u_chan0``, the ports are on the east edge, grouped around its middle
 next to the ``clk`` pin. The four SRAMs stand in a column on the west side, in
@@ -878,11 +886,15 @@ its pins on one long edge, data bits at about 17.7 um pitch with the low half
    * - four SRAMs
      - 4 x 136.97 = 547.88
    * - two pin channels
-     - 2 x 150 = 300
-   * - margins at the south and north edges and between the pairs
-     - 3 x 44 = 132
+     - 2 x 150.31 = 300.62
+   * - margins at the south edge, between the pairs and at the north edge
+     - 0 + 89.83 + 2.89 = 92.72
    * - total
-     - 980
+     - 941.22
+
+Each pin channel is set to 150 um and rounded up so that a facing pair takes
+whole rows, which gives 150.31 um. The margin between the pairs takes what is
+left.
 
 Each pin channel holds the two bank pipelines along the facing pin edges. The
 read registers sit under the ``A_DOUT`` pins, the request registers at the
@@ -895,12 +907,13 @@ partial placement blockages at 50% density, which leaves about 53,000 um²
 there, because the crossbar and the sweep's 128-bit fan-in both converge on
 these edges and need the routing.
 
-Across, the column stands 15 um from the west edge and a 22 um keep-out
-separates it from the cells to its east, so the east region is 1,470 - 15 -
-702.83 - 22 = about 730 um wide. It holds the history, dispatcher, sweep, BIST
-and registers next to the ports, at about 40% density (*estimate*). The
-partition routes Metal1 to Metal5. The SRAMs block Metal1 to Metal4, so Metal5
-crosses them.
+Across, the column stands on the core's west edge (x = 6.32 um), and a halo
+of 10 um across and 5 um up and down keeps cells off the SRAMs. The east
+region runs from the halo at x = 719.15 um to the core's east edge at
+1,416.48 um, so it is 697.33 um wide. It holds the history, dispatcher, sweep,
+BIST and registers next to the ports, about 245,000 um² of cells or 37% of
+its area (*estimate*). The partition routes Metal1 to Metal5. The SRAMs block
+Metal1 to Metal4, so Metal5 crosses them.
 
 Top
 ~~~
@@ -919,17 +932,18 @@ and the register port at its north end.
    * - Direction
      - Sum (um)
    * - width
-     - 20 + 1,470 + 840 + 1,470 + 20 = 3,820
+     - 20.16 + 1,422.72 + 850.08 + 1,422.72 + 20.16 = 3,735.84
    * - height
-     - 20 + 980 + 40 + 980 + 20 = 2,040
+     - 22.68 + 956.34 + 30.24 + 956.34 + 22.68 = 1,988.28
 
-The spine is 840 um wide, the SRAMs' 784.48 um plus about 28 um on each side
-for keep-outs and the wiring to the partition pins. The plain channel between
-the north and south partitions is 40 um, the most that the statement of work
-allows, and a 20 um margin runs round the die. The die is then 3,820 x 2,040
-um. At the south end the two point buffer SRAMs and a 150 um merger channel
-reach about 410 um up the spine, below the south partitions' ports, which are
-around y = 510 um. The spine holds 12,000 cells and two SRAMs at about 27%
+The spine is set to 850 um, the SRAMs' 784.48 um plus about 33 um on each
+side for keep-outs and the wiring to the partition pins, and comes to
+850.08 um on whole sites. The plain channel between the north and south
+partitions is 30.24 um (8 rows), under the 40 um that the statement of work
+allows. A margin of 20.16 um (42 sites) across and 22.68 um (6 rows) up and
+down runs round the die, which is then 3,735.84 x 1,988.28 um. At the south
+end the two point buffer SRAMs and a 153 um merger channel reach 455 um up
+the spine. The spine holds 12,000 cells and two SRAMs at about 27%
 (*estimate*), since its width is set by the SRAMs rather than by its logic.
 
 ``ts0``, ``ts1``, ``tb_zero``, ``laser_trig`` and the register port with
@@ -1419,6 +1433,287 @@ table, the checks of a fixed top (``check-fix-*``), and the SHA-256 of the
 release run into ``eco/release_1_3.sha256`` and against which ``make
 metal-fix-release`` checks a rebuild before a fix may start. The stage
 script comes with the fix. No limit changes.
+
+Release 1.4: the compact outline
+--------------------------------
+
+The partition was planned at 53% utilization, which leaves room that a chip
+with a tighter floorplan may not have. Release 1.4 adds a derivative of the
+same design in a smaller outline, the compact outline, with the partition at
+62%. Its function, RTL, testbench, constraints, clocks, modes and port
+budgets are those of Release 1.3, and so are the hold repair, the SRAM clock
+lead, the scan chains and every target of this specification other than the
+partition's utilization. The Release 1.3 layout stays as the standard
+outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard (Release 1.3)
+     - Compact
+   * - partition core
+     - 2,938 sites by 249 rows, 1,410.24 x 941.22 um, 1,327,346 um²
+     - 2,730 sites by 231 rows, 1,310.40 x 873.18 um, 1,144,215 um²
+   * - partition die
+     - 1,422.72 x 956.34 um, 1,360,604 um²
+     - 1,322.88 x 888.30 um, 1,175,114 um²
+   * - utilization target
+     - 53%
+     - 62%
+   * - beside the SRAM column, south to north (um)
+     - margin 0, pin channel 150.31, margin 89.83, pin channel 150.31, margin 2.89
+     - margin 15.12, pin channel 138.97, margin 14.23, pin channel 138.97, margin 18.01
+   * - pin channel blockage density
+     - 50%
+     - 50%
+   * - Metal5 strap pitch
+     - 30.24 um (8 rows)
+     - 26.46 um (7 rows)
+   * - TopMetal1 strap pitch
+     - 60.0 um
+     - 53.0 um
+   * - top spine
+     - 850.08 um
+     - 840.00 um
+   * - top channels and die margins
+     - 30.24 um (8 rows), 20.16 um (42 sites) across, 22.68 um (6 rows) up and down
+     - as standard
+   * - top die
+     - 3,735.84 x 1,988.28 um, 7,427,896 um²
+     - 3,526.08 x 1,852.20 um, 6,531,005 um²
+   * - spare clusters, partition and top
+     - 21 and 36
+     - 18 and 32
+   * - sign-off levels
+     - ``rcu_channel``, ``elnath_rcu``
+     - ``rcu_channel_compact``, ``elnath_rcu_compact``
+   * - goal on ``die_area_um2``, partition and top
+     - 1,360,605 um², none
+     - 1,176,000 um², 6,540,000 um²
+
+The compact figures are those of the floorplans and first placement built at
+commit 0911d44.
+
+Choosing the outline
+~~~~~~~~~~~~~~~~~~~~
+
+``make OUTLINE=compact`` builds the compact outline in ``build/compact/``,
+and the default, ``OUTLINE=standard``, builds Release 1.3 in ``build/``.
+Everything that differs between the two is set in one ``switch $outline``
+block in each level's setup script. The partition's block holds the core in
+sites and rows, the utilization target, the pin channel height, the SRAM
+margins and the strap pitches. The top's holds the spine width and the pin
+table with the die it was written for. The floorplan, grid, pin and spare
+scripts are shared by both outlines and find their objects by query.
+
+The compact levels are signed off as ``rcu_channel_compact`` and
+``elnath_rcu_compact`` (``signoff/rcu_channel_compact.toml`` and
+``signoff/elnath_rcu_compact.toml``). Each includes its own locked limits,
+which differ from the standard level's only in the goal on ``die_area_um2``,
+at most 1,176,000 um² for the partition and 6,540,000 um² for the top. The
+top's configuration takes the compact partition's abstract, timing views and
+GDS as its hardened block, reads the compact partition's sign-off report, and
+has the compact top's supply taps as its IR sources. ``make signoff
+OUTLINE=compact`` signs off both compact levels and runs the project's own
+checks on them, while ``make signoff`` stays the standard outline's run. CI
+places the compact partition, runs its floorplan check and runs ``signoff run
+--early`` on both compact levels after the standard ones.
+
+Partition
+~~~~~~~~~
+
+We size the compact partition from the Release 1.3 layout, whose cells and
+SRAMs take about 709,700 um², 53.47% of its 1,327,346 um² core (Spare cells).
+At 62% the same needs about 1,144,700 um². As a 3:2 rectangle on whole rows
+and sites that is 231 rows (873.18 um) by 2,730 sites (1,310.40 um),
+1,144,215 um² or 62.0%. With the ring kept at 13 sites across and 2 rows up
+and down, the die is 1,322.88 x 888.30 um, 1,175,114 um². One more row does
+not fit. At 232 rows the die would be 892.08 um high and 1,180,115 um² even
+at the same width, over the locked 1,176,000 um², and the height is therefore
+fixed at 231 rows.
+
+The SRAM column is as at 1.3: four SRAMs of 702.83 x 136.97 um at x =
+6.32 um, with a halo of 10 um across and 5 um up and down, taking 547.88 um
+of the height. That leaves 325.30 um of core height beside the column for the
+two pin channels and three margins, against 393.34 um at 1.3. Each pin
+channel still holds two bank pipelines, about 40,000 um² of cells along 702 um
+of SRAM edge (*estimate*), so at the 50% blockage a channel needs about
+115 um. We set each to 138 um, which leaves room for the crossbar and sweep
+wiring that converge there, and the south and north margins to at least 15 um.
+The flow rounds each facing pair's pitch up to whole rows and the margin
+between the pairs takes the rest. The channels come to 138.97 um, and the
+margins to 15.12 um at the south edge, 14.23 um between the pairs and
+18.01 um at the north edge. At 1.3 the column stood on the core's south edge
+with 150.31 um channels, 89.83 um between the pairs and 2.89 um at the top.
+
+The split and the channel density were not carried over from 1.3 but judged
+on the first placement of the compact partition at commit 0911d44. ``make
+OUTLINE=compact congestion-rcu_channel`` runs the open router's global route
+on the placed DEF and writes its congestion report by layer. The router's
+congestion map could not be written as an image, so the placement picture
+was read beside the report. The partition placed at 60.3%
+utilization with cells on 26% of each pin channel, and the global route had
+no overflow on any layer.
+
+.. list-table:: Global route of the first compact placement
+   :header-rows: 1
+
+   * - Layer
+     - Usage
+     - Overflow
+   * - Metal2
+     - 54.4%
+     - 0
+   * - Metal3
+     - 47.7%
+     - 0
+   * - Metal4
+     - 21.7%
+     - 0
+   * - Metal5
+     - 12.8%
+     - 0
+   * - all
+     - 28.4%, 1,499,126 um of wire
+     - 0
+
+The picture shows the channel cells spread thinly along the SRAM pin edges.
+The split and the 50% density were therefore kept. The partition's ports stay
+grouped around the middle of the east edge, at the same fractions of its
+height, which is 68.04 um shorter.
+
+Power grid
+~~~~~~~~~~
+
+The partition draws the same current as at 1.3. The SRAM column keeps its
+size, so the whole shrink falls on the east region, between the column's halo
+at x = 719.15 um and the core's east edge. That region narrows from 697.33 to
+597.49 um and loses 68.04 um of height, so its area falls from about 656,300
+to 521,700 um². Its cells (about 245,000 um², *estimate*) go from 37% to 47%
+of it, and their current per unit area rises by about 1.26. The core as a
+whole shrinks by only 1.16, which is the wrong ratio to scale the grid by.
+
+With the 1.3 pitches every Metal5 and TopMetal1 crossing over the east region
+would serve the same area and carry about 26% more current, and the Metal1
+rails' drop there would rise in proportion. The compact grid therefore
+tightens both pitches over the whole partition. Metal5 goes from 30.24 um
+(8 rows) to 26.46 um (7 rows) and TopMetal1 from 60.0 to 53.0 um. The area
+served by one crossing then falls from 1,814.4 to 1,402.4 um², a factor of
+1.294, more than the region's 1.26. No TopVia1 crossing should then carry more
+current than at 1.3, and the partition keeps its 0.6% share of the drop. Note
+that the 1.3 partition's highest density, 59.8% of the DC limit in TopVia1,
+lies over the SRAM column (x = 174 um), whose current does not change, and
+there the tighter grid is margin.
+
+The Metal5 straps must lie between rails, because a strap over a rail of the
+other net would block that rail's via stacks. The grid script therefore spaces
+the two nets' straps by floor(pitch / 2 / row height) rows less the strap
+width. At 26.46 um each VDD strap lies three rows above a VSS strap and four
+rows below the next one. At 30.24 um the rule gives four rows each way, a
+spacing of 13.52 um, which the grid had by default before. The standard grid
+does not change.
+
+The top's grid stays as it is, with its TopMetal2 straps, five taps per rail
+on each of the north and south edges and its 1.0% share of the drop. Over a
+compact partition the top's TopMetal2 straps cross its TopMetal1 straps about
+4% less often than at 1.3 (for VDD, 22 by 24 crossings against 24 by 23),
+and TopVia2 is checked as well. The current check gives each layer's worst
+density by region, the SRAM column and the east region in the partition, and
+over the partitions and in the spine and channels at the top.
+
+Top
+~~~
+
+The four partitions are placed as at 1.3, ``u_chan0`` and ``u_chan2`` in R0
+on the west and ``u_chan1`` and ``u_chan3`` in MY on the east. The spine is
+narrowed from 850 to 840 um, which still leaves about 28 um beside each
+784.48 um point buffer SRAM for its keep-out and the wiring to the partition
+pins. The channels and die margins are as at 1.3. Across, the partitions and
+the spine take 2 x 1,322.88 + 840 = 3,485.76 um (7,262 sites), and with the
+margins the die is 3,526.08 um wide. Up, the partitions and the channel take
+2 x 888.30 + 30.24 = 1,806.84 um (478 rows), and the die is 1,852.20 um high.
+That is 6,531,005 um², 12.1% less than the 7,427,896 um² of 1.3, and the
+locked limit of 6,540,000 um² leaves 4.86 um of width. With an 850 um spine
+the die would be 3,536.16 um wide and 6,549,676 um², over the limit.
+
+Note that 3,485.76 um is an exact whole number of sites. The floorplan rounds
+the width up to whole sites with a small tolerance, so that rounding error
+cannot add a site (0.48 um) to an exact width.
+
+The top's 326 signal pins keep the edges, groups and order of Release 1.1 and
+1.3. The floorplan reads them from the table of the released pins, which was
+written for the 3,735.84 x 1,988.28 um die, and moves them onto the compact
+die. Every pin moves with the spine's centre, 105.12 um to the west, because
+half of the 209.76 um width difference is 104.88 um, or 218.5 tracks of
+0.48 um, rounded to 219. The north edge's pins also move 136.08 um down with
+that edge. ``make OUTLINE=compact check-top-pins`` compares the final DEF with
+the table moved in the same way (``--table-die 3735.84 1988.28``), and its
+bad case uses the same move. Once Release 1.4 is released, its pins will be
+written to a table of its own, as the 1.1 pins were, so that a later build
+keeps them.
+
+The supply enters on TopMetal2 at five taps per rail on each of the north and
+south edges, on the outermost strap of each rail, at x = 352.60, 1,057.82,
+1,763.04, 2,468.25 and 3,173.47 um. The grid script writes them to
+``supply_taps.txt``, and the compact top's sign-off configuration holds the
+same points.
+
+.. list-table:: Supply taps of the compact top
+   :header-rows: 1
+
+   * - Rail
+     - South edge, y (um)
+     - North edge, y (um)
+   * - ``VDD``
+     - 56.10
+     - 1,816.10
+   * - ``VSS``
+     - 36.10
+     - 1,796.10
+
+Spare cells and timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The same scripts lay the spare clusters out again at both levels, and the rule
+is the same. Every logic cell must have a complete cluster within 180 um,
+which the floorplan check holds. The compact partition has 18 clusters
+against 21, 12 on the 3 x 4 grid over the east region and 3 in each pin
+channel. The 14.23 um gap between the pairs holds no whole row between the
+SRAM halos, so it gets none. Its three clusters first stood together just
+east of the column at x = 719.5 um, which added nothing to the reach, and the
+spare script now skips a gap without a row. The largest distance from a logic
+cell to a complete cluster is then 148.1 um at placement. The compact top has
+32 clusters against 36, since its shorter spine takes six rows of four above
+the point buffer instead of seven. The floorplan check
+of the final layout reports the utilization with the spares.
+
+Port budgets count from the mean clock arrival at the block's registers, as at
+1.3 (Port budgets). The clock trees are built by the same scripts, and
+insertion, register skew and the SRAM window are measured through the
+hierarchy by the flat timing script as before. The critical path, the SRAM
+read, does not depend on the outline. The paths into the SRAM pin edges are more
+crowded, which is why the pin channels were judged at placement and global
+route before any detailed routing.
+
+Standard outline
+~~~~~~~~~~~~~~~~
+
+The standard outline is Release 1.3, and its build must still give that
+release's final DEFs at both levels. Its settings are the 1.3 values written
+as numbers, the 2,938 by 249 core among them, so no rule recomputes them from
+a netlist. ``make check-outline-release`` compares the SHA-256 of both
+standard final DEFs with ``eco/release_1_3.sha256``, and ``make
+check-outline-release-case`` shows it failing on a copy of the top's DEF with
+one line added. Both are among the standard ``make signoff``'s own checks,
+which shows that a change to the scripts that the outlines share has not moved
+the standard layouts. Under ``OUTLINE=compact`` the check fails, because the
+recorded values belong to the standard outline.
+
+Release 1.4 will be the commit that records a clean-checkout run of the
+compact outline with SIGNOFF PASS at both compact levels, every own check
+passed and ``signoff run --release`` passing at both, together with a clean
+standard build whose final DEFs match the Release 1.3 release.
 
 RTL freeze
 ----------

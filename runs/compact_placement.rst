@@ -80,6 +80,15 @@ floorplan now takes off a small tolerance before rounding up, and the die is
 3,526.08 x 1,852.20 um with 7,262 sites of core. A rebuild of the standard
 outline after that change still gives the 1.3 DEFs.
 
+The placed layout also showed three spare clusters standing together just
+east of the SRAM column at x = 719.5 um. They were meant for the 14.23 um gap
+between the SRAM pairs, which holds no whole row between the halos, so each
+went to the nearest free span and they added nothing to the reach. The spare
+script now leaves out a gap without a row. The partition then has 18
+clusters, and the largest distance from a logic cell to a complete cluster is
+148.1 um at placement (147.6 um with the three extra ones). The standard
+partition, whose gaps all hold rows, is unchanged.
+
 What failed first
 -----------------
 
