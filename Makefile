@@ -152,8 +152,10 @@ equiv-placed-rcu_channel: $(BUILD)/rcu_channel/equiv_placed.pass
 # top's LVS takes the partition from the partition's passing run. Beside them
 # run the project's own checks that read only the layouts and netlists; the
 # checks that read sign-off's netlists, parasitics and currents follow at
-# the end. Release 1.2's metal-only fix on the 1.1 top is built and signed
-# off by commit 2468cf0, not here (scripts/metal_fix.mk).
+# the end. The sign-off runs start at once, beside the first checks, so that
+# the checks cannot hold every job slot ahead of them. Release 1.2's
+# metal-only fix on the 1.1 top is built and signed off by commit 2468cf0,
+# not here (scripts/metal_fix.mk).
 # A "+" joins checks that share build steps into one group, run in order.
 # SIGNOFF_FLAGS can add --record. A failed check stops nothing else, and the
 # target fails at the end if any did.
@@ -181,7 +183,9 @@ OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree \
 signoff:
 	@mkdir -p $(BUILD)/signoff; rm -f $(SIGNOFF_LOG); status=0; \
 	$(MAKE) --no-print-directory final-rcu_channel views final-elnath_rcu || exit 1; \
-	$(MAKE) --no-print-directory --keep-going -j 3 signoff-levels own-layout-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-levels & levels=$$!; \
+	$(MAKE) --no-print-directory --keep-going -j 2 own-layout-checks || status=1; \
+	wait $$levels || status=1; \
 	$(MAKE) --no-print-directory --keep-going -j 3 own-signoff-checks || status=1; \
 	echo "own checks: $$(grep -c ' passed$$' $(SIGNOFF_LOG)) passed, $$(grep -c ' FAILED$$' $(SIGNOFF_LOG)) failed"; \
 	cat $(SIGNOFF_LOG); exit $$status
