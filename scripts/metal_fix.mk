@@ -19,7 +19,10 @@ METAL_FIX_CASES := tests/cases/metal_fix
 METAL_FIX_SOURCES := $(METAL_FIX)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 METAL_FIX_SCRIPT := flow/elnath_rcu/metal_fix.tcl
-RELEASE_SHA := eco/release_1_3.sha256
+# SHA-256 of the final DEFs at each outline's release
+RELEASE_SHA_standard := eco/release_1_3.sha256
+RELEASE_SHA_compact := eco/release_1_4.sha256
+RELEASE_SHA := $(RELEASE_SHA_$(OUTLINE))
 PARTITION_RELEASE_SHA := eco/release_1_1.sha256
 RELEASE_CHECK := $(BUILD)/release_check
 
@@ -98,14 +101,13 @@ release-sha: $(FLOW_BUILD)/elnath_rcu/final.def $(FLOW_BUILD)/rcu_channel/final.
 	(cd $(FLOW_BUILD) && sha256sum elnath_rcu/final.def rcu_channel/final.def) > $(RELEASE_SHA)
 	cat $(RELEASE_SHA)
 
-# The standard outline is Release 1.3's: its build must give that release's
-# final DEFs at both levels, whatever was changed in the scripts that the
-# outlines share.
+# An outline's build must give its release's final DEFs at both levels,
+# whatever was changed in the scripts that the outlines share: Release 1.3
+# for the standard outline.
 .PHONY: check-outline-release check-outline-release-case
 check-outline-release: $(FLOW_BUILD)/elnath_rcu/final.def $(FLOW_BUILD)/rcu_channel/final.def $(RELEASE_SHA)
-	@test "$(OUTLINE)" = standard || { echo "FAIL: $(RELEASE_SHA) holds the standard outline's layouts"; exit 1; }
 	$(call release_check,$(FLOW_BUILD))
-	@echo "PASS: both final DEFs have the SHA-256 of Release 1.3"
+	@echo "PASS: both final DEFs of the $(OUTLINE) outline have the SHA-256 of $(RELEASE_SHA)"
 
 # Bad case: the top's final DEF with one line added must fail it.
 check-outline-release-case: $(FLOW_BUILD)/elnath_rcu/final.def $(FLOW_BUILD)/rcu_channel/final.def $(RELEASE_SHA)
