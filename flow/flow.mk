@@ -122,10 +122,10 @@ $(FLOW_BUILD)/%/7_eco.png: $(FLOW_BUILD)/%/7_eco.odb flow/lib/picture.tcl
 	$(call flow_env,$*) FLOW_STAGE=7_eco QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) flow/lib/picture.tcl
 
-# global route of the placed level in the open router, for its congestion
+# global route of the placed level, for its congestion
 $(FLOW_BUILD)/%/4_place.congestion.log: $(FLOW_BUILD)/%/4_place.odb scripts/congestion.tcl
 	$(call flow_env,$*) FLOW_STAGE=4_place \
-	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) -log $@ scripts/congestion.tcl
+	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $@ scripts/congestion.tcl
 
 # Floorplan and scan check of the placed level; CHECK_DEF=FILE checks another DEF.
 $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level)): check-floorplan-%: \
