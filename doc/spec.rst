@@ -1492,8 +1492,9 @@ outline.
      - 1,360,605 um², none
      - 1,176,000 um², 6,540,000 um²
 
-The compact figures are those of the floorplans and first placement built at
-commit 0911d44.
+The compact figures are those of the floorplans and placements of the flow
+at commit 6915db6, which differs from the first placement (commit 3c526ac)
+only in the three spare clusters of the gap between the SRAM pairs.
 
 Choosing the outline
 ~~~~~~~~~~~~~~~~~~~~
@@ -1548,35 +1549,37 @@ margins to 15.12 um at the south edge, 14.23 um between the pairs and
 with 150.31 um channels, 89.83 um between the pairs and 2.89 um at the top.
 
 The split and the channel density were not carried over from 1.3 but judged
-on the first placement of the compact partition at commit 0911d44. ``make
-OUTLINE=compact congestion-rcu_channel`` runs the open router's global route
-on the placed DEF and writes its congestion report by layer. The router's
-congestion map could not be written as an image, so the placement picture
-was read beside the report. The partition placed at 60.3%
-utilization with cells on 26% of each pin channel, and the global route had
-no overflow on any layer.
+on the first placement of the compact partition (flow of commit 3c526ac).
+``make OUTLINE=compact congestion-rcu_channel`` runs a global route of the
+placed database with the level's layer adjustments and writes its report by
+layer. No congestion map could be drawn as an image, so the placement picture
+was read beside the report. The partition placed at 60.3% utilization with
+cells on 26% of each pin channel. The global route exceeded the adjusted
+capacity on 11 gcell edges by 12 tracks in all, every one with free tracks,
+and its tightest area (102% of what detailed routing can fill) lies in the
+east region near the south edge, not in a channel.
 
-.. list-table:: Global route of the first compact placement
+.. list-table:: Global route of the first placements
    :header-rows: 1
 
    * - Layer
-     - Usage
-     - Overflow
+     - Usage, standard
+     - Usage, compact
    * - Metal2
-     - 54.4%
-     - 0
+     - 33.8%
+     - 41.7%
    * - Metal3
-     - 47.7%
-     - 0
+     - 37.7%
+     - 43.7%
    * - Metal4
-     - 21.7%
-     - 0
+     - 20.4%
+     - 27.4%
    * - Metal5
-     - 12.8%
-     - 0
+     - 11.1%
+     - 11.5%
    * - all
-     - 28.4%, 1,499,126 um of wire
-     - 0
+     - 21.7%, 1,516,121 um of wire
+     - 25.7%, 1,485,217 um of wire
 
 The picture shows the channel cells spread thinly along the SRAM pin edges.
 The split and the 50% density were therefore kept. The partition's ports stay

@@ -9,10 +9,11 @@ SRAMs. We started from channels of about 139 um and margins of about 15 um,
 with the channels' partial blockage at 50% as at 1.3, and looked at the first
 placement before routing anything.
 
-The flow is that of commit 3c526ac (``make OUTLINE=compact place-rcu_channel``),
-and the congestion comes from the open router's global route of the placed
-DEF (``make OUTLINE=compact congestion-rcu_channel``), with the level's layer
-adjustments. The floorplan log gives the split::
+The flow is that of commit 3c526ac (``make OUTLINE=compact place-rcu_channel``).
+The congestion comes from a global route of the placed database with the
+level's layer adjustments, in the flow's router (``make OUTLINE=compact
+congestion-rcu_channel`` as of commit a606b66). The floorplan log gives the
+split::
 
    compact outline: core 2730 sites by 231 rows, 1310.40 x 873.18 um
    SRAM column: margins 15.12, 14.23 and 18.01 um, pin channels 138.97 um
@@ -39,14 +40,17 @@ Results
      - 23%
      - 26%
    * - Global route usage, Metal2 / Metal3 / Metal4 / Metal5
-     - 43.5 / 41.1 / 15.7 / 11.8%
-     - 54.4 / 47.7 / 21.7 / 12.8%
-   * - Global route overflow
-     - 0
-     - 0
+     - 33.8 / 37.7 / 20.4 / 11.1%
+     - 41.7 / 43.7 / 27.4 / 11.5%
+   * - Gcell edges over the adjusted capacity (tracks), all with free tracks
+     - 1 (1)
+     - 11 (12)
+   * - Tightest area, of what detailed routing can fill
+     - 100%, at (892.8, 676.8) um
+     - 102%, at (1,080.0, 72.0) um, 0.1% of the die over 100%
    * - Global route wire length (um)
-     - 1,531,195
-     - 1,499,126
+     - 1,516,121
+     - 1,485,217
    * - Setup WNS placed, ideal clocks (ns)
      - +0.891
      - +1.002
@@ -64,12 +68,16 @@ Results
      - 21, 147.6 um
 
 The channels hold the bank pipelines at 26% cell density, well under their
-50% cap, and the global route has no overflow on any layer. The extra usage
-sits in the east region, where Metal2 rises to 54%, and the route stage's
-own global route after the clock tree found fewer edges over its reduced
-capacity than the standard layout does. So neither the channel split nor
-the blockage density needed a change, and detailed routing was started from
-this floorplan. Its first routed and repaired layout met timing with
+50% cap. The global route exceeds the reduced capacity that the layer
+adjustments leave on 11 gcell edges, by one track each but one, all with free
+tracks, so no edge is short of real tracks. The tightest spot lies in the east
+region near the south edge, away from the channels, and the extra usage sits
+in the east region too (Metal2 from 34% to 42%). The route stage's own
+global route after the clock tree found 14 such edges against 42 in the
+standard layout. So neither the channel split nor the blockage density needed
+a change, and detailed routing was started from this floorplan. A first
+look with the open router's global route on the placed DEF had also shown no
+overflow (28.4% usage). Its first routed and repaired layout met timing with
 +0.700 ns of setup at slow and +0.150 ns of hold at fast (flow timing, both
 modes), against +0.632 and +0.146 ns for the standard partition.
 
@@ -109,9 +117,9 @@ which is what the standard grid had by default.
 Not done here
 -------------
 
-The router's congestion heat map could not be drawn. It is filled only in
-the router's display, and an image written under a virtual display failed
-(``GUI-0078 Failed to write image``), so the placed picture above shows the
-cells alone and the congestion is judged by the report by layer. Sign-off,
+No congestion heat map was drawn. The open router fills its map only in its
+display, and an image written under a virtual display failed (``GUI-0078
+Failed to write image``), so the placed picture above shows the cells alone
+and the congestion is judged by the report by layer and its tightest area. Sign-off,
 flat timing and the current and IR checks of the compact layouts are in
 the closure and release records.
