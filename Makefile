@@ -275,9 +275,9 @@ ci_step = +@mkdir -p $(CI); start=$$(date +%s); \
 	{ $(2); } > $(CI)/$(1).log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	if [ $$status -eq 0 ]; then \
-	  printf 'ci: %-28s passed in %4d s\n' $(1) $$seconds | tee -a $(CI)/steps.txt; \
+	  printf 'ci: %-36s passed in %4d s\n' $(1) $$seconds | tee -a $(CI)/steps.txt; \
 	else \
-	  printf 'ci: %-28s FAILED in %4d s, log %s\n' $(1) $$seconds $(CI)/$(1).log | tee -a $(CI)/steps.txt; \
+	  printf 'ci: %-36s FAILED in %4d s, log %s\n' $(1) $$seconds $(CI)/$(1).log | tee -a $(CI)/steps.txt; \
 	  tail -n 40 $(CI)/$(1).log; exit $$status; \
 	fi
 

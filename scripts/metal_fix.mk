@@ -143,18 +143,27 @@ check-partition-release-case: $(FLOW_BUILD)/rcu_channel/final.def $(PARTITION_RE
 # layer and rectangle that Release 1.1 gave it. The table is generated
 # (release-pins-table) from the 1.1 top's final DEF, which commit 815d396
 # builds and whose SHA-256 the generator checks against $(PARTITION_RELEASE_SHA).
-# The compact top takes the same table, moved onto its own die.
+# The compact top takes the same table, moved onto its own die, until its
+# own release writes a table of its own (make OUTLINE=compact
+# release-pins-table on the release run's build, whose final DEF must have
+# the SHA-256 of eco/release_1_4.sha256).
 RELEASE_PINS := flow/elnath_rcu/release_pins.txt
 RELEASE_PINS_DEF ?=
+PINS_TABLE_standard := $(RELEASE_PINS)
+PINS_TABLE_SHA_standard := $(PARTITION_RELEASE_SHA)
+PINS_TABLE_RELEASE_standard := Release 1.1
+PINS_TABLE_compact := flow/elnath_rcu/compact_pins.txt
+PINS_TABLE_SHA_compact := $(RELEASE_SHA_compact)
+PINS_TABLE_RELEASE_compact := Release 1.4
 TOP_PINS_TABLE := $(RELEASE_PINS)
 TOP_PINS_OPTIONS_standard :=
 TOP_PINS_OPTIONS_compact := --table-die 3735.84 1988.28
 TOP_PINS_OPTIONS := $(TOP_PINS_OPTIONS_$(OUTLINE))
 .PHONY: release-pins-table check-top-pins check-top-pins-case
 release-pins-table:
-	@test -n "$(RELEASE_PINS_DEF)" || { echo "FAIL: give RELEASE_PINS_DEF=the Release 1.1 top's final DEF"; exit 1; }
-	$(PYTHON) scripts/release_pins.py table --def $(RELEASE_PINS_DEF) --release-sha $(PARTITION_RELEASE_SHA) \
-	  --out $(RELEASE_PINS)
+	@test -n "$(RELEASE_PINS_DEF)" || { echo "FAIL: give RELEASE_PINS_DEF=the released top's final DEF"; exit 1; }
+	$(PYTHON) scripts/release_pins.py table --def $(RELEASE_PINS_DEF) --release-sha $(PINS_TABLE_SHA_$(OUTLINE)) \
+	  --release "$(PINS_TABLE_RELEASE_$(OUTLINE))" --out $(PINS_TABLE_$(OUTLINE))
 
 check-top-pins: $(FLOW_BUILD)/elnath_rcu/final.def $(TOP_PINS_TABLE) scripts/release_pins.py
 	$(PYTHON) scripts/release_pins.py check --def $< --table $(TOP_PINS_TABLE) $(TOP_PINS_OPTIONS)
