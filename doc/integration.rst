@@ -3,8 +3,12 @@ Elnath-RCU integration notes
 
 Elnath-RCU sits between the SPAD TDC array and the point-cloud packet
 interface. It takes four timestamp links, fires the laser through
-``laser_trig``, and sends point records once a frame. The chip sees one hard
-macro of 3,735.84 x 1,988.28 um, the die area of the top's final DEF.
+``laser_trig``, and sends point records once a frame. The block comes in two
+outlines, the standard outline of Release 1.3, whose figures these notes give
+unless a section says otherwise, and the compact outline of Release 1.4, which
+has a section of its own (Compact outline (Release 1.4)). In the standard
+outline the chip sees one hard macro of 3,735.84 x 1,988.28 um, the die area
+of the top's final DEF.
 ``make handoff`` writes its views (GDS, netlist, SPEF at three corners, the
 SDC, and the abstract and timing models). Ports, formats and registers are
 given in the interface specification (Elnath-RCU interface). These notes cover
@@ -954,3 +958,483 @@ those of the table above, and its overall figures are within 0.01 points of
 the script's. ``make check-density-cases`` measures a small layout
 of known densities and shows the report failing on an empty, a missing and an
 incomplete layout.
+
+Compact outline (Release 1.4)
+-----------------------------
+
+Release 1.4 is the same block on a smaller die, for a chip whose floorplan
+has no room for the standard one. Its function, ports, registers, clocks,
+modes, resets, port budgets and scan chains are those of Release 1.3, and so
+are the edge, group and order of every signal pin, so the sections above hold
+for it except for their layout figures, which this section gives. Each
+channel partition is placed at 62% utilization instead of 53%, the spine is
+840 um wide instead of 850 um, and the die is 12% smaller.
+
+Each outline has its own views. ``make handoff`` writes the standard views
+into ``build/handoff/LEVEL/views``, and ``make OUTLINE=compact handoff``
+writes the compact ones into ``build/compact/handoff/LEVEL/views``. The file
+names inside are the same in both (``elnath_rcu.gds``, ``elnath_rcu.lef``,
+``elnath_rcu_func_slow.sdc`` and so on), so a chip must take one outline's
+set whole. A mixed set can load without an error. For example, a standard
+constraint file used with a compact abstract loads, but its port delays carry
+the standard block's clock latency. The ``views.txt`` beside each set
+gives the SHA-256 of its files. In the compact set the top's GDS is
+7065bd23..., the one signed off in the run below.
+
+The figures of this section come from the clean run of b4c004b (``make
+signoff OUTLINE=compact SIGNOFF_FLAGS=--record`` from a clean checkout), in
+which both compact levels gave SIGNOFF PASS (``rcu_channel_compact`` with 30
+checks, ``elnath_rcu_compact`` with 31) and all 13 groups of our own checks
+passed. The compact top's sign-off report lists as its inputs the top's final
+DEF (SHA-256 c141fac6...) and GDS (7065bd23...) and the compact partition's
+GDS (6164d155...) and abstract (f3107f32...). The compact partition's final
+DEF has the SHA-256 0d3aacd8....
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The compact die is 3,526.08 x 1,852.20 um (6,531,005 um²), the die area of
+the compact top's final DEF, against 3,735.84 x 1,988.28 um for the standard
+block. The partitions are 1,322.88 x 888.30 um and are placed as in the
+standard block. The spine runs from x = 1,343.04 to 2,183.04 um, and the
+channel between the north and south partitions is 30.24 um high, as before.
+From the COMPONENTS of the final DEF in the clean run of b4c004b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Origin (um)
+     - Orientation
+   * - ``u_chan0``
+     - north-west
+     - 20.16, 941.22
+     - R0
+   * - ``u_chan1``
+     - north-east
+     - 2,183.04, 941.22
+     - MY
+   * - ``u_chan2``
+     - south-west
+     - 20.16, 22.68
+     - R0
+   * - ``u_chan3``
+     - south-east
+     - 2,183.04, 22.68
+     - MY
+
+Every signal pin keeps its edge, group, order, layer and shape (a 0.2 x
+0.72 um Metal2 rectangle, 0.96 um between neighbours, bit 0 at the west end).
+The pins move with the spine's centre, 105.12 um to the west, and the north
+edge's pins also move 136.08 um down with that edge. A pin of the compact
+block is therefore at its standard x less 105.12 um, on the die edge. The pin
+centres from the compact top's final DEF in the clean run of b4c004b are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - x (um)
+   * - ``ts0_data[31:0]``, ``ts0_ready``, ``ts0_valid``
+     - north
+     - 1,355.52 to 1,387.20
+   * - ``laser_trig``, ``reg_ack``, ``reg_addr[7:0]``, ``reg_clk``, ``reg_rdata[31:0]``, ``reg_req``, ``reg_rst_n``, ``reg_wdata[31:0]``, ``reg_we``, ``tb_zero``
+     - north
+     - 1,680.96 to 1,755.84
+   * - ``ts1_data[31:0]``, ``ts1_ready``, ``ts1_valid``
+     - north
+     - 2,138.88 to 2,170.56
+   * - ``ts2_data[31:0]``, ``ts2_ready``, ``ts2_valid``
+     - south
+     - 1,355.52 to 1,387.20
+   * - ``pt_data[63:0]``, ``pt_ready``, ``pt_valid``
+     - south
+     - 1,683.84 to 1,746.24
+   * - ``clk``, ``rst_n``, ``scan_clk``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``, ``test_mode``
+     - south
+     - 1,787.52 to 1,829.76
+   * - ``ts3_data[31:0]``, ``ts3_ready``, ``ts3_valid``
+     - south
+     - 2,138.88 to 2,170.56
+
+``make OUTLINE=compact check-top-pins`` compares the final DEF with the table
+of the Release 1.1 pins moved in the same way. In the clean run of b4c004b
+all 326 signal pins were at their layer and rectangle, and the check's bad
+case (two pins moved) failed as it must. The signals route on Metal2 to
+Metal5 and the grid takes TopMetal1 and TopMetal2, as in the standard block.
+
+Supply
+~~~~~~
+
+The compact top keeps the standard grid on TopMetal2 and five taps per rail on
+each of the north and south edges. Each tap is a 10 x 8 um TopMetal2 pin on
+the outermost strap of its net, as before, but every tap stands at another x
+and y than in the standard block, so the chip grid must follow the compact
+table. The taps are those of
+``build/compact/elnath_rcu/supply_taps.txt`` and of the final DEF in the
+clean run of b4c004b, and the compact top's sign-off configuration takes the
+same 20 points as the sources of its IR analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - y (um)
+     - x (um)
+   * - ``VSS``
+     - south
+     - 36.10
+     - 352.60, 1,057.82, 1,763.04, 2,468.25, 3,173.47
+   * - ``VDD``
+     - south
+     - 56.10
+     - as above
+   * - ``VSS``
+     - north
+     - 1,796.10
+     - as above
+   * - ``VDD``
+     - north
+     - 1,816.10
+     - as above
+
+Inside each compact partition the grid is tighter than in the standard one.
+Its Metal5 straps are at a pitch of 26.46 um (7 rows) and its TopMetal1
+straps, which are its supply pins, at 53.0 um (Elnath-RCU specification, Release 1.4: the compact
+outline). The top's straps are as in the standard block.
+
+``make OUTLINE=compact check-tap-currents`` in the clean run of b4c004b gives
+each tap's current at 1 times full load (122.46 mW, 102.05 mA a rail at
+1.2 V). The taps of each rail carry the rail current to within 0.003%. Per
+tap, in mA (*estimates*, from ``build/compact/power/tap_currents.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap x (um)
+     - ``VDD`` south
+     - ``VDD`` north
+     - ``VSS`` south
+     - ``VSS`` north
+   * - 352.60
+     - 11.27
+     - 11.62
+     - 11.31
+     - 11.29
+   * - 1,057.82
+     - 10.94
+     - 11.41
+     - 11.41
+     - 11.25
+   * - 1,763.04
+     - 5.80
+     - 5.62
+     - 5.65
+     - 5.79
+   * - 2,468.25
+     - 10.91
+     - 11.40
+     - 11.50
+     - 11.36
+   * - 3,173.47
+     - 11.34
+     - 11.73
+     - 11.24
+     - 11.25
+   * - Edge total
+     - 50.27
+     - 51.78
+     - 51.12
+     - 50.93
+
+As in the standard block, the middle taps over the spine carry the least,
+here about half of the others. The highest is the north ``VDD`` tap at
+x = 3,173.47 um with 11.735 mA, against 12.04 mA at the standard block's
+highest tap.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The rule of Clock latency at the boundary is unchanged. The chip's clock tree
+must deliver ``clk`` to the registers that talk to the block at the mean
+arrival of ``clk`` at the block's own registers. The compact block's figures
+come from the clock tree check in the clean run of b4c004b, measured in the
+same way as the standard ones: late arrival with the SDC's 5% derates, from
+the ``clk`` pin through the hierarchy, at the 11,433 core registers. The
+check leaves out 104 spare flops here, against 120 in the standard block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean (ns)
+     - Earliest (ns)
+     - Latest (ns)
+   * - slow, 1.08 V, 125 C
+     - 3.19
+     - 3.00
+     - 3.33
+   * - typical, 1.2 V, 25 C
+     - 2.03
+     - 1.90
+     - 2.11
+   * - fast, 1.32 V, -40 C
+     - 1.38
+     - 1.27
+     - 1.45
+
+The mean is 0.16 ns earlier at the slow corner than in the standard block
+(3.35 ns). The spread differs too. The top's own registers arrive 0.11 to
+0.12 ns before the partitions' at the slow corner (mean 3.086 against 3.193
+to 3.207 ns), where the standard block had 0.04 to 0.08 ns, so the earliest
+arrival lies 0.20 ns ahead of the mean instead of 0.11 ns. The compact hand-off
+constraints (``build/compact/handoff/elnath_rcu/views``) write 3.2103,
+2.0403 and 1.3905 ns as the late latency of ``clk`` at the slow, typical and
+fast corners, measured the same way on the hand-off parasitics. At the slow
+corner the chip's clock tree must therefore reach the outside registers of a
+compact block about 0.16 ns sooner than those of a standard one, whose
+hand-off constraints from the clean run of b117cd1 hold 3.3693 ns.
+
+Figures of the compact run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure in this table comes from the clean run of b4c004b (``make
+signoff OUTLINE=compact SIGNOFF_FLAGS=--record``). "Sign-off" is the
+sign-off command's report of the level (``build/compact/signoff/LEVEL/report.json``),
+and the other sources are our own checks in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Compact
+     - Source
+   * - Setup at slow, 0.22 ns uncertainty, 5% OCV
+     - partition / top
+     - +0.685 / +1.253 ns
+     - sign-off
+   * - Hold at fast, 50 ps uncertainty
+     - partition / top
+     - +0.135 / +0.140 ns
+     - sign-off
+   * - Setup and hold through the hierarchy
+     - top
+     - setup +0.845 ns (func, slow), +16.990 ns (shift, slow); hold +0.135 ns (func and shift, fast)
+     - flat timing check (``build/compact/flat/flat_timing.rpt``)
+   * - Clock insertion, register skew and SRAM window at slow, through the hierarchy
+     - top
+     - 3.329 ns, 0.332 ns, 0.543 ns
+     - clock tree check (``build/compact/flat/clock_tree.rpt``)
+   * - Idle standard-cell power against full load's
+     - top
+     - 1.57 against 54.88 mW (2.9%)
+     - power check
+   * - One channel against full-load total power
+     - top
+     - 32.31 against 122.46 mW (26.4%)
+     - power check
+   * - Sweep against full load
+     - top
+     - 95.15 mW (77.7%)
+     - power check
+   * - Flops behind clock gates
+     - partition / chip
+     - 91.69% / 98.76% with the spare flops, 91.63% / 98.75% without (the top's own 87.73% / 87.39%)
+     - gating check
+   * - Static IR drop at 1.25 x full load, summed over both levels
+     - both
+     - 0.254% (``VDD``), 0.262% (``VSS``)
+     - IR check (``build/compact/power/ir.rpt``)
+   * - Highest current density at 1.25 x full load
+     - partition / top
+     - 34.4% / 44.2% of the DC limit (table below)
+     - current check
+   * - Placed cells (antenna cells and spares included)
+     - partition / top
+     - 18,993 / 9,462
+     - sign-off
+   * - Partition utilization
+     - partition
+     - 61.91% (sign-off), 61.9% placed against the 62% target (floorplan check)
+     - sign-off and final floorplan check
+   * - Spare clusters and largest distance to a logic cell
+     - partition / top
+     - 18 clusters, 148.1 um / 32 clusters, 152.5 um, limit 180 um
+     - final floorplan check
+   * - Views check, largest difference
+     - both
+     - 0.0023 ns for the constraints (at the partition), 0.027 ns for the top's models (``reg_req`` hold in func mode at the slow corner)
+     - views check (``make OUTLINE=compact check-views``)
+
+The final floorplan check in the same run finds the scan chains as in the
+standard block (649, 649, 649 and 646 flops in each partition, 285, 286, 286
+and 285 at the top), with the 104 spare flops on no chain. The spare clusters
+are 18 in each partition and 32 in the top's spine, 1,352 spare cells in the
+block, and a metal fix on the compact block starts from these. The views check
+compares each port's worst slack, as in Hand-off views, and its 16 bad cases
+failed for their own reasons in the same run.
+
+Power and IR by workload, from ``make OUTLINE=compact power-table`` in the
+clean run of b4c004b (typical corner, power of every instance from the
+workload run, IR at 1 times the power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Level
+     - Cells (mW)
+     - Clock tree (mW)
+     - SRAMs (mW)*
+     - Total (mW)*
+     - IR VDD (%)
+     - IR VSS (%)
+   * - full load
+     - partition (u_chan1)
+     - 7.37
+     - 5.55
+     - 16.91
+     - 29.83
+     - 0.027
+     - 0.039
+   * - full load
+     - top, own logic
+     - 1.86
+     - 1.39
+     - 0.00
+     - 3.25
+     -
+     -
+   * - full load
+     - whole block
+     - 31.30
+     - 23.57
+     - 67.58
+     - 122.46
+     - 0.203
+     - 0.210
+   * - one channel
+     - partition (u_chan0)
+     - 7.12
+     - 5.54
+     - 16.80
+     - 29.46
+     - 0.027
+     - 0.035
+   * - one channel
+     - top, own logic
+     - 1.80
+     - 1.03
+     - 0.00
+     - 2.83
+     -
+     -
+   * - one channel
+     - whole block
+     - 8.93
+     - 6.58
+     - 16.80
+     - 32.31
+     - 0.141
+     - 0.137
+   * - idle
+     - partition (u_chan1)
+     - 0.01
+     - 0.01
+     - 0.00
+     - 0.02
+     - 0.000
+     - 0.000
+   * - idle
+     - top, own logic
+     - 0.92
+     - 0.58
+     - 0.00
+     - 1.50
+     -
+     -
+   * - idle
+     - whole block
+     - 0.95
+     - 0.62
+     - 0.00
+     - 1.57
+     - 0.032
+     - 0.032
+
+Figures marked * rest on the typical-only SRAM data and are estimates. The
+partition row is the busiest channel. The SRAMs draw what they draw in the
+standard block, and the cells and the clock tree together take about 3% less
+(54.87 against 56.67 mW at full load).
+
+The current check reports each layer's worst by region. At 1.25 times full
+load, in percent of the DC limit (``build/compact/power/current_LEVEL.rpt``
+in the clean run of b4c004b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Layer
+     - ``VDD``
+     - ``VSS``
+   * - partition
+     - SRAM column
+     - TopVia1
+     - 34.4
+     - 33.8
+   * - partition
+     - SRAM column
+     - Via1 to Via4
+     - 27.9
+     - 29.9
+   * - partition
+     - east region
+     - Via1 to Via4
+     - 29.1
+     - 26.3
+   * - partition
+     - east region
+     - Metal1
+     - 15.7
+     - 17.2
+   * - partition
+     - east region
+     - TopVia1
+     - 4.6
+     - 4.8
+   * - top
+     - spine and channels
+     - Via1 to Via4
+     - 44.2
+     - 41.5
+   * - top
+     - spine and channels
+     - TopVia1
+     - 30.2
+     - 19.2
+   * - top
+     - over the partitions
+     - TopMetal1
+     - 10.0
+     - 10.9
+   * - top
+     - over the partitions
+     - TopVia2
+     - 8.3
+     - 8.7
+
+The partition's highest density is 34.4% in TopVia1 over the SRAM column
+(x = 262.68 um), against 59.8% in the standard partition, and the top's is
+44.2% in Via1 to Via4 in the spine, against 52.0%. Every layer of both levels
+is under the 70% limit.
+
+The compact block needs fill on the same layers as the standard one. ``make
+OUTLINE=compact check-density`` in the clean run of b4c004b finds the same 12
+rules below their minimum on the compact top's GDS (32 windows), and
+``build/compact/density/elnath_rcu.rpt`` gives the fill to add by layer.
