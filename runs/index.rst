@@ -390,6 +390,50 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - n/a
      - 16,771
      - 304,533
+   * - :doc:`compact_closure`
+     - 6915db6
+     - ``rcu_channel_compact``
+     - routed, ECO
+     - +0.713
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - 18,993
+     - 323,337
+   * - :doc:`compact_closure`
+     - 6915db6
+     - ``elnath_rcu_compact``
+     - routed, ECO
+     - +1.286
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 9,462
+     - 149,418
+   * - :doc:`release_1_4`, whole run
+     - b4c004b
+     - ``rcu_channel_compact``
+     - signed off, released
+     - +0.685
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - 18,993
+     - 323,337
+   * - :doc:`release_1_4`, whole run
+     - b4c004b
+     - ``elnath_rcu_compact``
+     - signed off, released
+     - +1.253
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 9,462
+     - 149,418
 
 Rows marked "whole run", "first run", "second run" or "third run" carry the
 sign-off command's figures, and so do the rows of the metal-only fix trial,
