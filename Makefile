@@ -162,10 +162,11 @@ equiv-placed-rcu_channel: $(BUILD)/rcu_channel/equiv_placed.pass
 comma := ,
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff/signoff.txt
-# The standard outline must rebuild Release 1.3's layouts exactly. The
-# compact outline's pins follow Release 1.3's on its own edges.
+# Each outline must rebuild its release's layouts exactly: Release 1.3 for
+# the standard outline, whose partition is also that of Release 1.1, and
+# Release 1.4 for the compact one.
 OWN_RELEASE_CHECKS_standard := check-partition-release+check-partition-release-case+check-outline-release+check-outline-release-case+check-top-pins+check-top-pins-case
-OWN_RELEASE_CHECKS_compact := check-top-pins+check-top-pins-case
+OWN_RELEASE_CHECKS_compact := check-outline-release+check-outline-release-case+check-top-pins+check-top-pins-case
 OWN_LAYOUT_CHECKS := check-timebase \
 	check-scan-rcu_channel+check-scan-elnath_rcu+check-xprop+check-gating-rcu_channel+check-gating-elnath_rcu \
 	check-final-floorplan-rcu_channel+check-final-floorplan-elnath_rcu+check-floorplan-cases \

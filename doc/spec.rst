@@ -1645,16 +1645,24 @@ the width up to whole sites with a small tolerance, so that rounding error
 cannot add a site (0.48 um) to an exact width.
 
 The top's 326 signal pins keep the edges, groups and order of Release 1.1 and
-1.3. The floorplan reads them from the table of the released pins, which was
-written for the 3,735.84 x 1,988.28 um die, and moves them onto the compact
-die. Every pin moves with the spine's centre, 105.12 um to the west, because
-half of the 209.76 um width difference is 104.88 um, or 218.5 tracks of
-0.48 um, rounded to 219. The north edge's pins also move 136.08 um down with
-that edge. ``make OUTLINE=compact check-top-pins`` compares the final DEF with
-the table moved in the same way (``--table-die 3735.84 1988.28``), and its
-bad case uses the same move. Once Release 1.4 is released, its pins will be
-written to a table of its own, as the 1.1 pins were, so that a later build
-keeps them.
+1.3. Up to the release the floorplan read them from the table of the 1.1
+pins, which was written for the 3,735.84 x 1,988.28 um die, and moved them
+onto the compact die. Every pin moves with the spine's centre, 105.12 um to
+the west, because half of the 209.76 um width difference is 104.88 um, or
+218.5 tracks of 0.48 um, rounded to 219. The north edge's pins also move
+136.08 um down with that edge. ``make OUTLINE=compact check-top-pins``
+compared the final DEF with the table moved in the same way
+(``scripts/release_pins.py check --table-die 3735.84 1988.28``), and in the
+release run all 326 pins stood there. Since the release the compact top's
+pins have a table of their own, ``flow/elnath_rcu/compact_pins.txt``, written
+by ``make OUTLINE=compact release-pins-table`` from the released final DEF
+after checking its SHA-256 against ``eco/release_1_4.sha256``, as the 1.1
+table was. The floorplan places the compact pins from it with no move, the
+pin check compares the final DEF with it, and its bad case
+(``tests/cases/pins/moved_compact.sed``) moves ``clk`` one track and puts
+``pt_valid`` on Metal3. A rebuild with the new table gave both compact
+final DEFs of the release exactly (``make OUTLINE=compact
+check-outline-release``, now one of the compact outline's own checks).
 
 The supply enters on TopMetal2 at five taps per rail on each of the north and
 south edges, on the outermost strap of each rail, at x = 352.60, 1,057.82,

@@ -36,8 +36,10 @@ flow_stage = mkdir -p $(FLOW_BUILD)/$(1) && $(call flow_env,$(1)) \
 # when that content changes, not when a date does.
 FLOW_NEEDS_2_floorplan_rcu_channel := $(FLOW_NETLIST_rcu_channel)
 FLOW_NEEDS_4_place_rcu_channel := $(FLOW_SDC_rcu_channel)
+FLOW_PINS_standard := flow/elnath_rcu/release_pins.txt
+FLOW_PINS_compact := flow/elnath_rcu/compact_pins.txt
 FLOW_NEEDS_2_floorplan_elnath_rcu := $(FLOW_NETLIST_elnath_rcu) $(FLOW_BUILD)/rcu_channel/rcu_channel.lef $(FLOW_MODELS) \
-	flow/elnath_rcu/release_pins.txt
+	$(FLOW_PINS_$(OUTLINE))
 FLOW_NEEDS_4_place_elnath_rcu := $(FLOW_SDC_elnath_rcu) $(FLOW_MODELS)
 FLOW_NEEDS_5_cts_elnath_rcu := $(FLOW_BUILD)/rcu_channel/rcu_channel_slow.latency
 

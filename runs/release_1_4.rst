@@ -152,7 +152,22 @@ working build folder was stopped and discarded (closure record). Left open,
 as for the standard outline: the top's DRC runs without the density rules,
 the spare cells' stuck-at faults are not measured, the counter deposits run
 only in the project's own check, and the gate proof does not cover scan
-shift or glitches. No project check compares the compact top's supply pins
-with a released DEF, because none exists yet, and the top's pins were checked
-against the Release 1.1 table moved onto the compact die. Their own table
-is written from this release's final DEF.
+shift or glitches. No project check compares the supply pins with a released DEF, and in this
+run the top's signal pins were checked against the Release 1.1 table moved
+onto the compact die.
+
+After the release
+-----------------
+
+``make OUTLINE=compact release-pins-table`` wrote the compact top's own pin
+table from this run's final DEF (SHA-256 checked against
+``eco/release_1_4.sha256``), and the compact floorplan and pin check now
+read it. The compact outline's own checks gained ``check-outline-release``,
+which compares a build's final DEFs with the release. A rebuild with the new
+table, in a build folder that held the same layouts, passed both::
+
+    elnath_rcu/final.def: OK
+    rcu_channel/final.def: OK
+    PASS: both final DEFs of the compact outline have the SHA-256 of eco/release_1_4.sha256
+    PASS: all 326 signal pins at their released layer and rectangle
+    PASS: the top's pin check fails on a table with moved pins, as it must

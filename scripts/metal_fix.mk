@@ -143,10 +143,10 @@ check-partition-release-case: $(FLOW_BUILD)/rcu_channel/final.def $(PARTITION_RE
 # layer and rectangle that Release 1.1 gave it. The table is generated
 # (release-pins-table) from the 1.1 top's final DEF, which commit 815d396
 # builds and whose SHA-256 the generator checks against $(PARTITION_RELEASE_SHA).
-# The compact top takes the same table, moved onto its own die, until its
-# own release writes a table of its own (make OUTLINE=compact
+# The compact top has its own table since its release (make OUTLINE=compact
 # release-pins-table on the release run's build, whose final DEF must have
-# the SHA-256 of eco/release_1_4.sha256).
+# the SHA-256 of eco/release_1_4.sha256). Before that it took the 1.1 table
+# moved onto its die (scripts/release_pins.py check --table-die).
 RELEASE_PINS := flow/elnath_rcu/release_pins.txt
 RELEASE_PINS_DEF ?=
 PINS_TABLE_standard := $(RELEASE_PINS)
@@ -155,10 +155,10 @@ PINS_TABLE_RELEASE_standard := Release 1.1
 PINS_TABLE_compact := flow/elnath_rcu/compact_pins.txt
 PINS_TABLE_SHA_compact := $(RELEASE_SHA_compact)
 PINS_TABLE_RELEASE_compact := Release 1.4
-TOP_PINS_TABLE := $(RELEASE_PINS)
-TOP_PINS_OPTIONS_standard :=
-TOP_PINS_OPTIONS_compact := --table-die 3735.84 1988.28
-TOP_PINS_OPTIONS := $(TOP_PINS_OPTIONS_$(OUTLINE))
+TOP_PINS_TABLE := $(PINS_TABLE_$(OUTLINE))
+TOP_PINS_CASE_standard := tests/cases/pins/moved.sed
+TOP_PINS_CASE_compact := tests/cases/pins/moved_compact.sed
+TOP_PINS_CASE := $(TOP_PINS_CASE_$(OUTLINE))
 .PHONY: release-pins-table check-top-pins check-top-pins-case
 release-pins-table:
 	@test -n "$(RELEASE_PINS_DEF)" || { echo "FAIL: give RELEASE_PINS_DEF=the released top's final DEF"; exit 1; }
@@ -166,14 +166,15 @@ release-pins-table:
 	  --release "$(PINS_TABLE_RELEASE_$(OUTLINE))" --out $(PINS_TABLE_$(OUTLINE))
 
 check-top-pins: $(FLOW_BUILD)/elnath_rcu/final.def $(TOP_PINS_TABLE) scripts/release_pins.py
-	$(PYTHON) scripts/release_pins.py check --def $< --table $(TOP_PINS_TABLE) $(TOP_PINS_OPTIONS)
+	$(PYTHON) scripts/release_pins.py check --def $< --table $(TOP_PINS_TABLE)
 
 # Bad case: the table with clk one track to the east and pt_valid on
-# another layer (tests/cases/pins/moved.sed) must fail it on those two.
-check-top-pins-case: $(FLOW_BUILD)/elnath_rcu/final.def $(TOP_PINS_TABLE) scripts/release_pins.py tests/cases/pins/moved.sed
+# another layer (tests/cases/pins/moved.sed, moved_compact.sed) must fail it
+# on those two.
+check-top-pins-case: $(FLOW_BUILD)/elnath_rcu/final.def $(TOP_PINS_TABLE) scripts/release_pins.py $(TOP_PINS_CASE)
 	@mkdir -p $(RELEASE_CHECK)
-	sed -f tests/cases/pins/moved.sed $(TOP_PINS_TABLE) > $(RELEASE_CHECK)/pins_moved.txt
-	if $(PYTHON) scripts/release_pins.py check --def $< --table $(RELEASE_CHECK)/pins_moved.txt $(TOP_PINS_OPTIONS) \
+	sed -f $(TOP_PINS_CASE) $(TOP_PINS_TABLE) > $(RELEASE_CHECK)/pins_moved.txt
+	if $(PYTHON) scripts/release_pins.py check --def $< --table $(RELEASE_CHECK)/pins_moved.txt \
 	    > $(RELEASE_CHECK)/pins_moved.log 2>&1; then \
 	  echo "FAIL: the top's pin check passed a table with moved pins"; exit 1; fi
 	cat $(RELEASE_CHECK)/pins_moved.log

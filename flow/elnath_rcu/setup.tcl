@@ -53,8 +53,8 @@ switch $outline {
   }
   compact {
     set spine_width 840.0
-    set pin_table release_pins.txt
-    set pin_table_die {3735.84 1988.28}
+    set pin_table compact_pins.txt
+    set pin_table_die {3526.08 1852.20}
   }
   default {
     error "unknown outline $outline"
