@@ -286,6 +286,18 @@ a fault, and its result belongs to the run that signs off Release 1.4.
      - The plan now says that port budgets count from the mean clock arrival at the block's registers, as the specification and the constraints have done since R15, with the integration notes stating what the chip's clock tree must give. No design change.
      - sign-off's port budget and port skew checks on ``elnath_rcu_compact``
 
+In the clean run of b4c004b, which signs off Release 1.4
+(``runs/release_1_4.rst``), the compact die areas met their goals
+(1,175,114 um² for the partition and 6,531,005 um² for the top), the top's
+floorplan check gave an 840.0 um spine and 30.2 um channels, and the
+partition's gave 61.9% utilization with 139.0 um pin channels (C1, C2). The
+east region's worst Via1 to Via4 crossing carried 29.1% of the DC limit and
+its worst TopVia1 crossing 4.6%, against 42.0% and 10.8% at 1.3, the top's
+TopVia2 reached 8.7%, and the summed IR drop was 0.254% (VDD) and 0.262%
+(VSS) at 1.25 times full load (C3). Sign-off's port budget and port skew
+checks passed on the compact top, with the port registers within 0.062 ns of
+their mean clock arrival (C4).
+
 The standard outline staying exactly as released, given that its settings are
 the 1.3 values written as numbers, was found sound, and so were the
 partition's ports on the 888 um east edge, the top's pins on the 840 um spine
