@@ -1059,10 +1059,12 @@ centres from the compact top's final DEF in the clean run of b4c004b are:
      - south
      - 2,138.88 to 2,170.56
 
-``make OUTLINE=compact check-top-pins`` compares the final DEF with the table
-of the Release 1.1 pins moved in the same way. In the clean run of b4c004b
+In the clean run of b4c004b ``make OUTLINE=compact check-top-pins`` compared
+the final DEF with the table of the Release 1.1 pins moved in the same way,
 all 326 signal pins were at their layer and rectangle, and the check's bad
-case (two pins moved) failed as it must. The signals route on Metal2 to
+case (two pins moved) failed as it must. Since the release the compact pins
+have a table of their own (``flow/elnath_rcu/compact_pins.txt``), written
+from that run's final DEF, and a later build places and checks them from it. The signals route on Metal2 to
 Metal5 and the grid takes TopMetal1 and TopMetal2, as in the standard block.
 
 Supply
