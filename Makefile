@@ -165,8 +165,8 @@ SIGNOFF_LOG := $(BUILD)/signoff/signoff.txt
 # Each outline must rebuild its release's layouts exactly: Release 1.3 for
 # the standard outline, whose partition is also that of Release 1.1, and
 # Release 1.4 for the compact one.
-OWN_RELEASE_CHECKS_standard := check-partition-release+check-partition-release-case+check-outline-release+check-outline-release-case+check-top-pins+check-top-pins-case
-OWN_RELEASE_CHECKS_compact := check-outline-release+check-outline-release-case+check-top-pins+check-top-pins-case
+OWN_RELEASE_CHECKS_standard := check-partition-release+check-partition-release-case+check-outline-release+check-outline-release-case+check-top-pins+check-top-pins-case+check-top-supply+check-top-supply-case
+OWN_RELEASE_CHECKS_compact := check-outline-release+check-outline-release-case+check-top-pins+check-top-pins-case+check-top-supply+check-top-supply-case
 OWN_LAYOUT_CHECKS := check-timebase \
 	check-scan-rcu_channel+check-scan-elnath_rcu+check-xprop+check-gating-rcu_channel+check-gating-elnath_rcu \
 	check-final-floorplan-rcu_channel+check-final-floorplan-elnath_rcu+check-floorplan-cases \

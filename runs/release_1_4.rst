@@ -152,8 +152,8 @@ working build folder was stopped and discarded (closure record). Left open,
 as for the standard outline: the top's DRC runs without the density rules,
 the spare cells' stuck-at faults are not measured, the counter deposits run
 only in the project's own check, and the gate proof does not cover scan
-shift or glitches. No project check compares the supply pins with a released DEF, and in this
-run the top's signal pins were checked against the Release 1.1 table moved
+shift or glitches. No project check compared the supply pins with a released DEF in this run,
+and the top's signal pins were checked against the Release 1.1 table moved
 onto the compact die.
 
 After the release
@@ -171,3 +171,14 @@ table, in a build folder that held the same layouts, passed both::
     PASS: both final DEFs of the compact outline have the SHA-256 of eco/release_1_4.sha256
     PASS: all 326 signal pins at their released layer and rectangle
     PASS: the top's pin check fails on a table with moved pins, as it must
+
+The supply taps then got a check of their own. ``make release-supply-table``
+wrote the 20 ports of the top's ``VDD`` and ``VSS`` taps from each outline's
+released final DEF (``eco/release_1_3_supply.txt`` and
+``eco/release_1_4_supply.txt``, each after the SHA-256 check), and ``make
+check-top-supply`` compares a final DEF with them port by port. It passed on
+both released tops, failed with all 20 ports missing when the compact DEF was
+held to the standard table, and its bad case (the first ``VDD`` port moved to
+TopMetal1, the last ``VSS`` port gone) failed on exactly those two. It joins
+the release checks of both outlines' ``make signoff`` and has not yet run in
+a whole one.

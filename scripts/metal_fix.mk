@@ -168,6 +168,39 @@ release-pins-table:
 check-top-pins: $(FLOW_BUILD)/elnath_rcu/final.def $(TOP_PINS_TABLE) scripts/release_pins.py
 	$(PYTHON) scripts/release_pins.py check --def $< --table $(TOP_PINS_TABLE)
 
+# Supply pins: every port of the top's VDD and VSS taps against a table
+# written from the outline's released final DEF (release-supply-table, with
+# RELEASE_PINS_DEF, after the SHA-256 check against the outline's release).
+SUPPLY_TABLE_standard := eco/release_1_3_supply.txt
+SUPPLY_TABLE_compact := eco/release_1_4_supply.txt
+SUPPLY_TABLE := $(SUPPLY_TABLE_$(OUTLINE))
+SUPPLY_RELEASE_standard := Release 1.3
+SUPPLY_RELEASE_compact := Release 1.4
+.PHONY: release-supply-table check-top-supply check-top-supply-case
+release-supply-table:
+	@test -n "$(RELEASE_PINS_DEF)" || { echo "FAIL: give RELEASE_PINS_DEF=the released top's final DEF"; exit 1; }
+	$(PYTHON) scripts/release_pins.py supply-table --def $(RELEASE_PINS_DEF) --release-sha $(RELEASE_SHA) \
+	  --release "$(SUPPLY_RELEASE_$(OUTLINE))" --out $(SUPPLY_TABLE)
+
+check-top-supply: $(FLOW_BUILD)/elnath_rcu/final.def $(SUPPLY_TABLE) scripts/release_pins.py
+	$(PYTHON) scripts/release_pins.py supply-check --def $< --table $(SUPPLY_TABLE)
+
+# Bad case: the table with its first VDD port on TopMetal1 and its last VSS
+# port gone (tests/cases/pins/supply_moved.sed) must fail on exactly those.
+check-top-supply-case: $(FLOW_BUILD)/elnath_rcu/final.def $(SUPPLY_TABLE) scripts/release_pins.py \
+		tests/cases/pins/supply_moved.sed
+	@mkdir -p $(RELEASE_CHECK)
+	sed -f tests/cases/pins/supply_moved.sed $(SUPPLY_TABLE) > $(RELEASE_CHECK)/supply_moved.txt
+	if $(PYTHON) scripts/release_pins.py supply-check --def $< --table $(RELEASE_CHECK)/supply_moved.txt \
+	    > $(RELEASE_CHECK)/supply_moved.log 2>&1; then \
+	  echo "FAIL: the supply pin check passed a table with a moved and a missing port"; exit 1; fi
+	cat $(RELEASE_CHECK)/supply_moved.log
+	grep -q '^FAIL: 1 of 19 released supply ports missing, 2 not released$$' $(RELEASE_CHECK)/supply_moved.log \
+	  && [ $$(grep -c '^VDD: TopMetal1 .* in the table, not in the DEF$$' $(RELEASE_CHECK)/supply_moved.log) -eq 1 ] \
+	  && [ $$(grep -c '^VSS: .* in the DEF, not in the table$$' $(RELEASE_CHECK)/supply_moved.log) -eq 1 ] \
+	  || { echo "FAIL: the supply pin check did not name exactly the moved and the missing port"; exit 1; }
+	@echo "PASS: the supply pin check fails on a table with a moved and a missing port, as it must"
+
 # Bad case: the table with clk one track to the east and pt_valid on
 # another layer (tests/cases/pins/moved.sed, moved_compact.sed) must fail it
 # on those two.
