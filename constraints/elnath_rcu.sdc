@@ -117,8 +117,11 @@ if {$sdc_functional} {
 
 # asynchronous resets and the register port crossing
 if {$sdc_functional} {
-    # Both resets are asserted at once and released through two-flop
-    # synchronizers, so their paths get one core period and no hold check.
+    # Each reset is asserted alone or with the other, clears only the flops
+    # of its own clock and is released through a two-flop synchronizer there,
+    # so its paths get one core period and no hold check. rst_n reaches the
+    # reg_clk flops only as the core's cleared acknowledge, through the
+    # acknowledge synchronizer below.
     set_max_delay 7.27 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
     set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

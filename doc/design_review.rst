@@ -39,7 +39,7 @@ Architecture plan
    * - R4
      - The tail ignored the 250 ns delivery allowance, so far echoes of the last emission were dropped.
      - minor
-     - The tail adds the 250 ns (and the worst wait in the buffer and queue), 366 cycles at seven lanes.
+     - The tail adds the 250 ns, the worst wait in the buffer and queue and ``EMIT_OFFSET`` (row F1), 394 cycles at seven lanes.
      - bins (far echoes accepted at the 250 ns limit)
    * - R5
      - Nothing cleared the banks. Netlist simulation starts them at all ones, so the only peak was bin 1, and BIST backgrounds or a disabled channel's partial counts leaked into the next report.
@@ -242,7 +242,7 @@ signs off Release 1.2.
      - The released netlist has no AND of q[14:0] without the event, because synthesis folded the event into every carry, so no term is reused. The all-ones term is built from spare gates alone, in the four complete clusters nearest each counter, counted against the top's spare map.
      - equivalence of the fixed netlist to the patched RTL (a loop fails it); the list of spares used in the run record of the fix
    * - E5
-     - Each event takes a frame of at least the 366-cycle tail, so real events reach 65,535 only after some 24 million cycles per counter, on the RTL, the netlists and every mutant.
+     - Each event takes a frame of at least the 394-cycle tail, so real events reach 65,535 only after some 26 million cycles per counter, on the RTL, the netlists and every mutant.
      - minor
      - The test deposits 65,533 on each counter's flops, named for the RTL and for the netlist, and real events then take it past 65,535. Sign-off's bench may not reach inside the design, so the deposits run in a check of the project's own, and sign-off's bench runs the same test from zero.
      - the counter saturation check on the patched RTL and the fixed netlist

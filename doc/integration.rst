@@ -270,13 +270,18 @@ cycles of a running clock, so each clock must run while its reset is asserted.
 The order is free. At power-up the chip can assert both, start both clocks,
 and release the resets in either order or together once each has had its
 length. Each reset may also be used alone later. No request is acknowledged
-while either domain is in reset, so software sees no difference between the
-orders. It waits for ``STATUS`` bit 15 (clear pass running) to fall before it
+while either domain is in reset (for the core reset, from the third
+``reg_clk`` edge after ``rst_n`` falls), so software sees no difference
+between the orders. It waits for ``STATUS`` bit 15 (clear pass running) to fall before it
 starts the first frame.
 
 A register access that is pending when the core reset is asserted is not lost.
-It runs again after the reset ends and is acknowledged then. An access that was
-already acknowledged is not repeated. Accesses are idempotent, so software
+If the core had already run it, its acknowledge can still arrive in the two
+``reg_clk`` cycles after ``rst_n`` falls, and the access is not repeated.
+Otherwise it runs again after the reset ends and is acknowledged then, once.
+An access that was already acknowledged is not repeated. The core reset
+reaches the ``reg_clk`` side only through that acknowledge, so it never cuts
+a ``reg_clk`` cycle short. Accesses are idempotent, so software
 needs no special case for a core reset. SRAM contents are undefined after a
 core reset, and the block clears them itself. With ``test_mode`` at 1 both
 synchronizers are bypassed and the tester drives the resets.

@@ -281,10 +281,11 @@ is counted, whatever the order and spacing of photons. In particular:
 
 A photon is compared with the emissions recorded when it reaches the
 hypothesis stage, which may be some cycles after its acceptance. The channel
-keeps ``N_LANES + 2`` emission times and passes over up to two that are later
-than the photon. The worst wait in the input buffer and queue is 30 cycles
-(218 ns) at seven lanes, so with the 250 ns delivery limit at most two
-emissions can be later than a photon by then. A photon for which every
+keeps ``N_LANES + 3`` emission times at seven lanes and passes over up to
+three that are later than the photon. An emission's time runs up to 200 ns
+ahead of its trigger, a photon is accepted up to 250 ns after its own time and
+then waits up to 30 cycles (218 ns) in the input buffer and queue, and three
+emissions at the lane minimum fit in those 668 ns. A photon for which every
 compared entry is later than itself, or missing, is late. It is dropped and
 counted in ``LATE``.
 
@@ -304,9 +305,9 @@ While ``RUN`` is set, the frame timer restarts every ``FRAME_PERIOD`` cycles.
 A frame starts when the timer restarts, the previous report has been written
 and ``LASER_EN`` is set. At the frame start the channel enables are taken
 from ``CHAN_EN`` and held for the whole frame, and the histories are cleared.
-The block then fires ``EMIT_COUNT`` emissions, waits the tail (2,048 ns, the
-250 ns delivery limit, the 218 ns worst wait and the pipeline drain, 366
-cycles in all at seven lanes), sweeps the enabled channels and writes the report.
+The block then fires ``EMIT_COUNT`` emissions, waits the tail after the last
+one (200 ns for ``EMIT_OFFSET``, 2,048 ns, the 250 ns delivery limit, the
+218 ns worst wait and the pipeline drain, 394 cycles in all at seven lanes), sweeps the enabled channels and writes the report.
 A timer restart that finds the previous report unwritten waits for it, and the
 frame start is then counted as delayed. With ``LASER_EN`` clear the timer
 still runs and counts, but no emission, sweep or report happens (idle).
@@ -552,7 +553,9 @@ Channel k (0 to 3) takes 32 words from 0x80 + 0x20 k. Offsets:
 
 A channel's registers can be read and written while it is stopped. The
 access opens the channel's clock for as long as it is pending, and the result
-is the same as with the channel running.
+is the same as with the channel running. A counter read includes every event
+of the cycles before the one in which the channel serves it, also an event of
+the last cycles before the channel's clock stopped.
 
 Requests that meet
 ------------------
@@ -592,8 +595,12 @@ so every core reset release is followed by a clear pass of all four channels,
 269 cycles from its request to its completion (Frame start timing), before
 the first frame can start. ``tsN_ready`` and
 ``pt_valid`` are 0 in reset. A register access that is pending when the core
-reset falls is not lost at the port: ``reg_ack`` is given once the core is out
-of reset, for an access that ran after the reset ended. Its minimum length is
+reset falls is not lost at the port. If the core had already run it, its
+acknowledge can still reach ``reg_ack`` in the two ``reg_clk`` cycles after
+``rst_n`` falls, and it is not repeated. Otherwise ``reg_ack`` is given once
+the core is out of reset, for an access that ran after the reset ended. The
+core reset reaches the ``reg_clk`` flops only through the core's acknowledge
+and its synchronizer, so they change only on ``reg_clk`` edges. Its minimum length is
 16 ``clk`` cycles (116 ns). Every register is cleared asynchronously at once,
 and the length covers the reset tree's insertion delay and the cells' reset
 pulse width with a wide margin.

@@ -95,7 +95,7 @@ Units
    * - Unit
      - Function
    * - ``rcu_history``
-     - four-entry input buffer, pixel filter, emission history of ``N_LANES + 2`` (9) entries, stage-1 hypothesis subtractors
+     - four-entry input buffer, pixel filter, emission history of ``N_LANES + LATER_MAX`` (10) entries, stage-1 hypothesis subtractors
    * - ``rcu_dispatch``
      - conflict queue of ``2 * N_LANES`` (14) entries and the crossbar from the queue and the seven lanes into the four banks
    * - ``rcu_bank`` (four)
@@ -176,22 +176,26 @@ can enter, and two more cycles bring the new photon from the buffer through
 stage 1. That gives ``4 * N_LANES + 2`` cycles, 30 cycles (218 ns) at seven
 lanes.
 
-A photon may be accepted up to 250 ns after its own time, so by the time it
-reaches stage 1 the history can hold emissions up to 250 + 218 = 468 ns newer
-than the photon. With emissions at least 298.2 ns apart, at most two of them
-fit in that window. The history therefore keeps ``N_LANES + 2`` emission times.
-Stage 1 compares the photon with the three newest valid entries and uses the
-``N_LANES`` entries that start at the first one not later than the photon
-(photon minus emission, as a signed 24-bit difference, at least 0). If none of
-the three qualifies, the photon is late, and it is dropped and counted in
-``LATE``. A hypothesis is valid when 0 <= photon - emission < 2048, modulo
-2^24. Two compared entries would not do, because a photon delivered at the
-limit behind a full queue would find both later than itself and be dropped
-although its hypotheses are good.
-
-The same count holds at any lane count that synthesis may choose (see
-Lanes), because the window grows by 4 cycles and the spacing shrinks with each
-added lane but never lets a third emission in.
+An emission's time is the timebase in its trigger cycle plus ``EMIT_OFFSET``,
+which stays below 200 ns, so an emission triggered up to 200 ns before a
+photon's own time is already later than the photon. A photon may be accepted
+up to 250 ns after its own time, so by the time it reaches stage 1 the
+history can hold emissions later than the photon that were triggered in a
+window of up to 200 + 250 + 218 = 668 ns. In cycles that is 28 + 35 + 30 =
+93, and with emissions at least 41 cycles apart three of them fit in it. In
+general ``LATER_MAX`` is 63 + ``WAIT_CYCLES`` cycles divided by the least
+emission spacing, rounded up: two at four to six lanes and three at seven and
+eight (see Lanes). The history therefore keeps ``N_LANES + LATER_MAX``
+emission times, ten at seven lanes.
+Stage 1 compares the photon with the ``LATER_MAX + 1`` newest valid entries
+and uses the ``N_LANES`` entries that start at the first one not later than
+the photon (photon minus emission, as a signed 24-bit difference, at least 0).
+If none of them qualifies, the photon is late, and it is dropped and counted
+in ``LATE``. A hypothesis is valid when 0 <= photon - emission < 2048, modulo
+2^24. Fewer compared entries would not do, because a photon delivered at the
+limit behind a full queue, with ``EMIT_OFFSET`` near its limit, would find
+all of them later than itself and be dropped although its hypotheses are
+good.
 
 Sweep and clear pass
 ~~~~~~~~~~~~~~~~~~~~
@@ -400,11 +404,12 @@ would be off by that much (about 1.2 m).
 
 **Frame sequence.** The frame timer starts a frame. The histories are cleared,
 ``EMIT_COUNT`` emissions are fired, and the sequencer waits for the tail:
-2,048 ns for the farthest echo, 250 ns of delivery allowance, the 218 ns worst
-wait and the queue and pipeline drain, 366 cycles at seven lanes. All enabled
+``EMIT_OFFSET`` (up to 200 ns), 2,048 ns for the farthest echo, 250 ns of
+delivery allowance, the 218 ns worst wait and the queue and pipeline drain,
+394 cycles at seven lanes. All enabled
 channels then sweep, and the merger writes one header and four points per
 enabled channel. With the reset values (16 emissions, ``EMIT_BASE`` 47 and a
-jitter mask of 0x3F), a frame takes about 1,260 cycles of emissions, 366 of
+jitter mask of 0x3F), a frame takes about 1,260 cycles of emissions, 394 of
 tail and 790 of sweep, well inside the 20,000-cycle frame period. The next
 frame starts when the timer expires and the report is written, and a late
 report delays the start, which is counted in ``LATE_STARTS`` and in the next
@@ -584,7 +589,7 @@ stays ungated, or the gate that it has now.
      - 6
      - ``clk`` 2, ``reg_clk`` 4
      - 16
-     - They make the resets, so they have to run before any enable is defined.
+     - They make the resets, so they have to run before any enable is defined. ``u_ack_reset`` has been removed since (design review F2).
    * - crossing synchronizers
      - ``u_regport``: ``u_request_sync``, ``u_ack_sync``
      - 4
@@ -1082,35 +1087,35 @@ run records. The other sizes follow from it.
      - 6
      - 71
      - 18
-     - 348
+     - 376
      - 2.4 (*estimate*)
    * - 5
      - 10
      - 7
      - 57
      - 22
-     - 354
+     - 382
      -
    * - 6
      - 12
      - 8
      - 47
      - 26
-     - 360
+     - 388
      - 3.0 (*estimate*)
    * - 7
      - 14
-     - 9
+     - 10
      - 41
      - 30
-     - 366
+     - 394
      - 3.71 (measured)
    * - 8
      - 16
-     - 10
+     - 11
      - 36
      - 34
-     - 372
+     - 400
      - 3.3 (*estimate*)
 
 The estimates come from the plan's bank occupancy model and the measured
@@ -1314,7 +1319,7 @@ its flops, lets real events take it to 65,535 and beyond, and checks that it
 holds through further events and a register-port reset and clears on the core
 reset, while the header's per-frame fields still count and saturate at 255. A
 deposit is needed because each event takes a frame, which lasts at least its
-366-cycle tail, so reaching 65,535 from zero would take some 24 million cycles
+394-cycle tail, so reaching 65,535 from zero would take some 26 million cycles
 per counter on the RTL, the netlists and every mutant. The patch also reads
 the new ``ID``.
 

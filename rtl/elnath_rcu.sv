@@ -54,7 +54,6 @@ module elnath_rcu
   logic       port_clk;
   logic       core_rst_n;
   logic       port_rst_n;
-  logic       ack_rst_n;
   logic [3:0] chan_clk_en;
   logic       emit_clk_en;
   logic       merge_clk_en;
@@ -75,8 +74,7 @@ module elnath_rcu
     .merge_clk    (merge_clk),
     .port_clk     (port_clk),
     .core_rst_n   (core_rst_n),
-    .port_rst_n   (port_rst_n),
-    .ack_rst_n    (ack_rst_n)
+    .port_rst_n   (port_rst_n)
   );
 
   // register port and registers
@@ -90,7 +88,6 @@ module elnath_rcu
   rcu_regport u_regport (
     .port_clk   (port_clk),
     .port_rst_n (port_rst_n),
-    .ack_rst_n  (ack_rst_n),
     .test_mode  (test_mode),
     .reg_req    (reg_req),
     .reg_we     (reg_we),

@@ -152,17 +152,50 @@ module rcu_chan_regs
   end
 
   // read data
+  // An event reaches its counter two edges after it happens, through ev_* and the *_q registers.
+  // A read adds the events that wait there, so it returns every event of the cycles before the one
+  // in which it is served, also when the channel's clock stopped with events on their way.
   logic [31:0] read_value;
+  logic [31:0] count_value;
+  logic [2:0]  count_waiting;
+
+  always_comb begin
+    count_value   = '0;
+    count_waiting = '0;
+    case (rb_addr)
+      ADDR_PHOTONS: begin
+        count_value   = photons;
+        count_waiting = 3'(photon_q) + 3'(ev_photon);
+      end
+      ADDR_LATE: begin
+        count_value   = late;
+        count_waiting = 3'(late_q) + 3'(ev_late);
+      end
+      ADDR_FILTERED: begin
+        count_value   = filtered;
+        count_waiting = 3'(filtered_q) + 3'(ev_filtered);
+      end
+      ADDR_TDC_LOST: begin
+        count_value   = tdc_lost;
+        count_waiting = 3'(lost_q) + 3'(ev_lost);
+      end
+      ADDR_UPDATES: begin
+        count_value   = updates;
+        count_waiting = written_count;
+      end
+      default: ;
+    endcase
+  end
 
   always_comb begin
     case (rb_addr)
       ADDR_CFG:       read_value = {17'd0, pixel_mask, 1'b0, pixel_match};
       ADDR_THRESHOLD: read_value = 32'(threshold);
-      ADDR_PHOTONS:   read_value = photons;
-      ADDR_LATE:      read_value = late;
-      ADDR_FILTERED:  read_value = filtered;
-      ADDR_TDC_LOST:  read_value = tdc_lost;
-      ADDR_UPDATES:   read_value = updates;
+      ADDR_PHOTONS,
+      ADDR_LATE,
+      ADDR_FILTERED,
+      ADDR_TDC_LOST,
+      ADDR_UPDATES:   read_value = count_value + 32'(count_waiting);
       ADDR_STATUS:    read_value = {29'd0, bist_fail && bist_complete, bist_complete, sweep_busy || bist_active};
       ADDR_PEAK0:     read_value = peak_words[0];
       ADDR_PEAK1:     read_value = peak_words[1];

@@ -18,8 +18,7 @@ module rcu_clkrst (
   output logic       port_clk,
 
   output logic       core_rst_n,
-  output logic       port_rst_n,
-  output logic       ack_rst_n
+  output logic       port_rst_n
 );
 
   // test clock muxes
@@ -74,15 +73,6 @@ module rcu_clkrst (
     .rst_in_n  (reg_rst_n),
     .test_mode (test_mode),
     .rst_out_n (port_rst_n)
-  );
-
-  // The core reset also clears the register port's acknowledge synchronizer at once, so an
-  // acknowledge in flight when the core resets never reaches reg_ack. It is released on reg_clk.
-  rcu_reset_sync u_ack_reset (
-    .clk       (port_clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (ack_rst_n)
   );
 
 endmodule

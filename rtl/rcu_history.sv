@@ -1,9 +1,9 @@
 // Photon input buffer, emission history and hypothesis stage 1.
 // Timestamps that pass the pixel filter wait in a four-entry buffer whose head is
 // visible in the cycle after the transfer. Stage 1 subtracts every recorded emission
-// from the head photon, starts at the newest of the three newest emissions that is
-// not later than the photon, and registers one range bin per lane. It holds its
-// photon until the dispatcher accepts it.
+// from the head photon, starts at the newest of the LATER_MAX + 1 newest emissions
+// that is not later than the photon, and registers one range bin per lane. It holds
+// its photon until the dispatcher accepts it.
 module rcu_history
   import rcu_pkg::*;
 (

@@ -3,11 +3,15 @@
 // synchronized into the core, which runs one access and raises its acknowledge. That comes back
 // through a synchronizer and sets reg_ack, which then masks the request until the master has
 // dropped reg_req and the core has dropped its acknowledge.
+// Only reg_rst_n resets the register clock side. The core reset reaches it only through the
+// acknowledge, which it clears in the core, so every signal that the register clock side samples
+// changes on a reg_clk edge. An acknowledge that the core raised before its reset can still pass
+// the synchronizer in the two reg_clk edges after rst_n falls: that access ran and is not repeated.
+// Any other pending access keeps its request and runs once the core reset ends.
 module rcu_regport (
   // register clock side
   input  logic        port_clk,
   input  logic        port_rst_n,
-  input  logic        ack_rst_n,
   input  logic        test_mode,
   input  logic        reg_req,
   input  logic        reg_we,
@@ -84,7 +88,7 @@ module rcu_regport (
 
   rcu_sync u_ack_sync (
     .clk   (port_clk),
-    .rst_n (ack_rst_n),
+    .rst_n (port_rst_n),
     .d     (core_ack),
     .q     (ack_sync)
   );

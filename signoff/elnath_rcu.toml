@@ -117,7 +117,7 @@ output_ns = [0.0, 10.0]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "outside resets, asserted at once and released through a two-flop synchronizer in their own domain"
+reason = "outside resets, each asserted alone or with the other and released through a two-flop synchronizer in its own domain; rst_n reaches the reg_clk flops only as the core's cleared acknowledge, through its two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
