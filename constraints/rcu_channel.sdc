@@ -109,9 +109,10 @@ if {$sdc_scan} {
         set_input_delay {*}$sdc_shift -max 10.0 [get_ports scan_en]
         set_input_delay {*}$sdc_shift -min 0.0 [get_ports scan_en]
     }
-    set_input_delay {*}$sdc_shift -max 10.0 [get_ports {scan_in[*]}]
+    # 10 ns at the top's pins plus 2 ns for up to 2 mm of top wiring
+    set_input_delay {*}$sdc_shift -max 12.0 [get_ports {scan_in[*]}]
     set_input_delay {*}$sdc_shift -min 0.0 [get_ports {scan_in[*]}]
-    set_output_delay {*}$sdc_shift -max 10.0 [get_ports {scan_out[*]}]
+    set_output_delay {*}$sdc_shift -max 12.0 [get_ports {scan_out[*]}]
     set_output_delay {*}$sdc_shift -min 0.0 [get_ports {scan_out[*]}]
 }
 if {$sdc_functional} {

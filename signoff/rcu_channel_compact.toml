@@ -58,7 +58,8 @@ output_ns = [0.0, 3.6]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+# 10 ns at the top's pins plus 2 ns for up to 2 mm of top wiring
+input_ns = [0.0, 12.0]
 
 # The chains are idle in func, and their ends take the timestamp link's budget there.
 [[timing.port]]
@@ -74,7 +75,7 @@ output_ns = [0.0, 4.1]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 12.0]
 
 # scan, stitched by the flow after synthesis
 [[inserted]]
