@@ -162,18 +162,19 @@ equiv-placed-rcu_channel: $(BUILD)/rcu_channel/equiv_placed.pass
 comma := ,
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff/signoff.txt
-# Each outline must rebuild its release's layouts exactly: Release 1.3 for
-# the standard outline, whose partition is also that of Release 1.1, and
-# Release 1.4 for the compact one.
-OWN_RELEASE_CHECKS_standard := check-partition-release+check-partition-release-case+check-outline-release+check-outline-release-case+check-top-pins+check-top-pins-case+check-top-supply+check-top-supply-case
-OWN_RELEASE_CHECKS_compact := check-outline-release+check-outline-release-case+check-top-pins+check-top-pins-case+check-top-supply+check-top-supply-case
+# The top's signal pins and supply taps must stay where the outline's
+# release put them. The checks that each outline rebuilds its release's
+# layouts exactly, and the proof of the Release 1.3 fold, judge the RTL of
+# those releases: they run at commit a5ac4e3 and are no longer part of this
+# target.
+OWN_RELEASE_CHECKS := check-top-pins+check-top-pins-case+check-top-supply+check-top-supply-case
 OWN_LAYOUT_CHECKS := check-timebase \
 	check-scan-rcu_channel+check-scan-elnath_rcu+check-xprop+check-gating-rcu_channel+check-gating-elnath_rcu \
 	check-final-floorplan-rcu_channel+check-final-floorplan-elnath_rcu+check-floorplan-cases \
 	check-antenna-rcu_channel+check-antenna-elnath_rcu \
 	check-density+check-density-cases density-deck prove-lanes prove-gates+prove-gates-cases \
-	$(OWN_RELEASE_CHECKS_$(OUTLINE)) \
-	prove-fold+prove-fold-cases+check-saturation-rtl+check-saturation-netlist+check-saturation-cases
+	$(OWN_RELEASE_CHECKS) \
+	check-saturation-rtl+check-saturation-netlist+check-saturation-cases
 OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree \
 	check-power+check-power-peak+check-ir+check-current-rcu_channel+check-current-elnath_rcu+check-ir-cases+power-table+check-tap-currents+check-tap-currents-cases \
 	handoff-checked

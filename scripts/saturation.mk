@@ -15,8 +15,9 @@ SATURATION_NETLIST ?= $(BUILD)/elnath_rcu/final.v
 SATURATION_PARTITION ?= $(BUILD)/rcu_channel/final.v
 SATURATION_WRAP_PATCH := tests/cases/saturation/wrap.patch
 SATURATION_CELLS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-# the Release 1.1 RTL as the flow's synthesis script maps it (scripts/fold.mk)
-SATURATION_WRAP_NETLIST ?= $(FOLD)/release_1_1/synth/elnath_rcu.v
+# the Release 1.1 RTL as the flow's synthesis script maps it
+SATURATION_RELEASE_1_1 := $(SATURATION)/release_1_1
+SATURATION_WRAP_NETLIST ?= $(SATURATION_RELEASE_1_1)/synth/elnath_rcu.v
 
 # files of a patched design file: files (RTL and bench) or bench (bench alone)
 # $(call saturation_files,DESIGN,WHICH)
@@ -83,11 +84,15 @@ check-saturation-netlist: $(SATURATION_SOURCES)/designs/elnath_rcu.json scripts/
 	$(call saturation_passed,$(SATURATION)/netlist.log,$(SATURATION)/netlist.expected)
 
 # Bad cases: rtl/ with the change taken back by $(SATURATION_WRAP_PATCH),
-# and the Release 1.1 RTL synthesized by the flow's script (make prove-fold
-# writes it) with its own hooks. Both counters must wrap on both. Both report
+# and the Release 1.1 RTL synthesized by the flow's script with its own
+# hooks. Both counters must wrap on both. Both report
 # metal revision 0, which +metal_revision=0 expects, so that the ID check
 # passes and only the counters fail.
-check-saturation-cases: scripts/eco_sources.py $(SATURATION_WRAP_PATCH) scripts/netlist_deposit.py $(FOLD)/fold.pass
+$(SATURATION_RELEASE_1_1)/synth/elnath_rcu.v:
+	$(call fold_tree,$(FOLD_RELEASE_1_1),$(SATURATION_RELEASE_1_1),)
+	$(call fold_synth,$(SATURATION_RELEASE_1_1))
+
+check-saturation-cases: scripts/eco_sources.py $(SATURATION_WRAP_PATCH) scripts/netlist_deposit.py $(SATURATION_WRAP_NETLIST)
 	$(PYTHON) scripts/eco_sources.py $(DESIGNS)/elnath_rcu.json $(SATURATION)/wrap $(SATURATION_WRAP_PATCH)
 	files=$$($(call saturation_files,$(SATURATION)/wrap/designs/elnath_rcu.json,files)) || exit 1; \
 	$(call saturation_run,$(SATURATION)/wrap_rtl.log,$$files tb/rcu_counter_deposit.sv,+metal_revision=0)
