@@ -232,8 +232,10 @@ TDC before this one and is only counted.
 Stopped channels
 ----------------
 
-A channel is stopped when its ``CHAN_EN`` bit is clear at a frame start. Its
-clock is then off at its root gate, and its ``tsN_ready`` keeps its last value,
+A channel is stopped from the end of its report sweep to the next frame
+start, and through every frame that its ``CHAN_EN`` bit does not enable (see
+the interface specification, Timestamp links). Its clock is then off at its
+root gate, and its ``tsN_ready`` keeps its last value,
 which is 1 once the channel has drained. The TDC array can keep sending on
 that link, and photons are taken and dropped without being counted. Nothing
 stalls, so the chip may leave the TDC channel running or stop it to save power.
@@ -244,7 +246,7 @@ correlates those photons with the emissions of its earlier accesses. A
 stopped channel's ``PHOTONS``, ``LATE`` and ``UPDATES`` therefore depend on
 when it was accessed, and reports are not affected, since the clear pass on
 its return empties the histogram. A channel that is enabled at a frame start
-after being stopped runs a clear pass first, which delays that frame's start by
+but was not enabled in the frame before runs a clear pass first, which delays that frame's start by
 269 cycles (1.96 us; Interface, Frame start timing).
 
 Resets
@@ -649,9 +651,9 @@ capture cycles on ``scan_clk`` are not covered by the sign-off.
 
 The SRAMs are not on the chains. They are tested by the memory BIST through the
 register port, in functional mode. Writing ``CTRL`` bit 8 (``BIST_REQ``) from
-0 to 1 requests a run of march C- on all 18 SRAMs. It waits for the running
-frame's report, takes about 37 us (*estimate*), and is followed by a clear
-pass. ``STATUS`` then holds ``BIST_DONE`` (bit 8) and ``BIST_FAIL`` (bit 9),
+0 to 1 requests a run of march C- on all 18 SRAMs. It starts once no frame
+runs and the point buffer is empty, and no frame starts while it waits. It
+takes about 37 us (*estimate*) and is followed by a clear pass. ``STATUS`` then holds ``BIST_DONE`` (bit 8) and ``BIST_FAIL`` (bit 9),
 and bits 13:10 and 14 tell which channel or the point buffer failed. In
 functional operation ``test_mode`` and ``scan_en`` must be held at 0.
 

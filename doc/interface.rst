@@ -69,7 +69,7 @@ Ports of ``elnath_rcu``
      - out
      - 1
      - ``clk``
-     - pulse in each cycle in which the timebase starts a new period from zero
+     - 1 from the assertion of ``rst_n`` through the first cycle of the timebase, then a pulse in each cycle in which the timebase starts a new period from zero
    * - ``reg_clk``
      - in
      - 1
@@ -162,8 +162,14 @@ A channel takes a photon only if its pixel index passes the channel's filter:
 ``((pixel ^ PIXEL_MATCH) & PIXEL_MASK) == 0``. Bit 31 is counted in
 ``TDC_LOST`` and has no other effect.
 
-While a channel is stopped (its enable off outside a frame), its clock is off
-and its ``tsN_ready`` keeps its last value, which is 1 once the channel has
+Every channel is stopped from the end of its report sweep, when the merger
+has taken its last peak word, to the next frame start, and a channel that a
+frame does not enable stays stopped through that frame. The sweep of the
+j-th enabled channel (j from 0, in ascending channel order) ends 1,191 +
+16 j cycles after the frame's last ``laser_trig``, two cycles later behind a
+dropped report, and later when the report's writes wait for the point
+buffer's reader. While a channel is stopped its clock is off and its
+``tsN_ready`` keeps its last value, which is 1 once the channel has
 drained. Photons offered then are taken from the link and dropped without
 being counted. A register access opens the clock of a stopped channel for a
 few cycles. The channel then also takes the emissions broadcast in that
@@ -182,7 +188,9 @@ accumulator, which adds 3 in every cycle, wraps. It therefore advances exactly
 2^24 ns.
 
 ``tb_zero`` is 1 in every cycle in which both the timebase and the modulo-11
-accumulator are 0. That is the first cycle after the core reset ends, and then
+accumulator are 0. It is 1 from the assertion of ``rst_n`` through the first
+cycle after the core reset ends, and the timebase's zero is the last cycle of
+that run. It is then 1 again
 every 11,534,336 cycles (exactly five timebase periods of 2^24 ns), because
 2^24 ns is not a whole number of cycles and the timebase passes zero at other
 wraps with a remainder of 1 to 7 ns. The TDC array must set its own count to
@@ -201,8 +209,11 @@ would count as later than the photons it has to explain. The interval between tw
 emissions is ``max(EMIT_BASE, E_MIN) + (lfsr & EMIT_JITTER)`` cycles, where
 ``E_MIN`` is the lane minimum (41 cycles at seven lanes, 298.2 ns, the fewest
 whole cycles that are at least 2,048 ns divided by the number of lanes) and ``lfsr`` is the current
-value of a 16-bit maximal-length LFSR (taps 16, 14, 13, 11) that steps once
-per emission. The LFSR is loaded with ``LFSR_SEED`` at reset and whenever
+value of a 16-bit maximal-length LFSR (taps 16, 14, 13, 11). The LFSR shifts
+right, and the new bit 15 is bit 0 xor bit 2 xor bit 3 xor bit 5. The first
+interval of a frame uses the current value, each emission steps the LFSR, and
+the next interval uses the stepped value. The first emission comes that
+interval plus two cycles after the frame start. The LFSR is loaded with ``LFSR_SEED`` at reset and whenever
 ``LFSR_SEED`` is written. A seed of 0 is taken as 1.
 
 Point records
@@ -226,7 +237,7 @@ Header (``pt_data[63:60]`` = 4'b1000):
    * - 63:60
      - type, 4'b1000
    * - 59:44
-     - frame number, from ``FRAME_COUNT``
+     - frame number, ``FRAME_COUNT`` with this frame counted (1 for the first frame after the core reset)
    * - 43:40
      - channels reported in this frame
    * - 39:32
@@ -260,8 +271,11 @@ Point (``pt_data[63:60]`` = 4'b0001):
    * - 15:0
      - frame number
 
-The point buffer holds 512 records. A report that does not fit in the free
-space when its header would be written is dropped whole and counted.
+The point buffer holds 512 records in its SRAMs, which ``PT_LEVEL`` counts,
+and up to four more wait in its output stage, so 516 are held. A report fits
+when ``PT_LEVEL`` plus its size is at most 512. This is judged when the header
+is written, which is when the sweep starts at the end of the tail. A report
+that does not fit is dropped whole and counted.
 
 Range histogram and peaks
 -------------------------
@@ -301,26 +315,31 @@ starts from zero.
 Frames
 ------
 
-While ``RUN`` is set, the frame timer restarts every ``FRAME_PERIOD`` cycles.
+The frame timer restarts in the cycle after ``RUN`` is set and then every
+``FRAME_PERIOD`` cycles while it stays set.
 A frame starts when the timer restarts, the previous report has been written
 and ``LASER_EN`` is set. At the frame start the channel enables are taken
 from ``CHAN_EN`` and held for the whole frame, and the histories are cleared.
 The block then fires ``EMIT_COUNT`` emissions, waits the tail after the last
 one (200 ns for ``EMIT_OFFSET``, 2,048 ns, the 250 ns delivery limit, the
 218 ns worst wait and the pipeline drain, 394 cycles in all at seven lanes), sweeps the enabled channels and writes the report.
-A timer restart that finds the previous report unwritten waits for it, and the
-frame start is then counted as delayed. With ``LASER_EN`` clear the timer
-still runs and counts, but no emission, sweep or report happens (idle).
+A timer restart that comes no later than the cycle that begins two edges
+after the point buffer SRAM writes the previous report's last record waits
+for that write, and the frame start is then counted as delayed. With ``LASER_EN`` clear the timer
+still runs, but no frame starts, so ``FRAME_COUNT`` stays and no emission,
+sweep or report happens (idle).
 
-A channel that is enabled at a frame start after it was stopped runs a clear
-pass first, and the frame starts when that is done. Photons accepted during a
-sweep or clear pass find an empty history and are counted as late.
+A channel that is enabled at a frame start but was not enabled in the frame
+before runs a clear pass first, and the frame starts when that is done. The
+clear pass of all four channels after a core reset or a BIST counts for each
+of them, so the first frame after it runs none. Photons accepted during a
+sweep, clear pass or BIST find an empty history and are counted as late.
 
 Frame start timing
 ~~~~~~~~~~~~~~~~~~
 
-The frame start is the cycle whose timebase the header carries. It falls
-exactly as the table gives, counted in ``clk`` cycles.
+The frame start is the cycle whose timebase the header carries. It falls as
+the table gives, counted in ``clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -329,16 +348,22 @@ exactly as the table gives, counted in ``clk`` cycles.
      - Frame start
    * - On time
      - the cycle after the timer restart
-   * - Delayed by the previous report
+   * - Delayed by the previous report (timer restart up to the cycle that begins two edges after the report's last write)
      - the cycle that begins three clock edges after the edge at which the
-       point buffer SRAM writes that report's last record
+       point buffer SRAM writes that report's last record, which can be one
+       cycle later than the cycle after the timer restart
+   * - Delayed, seen at the ports, with k channels enabled
+     - 1,181 + 16 k cycles after the previous frame's last ``laser_trig``
+       (1,197, 1,213, 1,229 and 1,245), or two cycles later behind a dropped
+       report, when none of the report's writes waits for the point buffer's
+       reader. When one does, the start is free from that cycle on
    * - Either, with a clear pass
      - 269 cycles later than without it
 
-Frames of one run that start on time are therefore a whole number of
-``FRAME_PERIOD`` cycles apart, plus 269 cycles for each clear pass in between.
-For example, with ``FRAME_PERIOD`` at 6,000, a frame that follows an on-time
-frame and brings back a stopped channel starts 6,269 cycles after it.
+The timer keeps its own cadence, so a clear pass delays only the frame that
+it precedes. For example, with ``FRAME_PERIOD`` at 6,000, frames that start on
+time, the third of them behind a clear pass, start 6,000, 6,269 and then 5,731
+cycles apart.
 
 A clear pass writes zeros to the 256 words of every bank, one word a cycle.
 The other 13 cycles are the clear request's two registers at the top and the
@@ -404,12 +429,12 @@ Top registers
      - ``FRAME_PERIOD``
      - RW
      - 20000
-     - [23:0] cycles from one timer restart to the next
+     - [23:0] cycles from one timer restart to the next, taken at the next restart; 0 gives 2^24
    * - 0x04
      - ``EMIT_BASE``
      - RW
      - 47
-     - [15:0] cycles, raised to the lane minimum
+     - [15:0] cycles, read back as written and raised to the lane minimum where it is used
    * - 0x05
      - ``EMIT_JITTER``
      - RW
@@ -429,7 +454,7 @@ Top registers
      - ``LFSR_SEED``
      - RW
      - 0xACE1
-     - [15:0]
+     - [15:0], read back as written; the seed rule of Laser and emissions applies where it is loaded
    * - 0x09
      - ``FRAME_COUNT``
      - RO
@@ -455,6 +480,8 @@ Top registers
      - RO
      - 0
      - [9:0] records in the point buffer
+
+Bits outside the named fields read 0 and ignore writes.
 
 ``ID`` holds the part number, the version of the register layout, the metal
 revision and the lane count. Software takes the lane count from [3:0] and the
@@ -487,8 +514,10 @@ Phases in ``STATUS``: 0 idle, 1 clear pass, 2 BIST, 3 emissions, 4 tail,
 5 sweep, 6 report.
 
 A 0-to-1 write of ``BIST_REQ`` requests the memory BIST of all 18 SRAMs.
-It starts at once if no frame runs, else after the running frame's report.
-It runs once, ``BIST_DONE`` and ``BIST_FAIL`` are then
+It starts once no frame runs and the point buffer is empty, and no frame
+starts while it waits. With ``pt_ready`` held low a request therefore waits,
+and frames stop, until the receiver has read the buffer out. A request made
+while BIST runs starts one more run after it. It runs once, ``BIST_DONE`` and ``BIST_FAIL`` are then
 valid, and a clear pass of all channels follows. ``BIST_DONE`` is cleared by
 the next BIST start and by the core reset.
 
@@ -519,7 +548,7 @@ Channel k (0 to 3) takes 32 words from 0x80 + 0x20 k. Offsets:
      - ``PHOTONS``
      - RO
      - 0
-     - photons accepted while the channel ran, 32 bits, wrapping
+     - photons accepted while the channel ran, filtered ones included, 32 bits, wrapping
    * - 0x03
      - ``LATE``
      - RO
@@ -534,12 +563,12 @@ Channel k (0 to 3) takes 32 words from 0x80 + 0x20 k. Offsets:
      - ``TDC_LOST``
      - RO
      - 0
-     - photons with bit 31 set
+     - photons with bit 31 set, filtered ones included
    * - 0x06
      - ``UPDATES``
      - RO
      - 0
-     - bin updates written to the SRAMs
+     - bin updates written to the SRAMs, those of a bin at 65,535 included
    * - 0x07
      - ``STATUS``
      - RO
@@ -549,7 +578,7 @@ Channel k (0 to 3) takes 32 words from 0x80 + 0x20 k. Offsets:
      - ``PEAK0`` to ``PEAK3``
      - RO
      - 0
-     - the last report's peaks: [31] found, [30:29] rank, [28:11] sum, [10:0] bin
+     - the last report's peaks: [31] found, [30:29] rank, [28:11] sum, [10:0] bin; a rank without a peak reads [31] clear, its own rank and sum and bin 0
 
 A channel's registers can be read and written while it is stopped. The
 access opens the channel's clock for as long as it is pending, and the result
@@ -571,18 +600,20 @@ Requests that meet
      - both count; the whole word is forwarded, matched on the word address
    * - A bank's queue has several waiting entries
      - the oldest goes first
-   * - Photon during a sweep or clear pass
-     - accepted, dropped, counted in ``LATE``
+   * - Photon during a sweep, clear pass or BIST
+     - accepted, counted in ``PHOTONS`` and ``LATE``, never binned
    * - Emission and photon in the same cycle
      - order free, because photons arrive at least 30 ns after their time
    * - Register access to a stopped channel
      - served as if the channel ran
+   * - ``THRESHOLD`` written during the channel's sweep
+     - forbidden until the report: the sweep reads it in every cycle, so part of the bins would be judged with each value
    * - Point buffer writer and reader on one SRAM in one cycle
      - the reader goes first, the writer a cycle later
    * - Register write and a frame start in one cycle
      - ``CHAN_EN`` is sampled at the frame start, so a write in that cycle applies to the next frame
-   * - ``BIST_REQ`` set while a frame runs
-     - BIST starts after the report, before the next frame
+   * - ``BIST_REQ`` set while a frame runs or records wait in the point buffer
+     - BIST starts once the report is written and the buffer is empty, and no frame starts before it
 
 Resets
 ------
