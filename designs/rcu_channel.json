@@ -50,14 +50,14 @@
     "instance": "dut.u_chan0",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle,stopped_counters",
       "+test=one_channel",
       "+test=bist",
-      "+test=resets +seed=1",
+      "+test=resets,ack_race +seed=1",
       "+test=resets +seed=2",
       "+test=resets +seed=3",
       "+test=resets +seed=4 +verilator+rand+reset+2",
-      "+test=bins",
+      "+test=bins,history_wait",
       "+test=frames",
       "+test=saturate",
       "+test=scan_clock"

@@ -24,6 +24,7 @@ package rcu_model_pkg;
 
     // lanes as the ID register reports them, and the history they need
     int          lanes      = 6;
+    int          later_max  = 2;
     int          hist_depth = 8;
 
     // configuration as the bench wrote it
@@ -76,9 +77,21 @@ package rcu_model_pkg;
       open           = 1'b0;
     endfunction
 
+    // Emissions that can be later than a photon when it reaches the hypothesis
+    // stage: those triggered within EMIT_OFFSET (under 200 ns), the 250 ns
+    // delivery limit and the worst wait, at the least spacing.
     function void set_lanes(int count);
+      int offset_cycles;
+      int delivery_cycles;
+      int wait_cycles;
+      int spacing;
+      offset_cycles   = (200 * 11 + 79) / 80;
+      delivery_cycles = (250 * 11 + 79) / 80;
+      wait_cycles     = 4 * count + 2;
+      spacing         = (2048 * 11 + 80 * count - 1) / (80 * count);
       lanes      = count;
-      hist_depth = count + 2;
+      later_max  = (offset_cycles + delivery_cycles + wait_cycles + spacing - 1) / spacing;
+      hist_depth = count + later_max;
     endfunction
 
     function void clear_histograms();
@@ -146,10 +159,10 @@ package rcu_model_pkg;
         return -2;
       end
 
-      // the first of the three newest entries that is not later
+      // the first of the later_max + 1 newest entries that is not later
       newest = times.size() - 1;
       first  = -1;
-      for (int k = 0; k < 3 && k <= newest; k++) begin
+      for (int k = 0; k <= later_max && k <= newest; k++) begin
         if (!is_later(photon_time, times[newest - k])) begin
           first = k;
           break;

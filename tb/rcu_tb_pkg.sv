@@ -115,6 +115,19 @@ package rcu_tb_pkg;
   int   deposit_frames = -1;
   event deposit;
 
+  // Register port race probe, bound into the port only by the race check,
+  // since sign-off's bench may not reach inside the design. At the first
+  // reg_clk edge after rst_n falls, each flop named in race_split (bit 0
+  // request, bit 1 reg_ack, bit 2 the read data load) takes the value that
+  // it would take from the acknowledge synchronizer's output as it was before
+  // the fall. The probe counts the edges it looked at, those that followed a
+  // fall with that output at 1, and the flops it changed.
+  int race_probes      = 0;
+  int race_split       = 0;
+  int race_edges       = 0;
+  int race_acknowledged = 0;
+  int race_changes     = 0;
+
   int marches_solid   = 0;
   int marches_checker = 0;
 

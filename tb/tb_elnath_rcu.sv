@@ -168,7 +168,7 @@ module tb_elnath_rcu;
   // sizes that follow from the lane count in ID (the specification's Lanes table)
   int          lanes        = 6;
   int          emit_min     = 47;
-  int          tail_cycles  = 360;
+  int          tail_cycles  = 388;
   int          full_load_hypotheses = 6;
 
   longint      cycle = 0;
@@ -277,8 +277,28 @@ module tb_elnath_rcu;
   longint      burst_first[4] = '{default: 0};
   int          burst_span[4]  = '{default: 0};
   realtime     accepted_at[4];
+  longint      accepted_cycle[4] = '{default: -1};
   int          max_age        = 0;
   int          max_hold       = 0;
+
+  // link 0 fed at the falling edge, where ts_ready for the coming edge is known
+  typedef enum int {FEED_OFF, FEED_FILL, FEED_WAIT, FEED_FOLLOW} feed_t;
+
+  typedef struct {
+    longint      cycle;
+    logic [31:0] data;
+    int          hypotheses;
+  } feed_entry_t;
+
+  feed_t       feed_mode     = FEED_OFF;
+  longint      feed_origin   = 0;
+  int unsigned feed_base     = 0;
+  int          feed_fill     = 9;
+  int          feed_followers = 4;
+  int          feed_count    = 0;
+  int          feed_last     = 0;
+  feed_entry_t feed_log[$];
+  bit          feed_ready[longint];
 
   // point receiver
   int unsigned pt_ready_percent = 100;
@@ -597,6 +617,7 @@ module tb_elnath_rcu;
     if (accepted[ch] == burst_start[ch] + 3) burst_span[ch] = int'(cycle - burst_first[ch]);
     accepted[ch]++;
     accepted_at[ch]   = $realtime;
+    accepted_cycle[ch] = cycle;
     if (aligned && kind == RUNNING) begin
       age = int'((now_tb() - data[23:0]) & TIME_MASK);
       if (age > max_age) max_age = age;
@@ -744,6 +765,9 @@ module tb_elnath_rcu;
       for (int ch = 0; ch < 4; ch++) begin
         if (ts_valid[ch] && ts_ready[ch]) begin
           photon_accepted(ch, ts_data[ch], pending_kind[ch]);
+          if (ch == 0 && feed_mode != FEED_OFF) begin
+            feed_log.push_back('{cycle, ts_data[0], hypotheses[0]});
+          end
           pending[ch] = 1'b0;
           if (cycle - offered_at[ch] > max_hold) max_hold = int'(cycle - offered_at[ch]);
         end
@@ -765,6 +789,10 @@ module tb_elnath_rcu;
       pt_hold_data  = pt_data;
     end else begin
       pt_hold_valid = 1'b0;
+    end
+
+    if (feed_mode != FEED_OFF) begin
+      feed_ready[cycle - feed_origin] = ts_ready[0];
     end
 
     // fillers of the limit case, then the photon at the limit when ts_ready next rises
@@ -851,6 +879,10 @@ module tb_elnath_rcu;
       limit_armed     = 1'b0;
       limit_sent      = 1'b1;
     end
+    if (feed_mode != FEED_OFF && !pending[0] && ts_ready[0] && rst_n && aligned) begin
+      feed_step();
+    end
+    if (gate_watch) gate_step();
     for (int ch = 0; ch < 4; ch++) begin
       ts_valid[ch] <= pending[ch];
       if (pending[ch]) begin
@@ -970,6 +1002,12 @@ module tb_elnath_rcu;
   logic reg_req_last  = 1'b0;
   logic reg_rst_last  = 1'b0;
   logic core_rst_last = 1'b0;
+  logic [1:0] core_rst_older = '0;
+
+  // An acknowledge that the core raised before its reset may reach reg_ack at
+  // the first or second reg_clk edge after rst_n falls. That access ran and is
+  // not repeated. The rules below see reg_ack as it was set at the edge before.
+  bit   ack_in_flight = 1'b0;
   logic [31:0] reg_rdata_last = '0;
 
   always @(posedge port_clk) begin
@@ -983,8 +1021,11 @@ module tb_elnath_rcu;
       if (reg_ack && !reg_ack_last && !reg_req_last) begin
         fail("reg_ack rose without a request");
       end
+      if (reg_ack && !reg_ack_last && !core_rst_last && core_rst_older == 2'b00) begin
+        fail("reg_ack rose during the core reset, later than the second reg_clk edge after rst_n fell");
+      end
       if (reg_ack && !reg_ack_last && !core_rst_last) begin
-        fail("reg_ack rose during the core reset");
+        ack_in_flight = 1'b1;
       end
       if (!reg_ack && reg_ack_last && reg_req_last && reg_rst_n && reg_rst_last) begin
         fail("reg_ack fell while the request was held");
@@ -997,6 +1038,7 @@ module tb_elnath_rcu;
     reg_req_last   <= reg_req;
     reg_rst_last   <= reg_rst_n;
     core_rst_last  <= rst_n;
+    core_rst_older <= {core_rst_older[0], core_rst_last};
     reg_rdata_last <= reg_rdata;
   end
 
@@ -1080,13 +1122,13 @@ module tb_elnath_rcu;
     end
     lanes       = id[3:0];
     emit_min    = (2048 * 11 + 80 * lanes - 1) / (80 * lanes);
-    tail_cycles = ((2048 + 250) * 11 + 79) / 80 + (4 * lanes + 2) + 2 * lanes + 6;
+    tail_cycles = ((200 + 2048 + 250) * 11 + 79) / 80 + (4 * lanes + 2) + 2 * lanes + 6;
     model.set_lanes(lanes);
     spacing_ns  = real'(emit_min > 47 ? emit_min : 47) * 80.0 / 11.0;
     full_load_hypotheses = int'($ceil(2048.0 / spacing_ns));
     if (full_load_hypotheses > lanes) full_load_hypotheses = lanes;
-    $display("%0d lanes: emissions at least %0d cycles apart, tail %0d cycles, %0d hypotheses a photon at full load",
-             lanes, emit_min, tail_cycles, full_load_hypotheses);
+    $display("%0d lanes: emissions at least %0d cycles apart, history %0d, tail %0d cycles, %0d hypotheses a photon at full load",
+             lanes, emit_min, model.hist_depth, tail_cycles, full_load_hypotheses);
   endtask
 
   // -------------------------------------------------------------------------
@@ -1565,6 +1607,7 @@ module tb_elnath_rcu;
   always @(negedge rst_n) begin
     req_at_core_reset = reg_req;
     ack_at_core_reset = reg_ack;
+    ack_in_flight     = 1'b0;
   end
 
   task automatic fire_core_reset(real delay_ns);
@@ -1680,6 +1723,7 @@ module tb_elnath_rcu;
   // resets
 
   int repeated_writes = 0;
+  int flight_writes   = 0;
   int cut_writes      = 0;
   int lost_writes     = 0;
 
@@ -1697,6 +1741,7 @@ module tb_elnath_rcu;
     int          waited;
     bit          core;
     bit          port;
+    bit          repeated;
 
     core = kind != 1;
     port = kind != 0;
@@ -1762,11 +1807,13 @@ module tb_elnath_rcu;
     case (kind)
       0: begin
         // held until acknowledged: repeated after the reset unless it was acknowledged before
-        if (req_at_core_reset && !ack_at_core_reset) repeated_writes++;
+        repeated = req_at_core_reset && !ack_at_core_reset && !ack_in_flight;
+        if (repeated) repeated_writes++;
+        else if (ack_in_flight && !ack_at_core_reset) flight_writes++;
         else cut_writes++;
-        if (got != ((req_at_core_reset && !ack_at_core_reset) ? value : reset_value)) begin
-          fail($sformatf("core reset in cycle %0d of a write (request %0d, acknowledge %0d when it fell): 0x%02h reads 0x%0h",
-                         offset, req_at_core_reset, ack_at_core_reset, address, got));
+        if (got != (repeated ? value : reset_value)) begin
+          fail($sformatf("core reset in cycle %0d of a write (request %0d, acknowledge %0d when it fell, %0d after): 0x%02h reads 0x%0h",
+                         offset, req_at_core_reset, ack_at_core_reset, ack_in_flight, address, got));
         end
       end
       1: begin
@@ -1852,8 +1899,8 @@ module tb_elnath_rcu;
         reset_in_transfer(kind, offset);
       end
     end
-    $display("writes cut by a core reset: %0d repeated after it, %0d done before it; %0d lost to a port reset",
-             repeated_writes, cut_writes, lost_writes);
+    $display("writes cut by a core reset: %0d repeated after it, %0d acknowledged after it fell, %0d done before it; %0d lost to a port reset",
+             repeated_writes, flight_writes, cut_writes, lost_writes);
     wait_idle_after_clear();
 
     // an acknowledge held across a core reset is not repeated
@@ -2880,10 +2927,638 @@ module tb_elnath_rcu;
     wait_reports(reports_before + 1, 55 * (42050 - e0) + 4000);
   endtask
 
+
+  // -------------------------------------------------------------------------
+  // a photon that waits behind a full queue while later emissions come in
+
+  // Offers on link 0 around the 8th emission E of the case, whenever ts_ready
+  // is 1. Positions count cycles from the 8th laser_trig to the transfer.
+  function automatic void feed_step();
+    longint      position;
+    int          now;
+    int          photon;
+    int unsigned photon_time;
+    position = cycle - feed_origin;
+    now      = time_after(timebase_at(cycle + 1), feed_base);
+    photon_time = 0;
+    case (feed_mode)
+      FEED_FILL: begin
+        // the next multiple of 8 ns above E that is taken 31 to 60 ns after its time
+        if (position < 34 || position > 56) return;
+        photon = feed_last + 8;
+        while (now - photon > 60) photon += 8;
+        if (now - photon < 31 || photon > 120) return;
+        feed_last   = photon;
+        photon_time = (feed_base + photon) & TIME_MASK;
+        feed_count++;
+        if (feed_count == feed_fill) feed_mode = FEED_WAIT;
+      end
+      FEED_WAIT: begin
+        if (position < 57) return;
+        photon_time = (feed_base - 1) & TIME_MASK;
+        feed_mode   = FEED_FOLLOW;
+        feed_count  = 0;
+      end
+      FEED_FOLLOW: begin
+        if (feed_count >= feed_followers) return;
+        photon_time = (timebase_at(cycle + 1) - 40) & TIME_MASK;
+        feed_count++;
+      end
+      default: return;
+    endcase
+    next_data[0]    = {8'd0, photon_time[23:0]};
+    pending_kind[0] = RUNNING;
+    pending[0]      = 1'b1;
+    offered_at[0]   = cycle;
+  endfunction
+
+  // Channel 0 alone, EMIT_OFFSET 199, emissions 320 ns apart up to the 8th
+  // and at the lane minimum after it. Nine seven-hypothesis bank 0 photons
+  // fill the queue and the input buffer, and a photon 1 ns before E is taken
+  // behind them. It reaches the hypothesis stage after the 10th emission is
+  // recorded, so the 8th, 9th and 10th entries are later than it and its six
+  // valid hypotheses start at the fourth newest entry. Four photons that
+  // follow it refill the buffer at every pop, so their transfers show when it
+  // left the buffer.
+  task automatic test_history_wait();
+    int          reports_before;
+    int unsigned late_before;
+    int unsigned photon_time;
+    int          age;
+    int          position;
+    int          compared;
+    int          tenth;
+    bit          base_done;
+    feed_entry_t waiting;
+
+    power_up();
+    wait_idle_after_clear();
+    reports_before = reports_done;
+    late_before    = model.late[0];
+    configure(4000, 44, 0, 16, 199);
+    start_frames(4'b0001);
+    traffic[0] = OFF;
+    wait_frame_emissions(7, 8000);
+    base_done = 1'b0;
+    fork
+      begin
+        reg_write(REG_EMIT_BASE, emit_min);
+        base_done = 1'b1;
+      end
+    join_none
+    wait_frame_emissions(8, 200);
+    feed_origin = emissions[7].cycle;
+    feed_base   = emissions[7].at;
+    feed_log.delete();
+    feed_ready.delete();
+    feed_count = 0;
+    feed_last  = 0;
+    rcu_tb_pkg::bank_log.delete();
+    rcu_tb_pkg::log_writes = 1'b1;
+    feed_mode = FEED_FILL;
+    wait_until(feed_origin + 140);
+    feed_mode = FEED_OFF;
+    rcu_tb_pkg::log_writes = 1'b0;
+    while (!base_done) @(tick);
+
+    // emissions 7 to 10: 320 ns, then the lane minimum twice
+    if (emissions.size() < 10 || emissions[7].cycle - emissions[6].cycle != 44
+        || emissions[8].cycle - emissions[7].cycle != emit_min || emissions[9].cycle - emissions[8].cycle != emit_min) begin
+      fail("history wait: emissions 7 to 10 are not 44, then the lane minimum twice, cycles apart");
+      return;
+    end
+    tenth = int'(emissions[9].cycle - feed_origin);
+
+    foreach (feed_log[k]) begin
+      $display("case photon %0d: taken in cycle %0d at E + %0d ns, %0d ns after its time, %0d hypotheses", k,
+               feed_log[k].cycle - feed_origin - 1, time_after(feed_log[k].data[23:0], feed_base),
+               time_after(timebase_at(feed_log[k].cycle), feed_log[k].data[23:0]), feed_log[k].hypotheses);
+    end
+
+    // nine photons in cycles 34 to 56, each with seven hypotheses in bank 0
+    if (feed_log.size() != feed_fill + 1 + feed_followers) begin
+      fail($sformatf("history wait: %0d photons taken, the case takes %0d", feed_log.size(), feed_fill + 1 + feed_followers));
+      return;
+    end
+    for (int k = 0; k < feed_fill; k++) begin
+      position = int'(feed_log[k].cycle - feed_origin) - 1;
+      age      = time_after(timebase_at(feed_log[k].cycle), feed_log[k].data[23:0]);
+      if (position < 34 || position > 56 || age < 31 || age > 60 || feed_log[k].hypotheses != lanes) begin
+        fail($sformatf("history wait: photon %0d taken in cycle %0d, %0d ns after its time, with %0d hypotheses",
+                       k, position, age, feed_log[k].hypotheses));
+      end
+    end
+
+    // the waiting photon: from cycle 57, within the delivery limit, into a full buffer
+    waiting  = feed_log[feed_fill];
+    position = int'(waiting.cycle - feed_origin) - 1;
+    age      = time_after(timebase_at(waiting.cycle), waiting.data[23:0]);
+    if (waiting.data[23:0] != ((feed_base - 1) & TIME_MASK) || position < 57 || age > 250) begin
+      fail($sformatf("history wait: the photon before E was taken in cycle %0d, %0d ns after its time", position, age));
+    end
+    if (!feed_ready.exists(waiting.cycle + 1 - feed_origin) || feed_ready[waiting.cycle + 1 - feed_origin]) begin
+      fail("history wait: ts_ready stayed 1 after the photon before E, so the input buffer was not full");
+    end
+
+    // Each follower is taken one edge after a pop, and the fourth pop takes
+    // the waiting photon. It is compared in the cycle before that edge, which
+    // must come after the 10th emission has passed the channel's input
+    // register and entered the history, two edges after its laser_trig cycle.
+    compared = int'(feed_log[feed_fill + feed_followers].cycle - feed_origin) - 2;
+    $display("history wait: photon at E - 1 taken in cycle %0d, %0d ns after its time, compared in cycle %0d; 10th laser_trig in cycle %0d; model: %0d hypotheses",
+             position, age, compared, tenth, waiting.hypotheses);
+    if (compared < tenth + 2) begin
+      fail($sformatf("history wait: the photon was compared in cycle %0d, before the 10th emission was recorded (laser_trig in cycle %0d)",
+                     compared, tenth));
+    end
+    if (compared - position > 4 * lanes + 2) begin
+      fail($sformatf("history wait: the photon waited %0d cycles, more than the worst wait of %0d", compared - position,
+                     4 * lanes + 2));
+    end
+
+    // its six bins, written after it was taken
+    if (waiting.hypotheses != 6) begin
+      fail($sformatf("history wait: the model gives the photon %0d hypotheses, the case needs 6", waiting.hypotheses));
+    end
+    for (int k = 6; k >= 1; k--) begin
+      int unsigned bin;
+      bit          found;
+      bin   = (waiting.data[23:0] - emissions[7 - k].at) & TIME_MASK;
+      found = 1'b0;
+      foreach (rcu_tb_pkg::bank_log[w]) begin
+        if (rcu_tb_pkg::bank_log[w].channel == 0 && rcu_tb_pkg::bank_log[w].bank == int'(bin[2:1])
+            && rcu_tb_pkg::bank_log[w].word == int'(bin[10:3]) && rcu_tb_pkg::bank_log[w].high
+            && cycle_at_time(rcu_tb_pkg::bank_log[w].at) > waiting.cycle) begin
+          found = 1'b1;
+        end
+      end
+      if (bin >= BINS || !found) begin
+        fail($sformatf("history wait: bin %0d of the photon before E was not updated", bin));
+      end
+    end
+    rcu_tb_pkg::bank_log.delete();
+
+    reg_expect(channel_reg(0, CH_LATE), '1, late_before, "channel 0 LATE after the waiting photon");
+    if (model.late[0] != late_before) begin
+      fail($sformatf("history wait: the model counts %0d photons late", model.late[0] - late_before));
+    end
+    wait_reports(reports_before + 1, 8000);
+    stop_frames();
+    check_counters(0);
+    check_peak_registers(0);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // counter reads of a channel whose clock stopped with events on their way
+
+  // Channel 0's clock edges, as its bank 0 SRAM sees them. A photon can be
+  // armed for a given edge of the next window that a register access opens.
+  bit           gate_watch      = 1'b0;
+  string        gate_sram       = "";
+  int unsigned  gate_count      = 0;
+  longint       gate_last       = -1;
+  longint       gate_open       = -1;
+  bit           gate_armed      = 1'b0;
+  int           gate_edge       = 0;
+  bit           gate_lost       = 1'b0;
+  photon_kind_t gate_kind       = LATE_ONLY;
+  longint       gate_offered_at = -1;
+  longint       gate_offer_open = -1;
+
+  function automatic void gate_step();
+    int unsigned count;
+    int unsigned photon_time;
+    count = rcu_tb_pkg::clock_edges[gate_sram];
+    if (count != gate_count) begin
+      gate_count = count;
+      if (cycle != gate_last + 1) gate_open = cycle;
+      gate_last = cycle;
+      if (gate_armed && cycle - gate_open == gate_edge - 2 && !pending[0]) begin
+        photon_time     = (timebase_at(cycle + 1) - 60) & TIME_MASK;
+        next_data[0]    = {gate_lost, 7'd0, photon_time[23:0]};
+        pending_kind[0] = gate_kind;
+        pending[0]      = 1'b1;
+        offered_at[0]   = cycle;
+        gate_offered_at = cycle + 1;
+        gate_offer_open = gate_open;
+        gate_armed      = 1'b0;
+      end
+    end
+  endfunction
+
+  task automatic add_word(int ch, logic [31:0] data, longint earliest, photon_kind_t kind);
+    scripted_t entry;
+    entry.earliest = earliest;
+    entry.data     = data;
+    entry.kind     = kind;
+    script[ch].push_back(entry);
+  endtask
+
+  // a counter read twice, both reads against the model
+  task automatic counter_twice(logic [4:0] offset, int unsigned want, string what);
+    reg_expect(channel_reg(0, offset), '1, want, $sformatf("channel 0 %s at the first read after its clock stopped", what));
+    reg_expect(channel_reg(0, offset), '1, want, $sformatf("channel 0 %s at the second read", what));
+  endtask
+
+  function automatic int unsigned model_count(logic [4:0] offset);
+    case (offset)
+      CH_PHOTONS:  return model.photons[0];
+      CH_LATE:     return model.late[0];
+      CH_FILTERED: return model.filtered[0];
+      CH_TDC_LOST: return model.tdc_lost[0];
+      default:     return model.updates[0];
+    endcase
+  endfunction
+
+  // Channel 0 runs frames of four emissions. Its root gate closes some
+  // cycles after the sweep, and a first frame shows how many after the last
+  // laser_trig. In each later frame a photon 60 ns old is taken at the gate's
+  // last edge (for LATE, one edge earlier, so that its late event is the one
+  // on its way), and the counter under test is the first register of the
+  // channel read after that. Then channel 0 is stopped, and photons are taken
+  // at the last edge of a register access window.
+  task automatic test_stopped_counters();
+    logic [4:0]  first_read[4] = '{CH_PHOTONS, CH_TDC_LOST, CH_LATE, CH_FILTERED};
+    string       first_name[4] = '{"PHOTONS", "TDC_LOST", "LATE", "FILTERED"};
+    longint      last;
+    longint      photon_edge;
+    longint      opened;
+    int          gap;
+    int          frames_before;
+    int          length;
+    int unsigned photon_time;
+    logic [31:0] data;
+    logic [31:0] ignored;
+    int          caught;
+    int          reports_before;
+
+    power_up();
+    wait_idle_after_clear();
+
+    gate_sram = "";
+    foreach (rcu_tb_pkg::clock_edges[name]) begin
+      if (rcu_tb_pkg::names(name, "u_chan0|u_bank0")) gate_sram = name;
+    end
+    if (gate_sram == "") begin
+      fail("no bank 0 SRAM of channel 0");
+      return;
+    end
+    rcu_tb_pkg::count_edges = 1'b1;
+    gate_count = rcu_tb_pkg::clock_edges[gate_sram];
+    gate_watch = 1'b1;
+
+    configure(3000, 50, 16'h3F, 4, 0);
+    start_frames(4'b0001);
+    traffic[0] = SCRIPT;
+
+    // the gate's last edge after the sweep
+    wait_frame_emissions(4, 6000);
+    last = last_fire;
+    wait_until(last + 1400);
+    gap = int'(gate_last - last);
+    $display("channel 0's clock stops %0d cycles after the frame's last laser_trig", gap);
+    if (gap <= tail_cycles || gap > 1300) begin
+      fail($sformatf("channel 0's clock stopped %0d cycles after the last laser_trig", gap));
+      return;
+    end
+    check_counters(0);
+
+    for (int k = 0; k < 4; k++) begin
+      if (first_read[k] == CH_FILTERED) reg_write(channel_reg(0, CH_CFG), 32'h7F00);
+      frames_before = frames_seen;
+      while (frames_seen == frames_before) @(tick);
+      wait_frame_emissions(4, 6000);
+      last        = last_fire;
+      photon_edge = last + gap - (first_read[k] == CH_LATE ? 1 : 0);
+      photon_time = (timebase_at(photon_edge) - 60) & TIME_MASK;
+      data        = {first_read[k] == CH_TDC_LOST, first_read[k] == CH_FILTERED ? 7'd5 : 7'd0, photon_time[23:0]};
+      add_word(0, data, photon_edge - 1, RUNNING);
+      wait_until(last + 1400);
+      if (accepted_cycle[0] != photon_edge || gate_last != last + gap) begin
+        fail($sformatf("%s case: photon taken %0d cycles after the last laser_trig, the clock stopped after %0d, expected %0d and %0d",
+                       first_name[k], accepted_cycle[0] - last, gate_last - last, photon_edge - last, gap));
+      end
+      counter_twice(first_read[k], model_count(first_read[k]), first_name[k]);
+      check_counters(0);
+    end
+    reg_write(channel_reg(0, CH_CFG), 32'h0000);
+    stop_frames();
+    cycles(3000);
+
+    // the access window's length, from a read of a stopped channel
+    opened = gate_open;
+    reg_read(channel_reg(0, CH_THRESHOLD), ignored);
+    length = int'(gate_last - gate_open) + 1;
+    $display("a register read opens channel 0's clock for %0d edges", length);
+    if (gate_open == opened || length < 4 || length > 16) begin
+      fail($sformatf("a read of the stopped channel 0 opened its clock for %0d edges", length));
+      return;
+    end
+
+    // a photon at the last edge of a window, then the counter read first
+    traffic[0] = OFF;
+    for (int k = 0; k < 2; k++) begin
+      gate_edge  = length;
+      gate_lost  = k == 1;
+      gate_kind  = LATE_ONLY;
+      gate_armed = 1'b1;
+      reg_read(channel_reg(0, CH_THRESHOLD), ignored);
+      cycles(40);
+      if (gate_armed || accepted_cycle[0] != gate_offered_at || gate_last != gate_offered_at) begin
+        fail($sformatf("access window case: photon taken in cycle %0d, the window's last edge in %0d",
+                       accepted_cycle[0], gate_last));
+      end
+      counter_twice(k == 0 ? CH_PHOTONS : CH_TDC_LOST, model_count(k == 0 ? CH_PHOTONS : CH_TDC_LOST),
+                    k == 0 ? "PHOTONS" : "TDC_LOST");
+      check_counters(0);
+    end
+
+    // UPDATES: a read lets an emission into the stopped channel's history, and
+    // a photon taken at the second edge of a later window is written at the
+    // first edge of the next one, which the UPDATES read opens
+    reports_before = reports_done;
+    configure(20000, 55, 0, 40, 0);
+    window_channel  = 0;
+    window_sram     = gate_sram;
+    window_count    = rcu_tb_pkg::clock_edges[gate_sram];
+    window_history.delete();
+    window_caught.delete();
+    window_buffered = 1'b0;
+    window_em_valid = 1'b0;
+    window_taken    = 0;
+    window_watch    = 1'b1;
+    start_frames(4'b0000);
+    wait_frame_emissions(1, 20000);
+    window_first_cycle = emissions[0].cycle + 1;
+    window_first_time  = emissions[0].at;
+    window_catch(2, 20, caught);
+    if (caught >= 0) begin
+      rcu_tb_pkg::bank_log.delete();
+      rcu_tb_pkg::log_writes = 1'b1;
+      gate_edge  = 2;
+      gate_lost  = 1'b0;
+      gate_kind  = WINDOW;
+      gate_armed = 1'b1;
+      window_read(window_emission_cycle(caught + 1) + 30);
+      photon_edge = gate_last;
+      counter_twice(CH_UPDATES, model.updates[0], "UPDATES");
+      rcu_tb_pkg::log_writes = 1'b0;
+      $display("stopped channel 0: emission %0d caught, photon taken at edge %0d of a window with %0d hypotheses, %0d bank writes",
+               caught, gate_offered_at - gate_offer_open + 1, window_hypotheses, rcu_tb_pkg::bank_log.size());
+      if (gate_armed || accepted_cycle[0] != gate_offered_at || gate_offered_at != gate_offer_open + 1 || window_taken != 1
+          || window_hypotheses < 1 || rcu_tb_pkg::bank_log.size() != window_hypotheses) begin
+        fail($sformatf("UPDATES case: %0d photons taken with %0d hypotheses, %0d bank writes", window_taken,
+                       window_hypotheses, rcu_tb_pkg::bank_log.size()));
+      end
+      foreach (rcu_tb_pkg::bank_log[w]) begin
+        if (cycle_at_time(rcu_tb_pkg::bank_log[w].at) <= photon_edge) begin
+          fail("UPDATES case: the update was written inside the photon's own window");
+        end
+      end
+      rcu_tb_pkg::bank_log.delete();
+      check_counters(0);
+    end
+    window_watch = 1'b0;
+    stop_frames();
+    wait_reports(reports_before + 1, 40 * 55 + 4000);
+
+    gate_watch = 1'b0;
+    rcu_tb_pkg::count_edges = 1'b0;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // core reset alone against the register port's acknowledge
+
+  int race_cases     = 0;
+  int race_in_flight = 0;
+  int race_repeated  = 0;
+
+  // one whole handshake that may run across a core reset
+  task automatic race_access(bit write, logic [7:0] address, logic [31:0] wdata, real reset_delay,
+                             output logic [31:0] rdata, output int acknowledges);
+    int waited;
+    acknowledges = 0;
+    waited       = 0;
+    rdata        = '0;
+    @(negedge port_clk);
+    reg_req   = 1'b1;
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = wdata;
+    if (reset_delay >= 0.0) fire_core_reset(reset_delay);
+    forever begin
+      @(posedge port_clk);
+      waited++;
+      if (reg_req && reg_ack) begin
+        acknowledges++;
+        rdata = reg_rdata;
+        @(negedge port_clk);
+        reg_req = 1'b0;
+      end else if (!reg_req && !reg_ack) begin
+        break;
+      end
+      if (waited > 300) begin
+        fail($sformatf("%s of 0x%02h across a core reset never completed", write ? "write" : "read", address));
+        reg_req = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  // An access with rst_n falling in one of its reg_clk cycles, 20 ns or 2 ns
+  // before an edge, then a write of EMIT_BASE that the master raises at once
+  // and reads back after the reset.
+  task automatic race_case(bit write, int reg_cycle, bit late_in_cycle, int split);
+    logic [31:0] value;
+    logic [31:0] base;
+    logic [31:0] got;
+    int          acknowledges;
+    bit          repeated;
+    string       outcome;
+
+    reg_read(REG_EMIT_COUNT, got);
+    value = 32'(random_range(1, 16'hFFFF));
+    if (value == 32'hACE1) value = 32'h1234;
+    base = 32'(random_range(emit_min + 1, 200));
+    rcu_tb_pkg::race_split = split;
+
+    race_access(write, write ? REG_LFSR_SEED : REG_ID, value, 25.0 + 50.0 * real'(reg_cycle) - (late_in_cycle ? 2.0 : 20.0),
+                got, acknowledges);
+    if (acknowledges != 1) begin
+      fail($sformatf("race case %0d: %0d acknowledges for one request", race_cases, acknowledges));
+    end
+    if (!write && got != id_expected()) begin
+      fail($sformatf("race case %0d: read of ID with rst_n falling in reg_clk cycle %0d returned 0x%08h",
+                     race_cases, reg_cycle, got));
+    end
+
+    // the next access is raised once rst_n has fallen, so the reset cuts only the first
+    while (rst_n && core_reset_busy) @(posedge port_clk);
+    race_access(1'b1, REG_EMIT_BASE, base, -1.0, got, acknowledges);
+    if (acknowledges != 1) begin
+      fail($sformatf("race case %0d: %0d acknowledges for the write after the reset", race_cases, acknowledges));
+    end
+    wait_resets_done();
+    rcu_tb_pkg::race_split = 0;
+
+    repeated = req_at_core_reset && !ack_at_core_reset && !ack_in_flight;
+    if (ack_in_flight && !ack_at_core_reset) race_in_flight++;
+    if (repeated) race_repeated++;
+    reg_expect(REG_EMIT_BASE, 32'hFFFF, base, $sformatf("race case %0d: EMIT_BASE written after the reset", race_cases));
+    if (write) begin
+      outcome = repeated ? "repeated after the reset" : "acknowledged before it";
+      reg_expect(REG_LFSR_SEED, 32'hFFFF, repeated ? value : 32'hACE1,
+                 $sformatf("race case %0d: LFSR_SEED, written with rst_n falling in reg_clk cycle %0d (%s)", race_cases,
+                           reg_cycle, outcome));
+    end
+    race_cases++;
+  endtask
+
+  task automatic test_ack_race();
+    int splits;
+    power_up();
+    wait_idle_after_clear();
+    splits = rcu_tb_pkg::race_probes > 0 ? 8 : 1;
+    if (rcu_tb_pkg::race_probes == 0) begin
+      $display("no race probe bound: ack_sync is not watched and no split is played");
+    end
+    for (int split = 0; split < splits; split++) begin
+      for (int reg_cycle = 0; reg_cycle < 10; reg_cycle++) begin
+        for (int late_in_cycle = 0; late_in_cycle < 2; late_in_cycle++) begin
+          race_case(1'b0, reg_cycle, late_in_cycle, split);
+          race_case(1'b1, reg_cycle, late_in_cycle, split);
+        end
+      end
+    end
+    $display("ack race: %0d cases, %0d acknowledged after rst_n fell, %0d repeated after it; probe: %0d edges, %0d with ack_sync at 1 before the fall, %0d flops changed",
+             race_cases, race_in_flight, race_repeated, rcu_tb_pkg::race_edges, rcu_tb_pkg::race_acknowledged,
+             rcu_tb_pkg::race_changes);
+    if (rcu_tb_pkg::race_probes > 0 && rcu_tb_pkg::race_acknowledged == 0) begin
+      fail("ack race: rst_n never fell with ack_sync at 1, so no split was played");
+    end
+    wait_idle_after_clear();
+  endtask
+
   // -------------------------------------------------------------------------
   // run selection
 
-  int unsigned watchdog_cycles = 200000;
+  int unsigned watchdog_cycles = 0;
+  string       test_names[$];
+
+  function automatic int unsigned test_cycles(string name);
+    case (name)
+      "saturate":           return 1500000;
+      "frames":             return 3000000;
+      "counter_saturation": return 600000;
+      default:              return 200000;
+    endcase
+  endfunction
+
+  // Each test runs in a process of its own, so that the bench compiles to one
+  // function a test rather than one for all of them. running holds the
+  // test's place in the list below while it runs, and -1 between tests.
+  int running = -1;
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":           running = 0;
+      "idle":               running = 1;
+      "one_channel":        running = 2;
+      "bist":               running = 3;
+      "resets":             running = 4;
+      "bins":               running = 5;
+      "frames":             running = 6;
+      "saturate":           running = 7;
+      "counter_saturation": running = 8;
+      "scan_clock":         running = 9;
+      "history_wait":       running = 10;
+      "stopped_counters":   running = 11;
+      "ack_race":           running = 12;
+      default: fail($sformatf("no test named %s", name));
+    endcase
+    wait (running < 0);
+  endtask
+
+  always begin
+    wait (running == 0);
+    test_workload();
+    running = -1;
+  end
+
+  always begin
+    wait (running == 1);
+    test_idle();
+    running = -1;
+  end
+
+  always begin
+    wait (running == 2);
+    test_one_channel();
+    running = -1;
+  end
+
+  always begin
+    wait (running == 3);
+    test_bist();
+    running = -1;
+  end
+
+  always begin
+    wait (running == 4);
+    test_resets();
+    running = -1;
+  end
+
+  always begin
+    wait (running == 5);
+    test_bins();
+    running = -1;
+  end
+
+  always begin
+    wait (running == 6);
+    test_frames();
+    running = -1;
+  end
+
+  always begin
+    wait (running == 7);
+    test_saturate();
+    test_counter_saturation();
+    running = -1;
+  end
+
+  always begin
+    wait (running == 8);
+    power_up();
+    test_counter_saturation();
+    running = -1;
+  end
+
+  always begin
+    wait (running == 9);
+    test_scan_clock();
+    running = -1;
+  end
+
+  always begin
+    wait (running == 10);
+    test_history_wait();
+    running = -1;
+  end
+
+  always begin
+    wait (running == 11);
+    test_stopped_counters();
+    running = -1;
+  end
+
+  always begin
+    wait (running == 12);
+    test_ack_race();
+    running = -1;
+  end
+
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2896,35 +3571,24 @@ module tb_elnath_rcu;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     void'(random());
     reg_phase_ns = 1.0 + real'(random() % 4800) / 100.0;
-    if (test_name == "saturate") begin
-      watchdog_cycles = 1500000;
-    end
-    if (test_name == "frames") begin
-      watchdog_cycles = 3000000;
-    end
-    if (test_name == "counter_saturation") begin
-      watchdog_cycles = 600000;
-    end
 
-    case (test_name)
-      "workload":    test_workload();
-      "idle":        test_idle();
-      "one_channel": test_one_channel();
-      "bist":        test_bist();
-      "resets":      test_resets();
-      "bins":        test_bins();
-      "frames":      test_frames();
-      "saturate": begin
-        test_saturate();
-        test_counter_saturation();
+    // +test=A,B runs A, then B from a fresh power-up, in one simulation
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          test_names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
       end
-      "counter_saturation": begin
-        power_up();
-        test_counter_saturation();
-      end
-      "scan_clock":  test_scan_clock();
-      default:       fail($sformatf("no test named %s", test_name));
-    endcase
+    end
+    foreach (test_names[k]) watchdog_cycles += test_cycles(test_names[k]);
+
+    foreach (test_names[k]) begin
+      if (test_names.size() > 1) $display("test %s", test_names[k]);
+      run_test(test_names[k]);
+    end
 
     check_models_present();
     $display("slowest register access: %0d reg_clk edges from request to acknowledge", slowest_access);
