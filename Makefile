@@ -35,6 +35,7 @@ include scripts/gates.mk
 include scripts/fold.mk
 include scripts/metal_fix.mk
 include scripts/saturation.mk
+include scripts/repairs.mk
 
 # hardened blocks that a level keeps as instances
 BLACKBOXES_rcu_channel :=
@@ -174,7 +175,7 @@ OWN_LAYOUT_CHECKS := check-timebase \
 	check-antenna-rcu_channel+check-antenna-elnath_rcu \
 	check-density+check-density-cases density-deck prove-lanes prove-gates+prove-gates-cases \
 	$(OWN_RELEASE_CHECKS) \
-	check-saturation-rtl+check-saturation-netlist+check-saturation-cases
+	check-saturation-rtl+check-saturation-netlist+check-saturation-cases check-repairs+check-repairs-before
 OWN_SIGNOFF_CHECKS := check-flat-timing+check-clock-tree \
 	check-power+check-power-peak+check-ir+check-current-rcu_channel+check-current-elnath_rcu+check-ir-cases+power-table+check-tap-currents+check-tap-currents-cases \
 	handoff-checked
