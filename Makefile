@@ -258,8 +258,8 @@ $(BUILD)/formal/lane_prefix.pass: $(FORMAL_LANES)
 
 # Continuous integration. Three steps run at a time, each on three threads
 # (the lane proof's tasks on up to three solvers): sign-off's bench with its coverage and mutants at each
-# level, the implementation steps of both outlines, the lane proof, and the
-# counter saturation test. The implementation steps share the build folder,
+# level, the implementation steps of both outlines, the lane proof, the
+# counter saturation test and the repair tests. The implementation steps share the build folder,
 # so they run one after the other. A failed step skips only the steps that need it, and the run
 # then fails. Each step logs to build/ci/STEP.log and prints its time.
 CI := $(BUILD)/ci
@@ -268,7 +268,7 @@ CI_BENCH_CHECKS := lock,design,bench,coverage
 CI_IMPLEMENTATION := lint check-timebase synth-rcu_channel place-rcu_channel check-floorplan-rcu_channel check-floorplan-cases \
 	equiv-placed-rcu_channel early-rcu_channel equiv-rcu_channel synth-elnath_rcu equiv-elnath_rcu \
 	abstract-rcu_channel early-elnath_rcu
-CI_SIMULATION := $(foreach level,$(LEVELS),bench-$(level) mutants-$(level)) prove-lanes saturation
+CI_SIMULATION := $(foreach level,$(LEVELS),bench-$(level) mutants-$(level)) prove-lanes saturation repairs
 # the compact outline's early checks, after the standard ones
 CI_COMPACT := place-rcu_channel check-floorplan-rcu_channel early-rcu_channel abstract-rcu_channel early-elnath_rcu
 CI_CHAIN := $(CI_IMPLEMENTATION) $(addprefix compact-,$(CI_COMPACT))
@@ -293,7 +293,7 @@ ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): ci-$(word 1,$(1)))$(cal
 ci:
 	@rm -rf $(CI); mkdir -p $(CI); touch $(CI)/steps.txt; start=$$(date +%s); \
 	$(MAKE) --no-print-directory --keep-going -j 3 \
-	  ci-mutants-elnath_rcu ci-$(lastword $(CI_CHAIN)) ci-mutants-rcu_channel ci-prove-lanes ci-saturation; status=$$?; \
+	  ci-mutants-elnath_rcu ci-$(lastword $(CI_CHAIN)) ci-mutants-rcu_channel ci-prove-lanes ci-saturation ci-repairs; status=$$?; \
 	passed=$$(grep -c ' passed ' $(CI)/steps.txt); failed=$$(grep -c ' FAILED ' $(CI)/steps.txt); \
 	echo "ci: wall time $$(( $$(date +%s) - start )) s"; \
 	echo "ci: $$passed passed, $$failed failed, $$(( $(words $(CI_CHAIN) $(CI_SIMULATION)) - passed - failed )) skipped"; \
@@ -315,6 +315,10 @@ ci-prove-lanes:
 
 $(foreach level,$(LEVELS),ci-mutants-$(level)): ci-mutants-%: ci-bench-%
 	$(call ci_step,mutants-$*,$(SIGNOFF) run signoff/$*.toml --only mutants -j $(CI_CORES) --out $(CI)/$*/mutants)
+
+# the repair tests on rtl/ and on the RTL before the repairs
+ci-repairs:
+	$(call ci_step,repairs,$(MAKE) --no-print-directory check-repairs check-repairs-before REPAIRS=$(CI)/repairs)
 
 # The counter saturation test with its deposit hooks on the RTL
 ci-saturation:
