@@ -302,3 +302,43 @@ The standard outline staying exactly as released, given that its settings are
 the 1.3 values written as numbers, was found sound, and so were the
 partition's ports on the 888 um east edge, the top's pins on the 840 um spine
 edges, the spare reach on the 1.3 grid and the shorter clock trunks.
+
+Checks of the released design
+-----------------------------
+
+These faults were found in the released design (Release 1.3 standard and
+Release 1.4 compact, commit a5ac4e3) by working cases of the interface
+specification through the RTL and the constraints. Each is repaired in the
+RTL or the constraints, and each RTL fault has a test that fails on the RTL
+of a5ac4e3 and passes on the repaired RTL (``make check-repairs
+check-repairs-before``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Channel 0 alone, ``EMIT_OFFSET`` 199, ``EMIT_BASE`` 44 and then 41 from the 8th emission. A photon with time E-1 (E the 8th emission's time) is taken 224 ns after its time behind a full queue of bank-0 entries and reaches stage 1 27 cycles later, after the 10th emission. Its three newest history entries are all later than it, so it is dropped as late and its six valid hypotheses are lost. An emission's time runs up to 200 ns ahead of its trigger, which the history depth and the tail left out.
+     - serious
+     - The history keeps ``N_LANES + LATER_MAX`` entries and compares ``LATER_MAX + 1``, with ``LATER_MAX`` derived from the offset, delivery and wait budgets and the lane minimum (2 at four to six lanes, 3 at seven and eight). The tail adds the 200 ns (394 cycles at seven lanes).
+     - testbench ``history_wait``; lane prefix proof at the new depth
+   * - F2
+     - The core reset cleared the register port's acknowledge synchronizer asynchronously, under ``request``, ``reg_ack`` and the load gate's enable, which only ``reg_rst_n`` resets. With ``rst_n`` falling alone in the setup window of a ``reg_clk`` edge they could sample different values: a lost access answered by the acknowledge of a repeated one, or a read acknowledged with ``reg_rdata`` never loaded.
+     - serious
+     - The acknowledge reset is removed and the synchronizer takes the port reset, so the core reset reaches the ``reg_clk`` side only as the core's cleared acknowledge. An acknowledge raised before the reset can pass in the two ``reg_clk`` edges after ``rst_n`` falls, and that access is not repeated.
+     - testbench ``ack_race`` with its probe on ``ack_sync`` and the forced split at the acknowledge edge, run by the project's own check; ``resets``
+   * - F3
+     - A photon taken in the last cycle before a channel's root gate closed after its sweep waited in ``ev_photon`` or ``photon_q``, and the first read of ``PHOTONS`` (also ``TDC_LOST`` and ``UPDATES``) returned the old count, the second the new one.
+     - moderate
+     - A counter read adds the events still on their way to the counter, so it returns every event of the cycles before the one in which it is served.
+     - testbench ``stopped_counters``
+   * - F4
+     - The partition's ``scan_in`` and ``scan_out`` were constrained to 10 ns in shift against the specification's 12 ns (10 ns at the top's pins plus 2 ns of top wiring). Nothing failed, since flat shift timing covered the whole path.
+     - minor
+     - 12 ns in the partition SDC and both partition sign-off configurations.
+     - sign-off timing of the partition in shift
