@@ -18,8 +18,9 @@ check_constraints 4_place
 
 # Spare clusters come after stitching and are fixed, so neither the chains
 # nor the later placement see them: a grid east of the SRAM column, and a
-# row in each gap between SRAMs for the bank pipelines and the logic there.
-# A gap without a whole row between the halos gets none, since its clusters
+# row in each gap between SRAMs and in the strips between the column and the
+# core's south and north edges, for the logic that lands there. A gap or
+# strip without a whole row outside the halos gets none, since its clusters
 # would all land together at the column's east edge.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -32,12 +33,21 @@ set east [list $column_ux [expr {[$core yMin] / double($dbu)}] \
 set points [spare_grid $east \
   [expr {int(ceil(([lindex $east 2] - [lindex $east 0]) / $spare_pitch))}] \
   [expr {int(ceil(([lindex $east 3] - [lindex $east 1]) / $spare_pitch))}]]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set column_lx [expr {[[[lindex $srams 0] getBBox] xMin] / double($dbu)}]
+set column_xmax [expr {[[[lindex $srams 0] getBBox] xMax] / double($dbu)}]
+set gaps [list [list $column_lx $core_ly $column_xmax \
+  [expr {[[[lindex $srams 0] getBBox] yMin] / double($dbu) - $sram_halo_y}]]]
 foreach lower [lrange $srams 0 end-1] upper [lrange $srams 1 end] {
-  set gap [list [expr {[[$lower getBBox] xMin] / double($dbu)}] \
+  lappend gaps [list [expr {[[$lower getBBox] xMin] / double($dbu)}] \
     [expr {[[$lower getBBox] yMax] / double($dbu) + $sram_halo_y}] \
     [expr {[[$lower getBBox] xMax] / double($dbu)}] \
     [expr {[[$upper getBBox] yMin] / double($dbu) - $sram_halo_y}]]
-  set core_ly [expr {[$core yMin] / double($dbu)}]
+}
+lappend gaps [list $column_lx [expr {[[[lindex $srams end] getBBox] yMax] / double($dbu) + $sram_halo_y}] \
+  $column_xmax $core_uy]
+foreach gap $gaps {
   set first_row [expr {$core_ly + ceil(([lindex $gap 1] - $core_ly) / $row_height - 1e-6) * $row_height}]
   if {$first_row + $row_height > [lindex $gap 3] + 1e-6} continue
   lappend points {*}[spare_grid $gap \
