@@ -1,9 +1,10 @@
 # The tests of the three RTL repairs, run on rtl/ and on the RTL before them
 # (commit a5ac4e3), where each must fail. The register port's reset race
-# needs tb/rcu_regport_race.sv bound into rcu_regport, which sign-off's bench
-# may not do, so its run (ack_race) is made here alone. history_wait and
-# stopped_counters also run in sign-off's bench, inside the bins and frames
-# runs. CHECK_SIM and CHECK_MODELS come from scripts/checks.mk.
+# shows only with tb/rcu_regport_race.sv bound into rcu_regport, which
+# sign-off's bench may not do, so only this run of ack_race has the probe.
+# Sign-off's bench runs history_wait, stopped_counters and ack_race (without
+# the probe) after bins, idle and the first resets run. CHECK_SIM and
+# CHECK_MODELS come from scripts/checks.mk.
 
 REPAIRS := $(BUILD)/repairs
 REPAIRS_BEFORE := a5ac4e3
