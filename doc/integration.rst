@@ -14,6 +14,12 @@ SDC, and the abstract and timing models). Ports, formats and registers are
 given in the interface specification (Elnath-RCU interface). These notes cover
 what the chip around the block must do.
 
+The layout figures in these notes are those of the released layouts. The
+repaired RTL (Elnath-RCU design review, Checks of the released design) is
+signed off in the compact outline with new layouts, whose figures are in the
+run record of the repairs. Its ports, pin positions, supply taps, clocks and
+port budgets are those of Release 1.4.
+
 Unless a figure names another run, the layout figures come from the
 signed-off layout of Release 1.3, made by the clean run of b117cd1 (``make
 signoff SIGNOFF_FLAGS=--record`` from a clean checkout): the top's final DEF

@@ -550,17 +550,18 @@ Clock gating at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Behind the root gates sit the merger and the emission generator's schedule,
-606 of the top's 1,142 flops. Four local gates take 392 more: the register
+606 of the top's 1,140 flops. Four local gates take 392 more: the register
 block's configuration, bus and read-data registers (``u_access_gate``, open
 while an access is pending or a channel read is on the bus), the register
 port's data registers on each side (``u_port_load_gate`` on ``reg_clk``, open
 for a new request or its acknowledge; ``u_load_gate`` on ``clk``, open for the
 access start), and the sequencer's frame counters and frame start time
 (``u_count_gate``, open at a frame start, when a header is written and while
-emissions or the tail run). So 998 of the top's flops (87.4%) are gated, and
-98.75% of the chip's against the 90% target (gating script on the final
-netlists, see the run record of the closure sign-off). The other 144 run on
-the free ``clk`` or ``reg_clk``, for the reasons in the table.
+emissions or the tail run). So 998 of the top's flops (87.5%) are gated, and
+98.78% of the chip's against the 90% target (gating script on the compact
+final netlists of the repaired RTL, run record Repairs of the released
+design). The other 142 run on the free ``clk`` or ``reg_clk``, for the
+reasons in the table.
 
 The top gets no inferred gate. Every clock of the top passes a test clock mux
 before it reaches a register, and synthesis infers no gate behind such a mux.
@@ -1693,13 +1694,16 @@ Spare cells and timing
 
 The same scripts lay the spare clusters out again at both levels, and the rule
 is the same. Every logic cell must have a complete cluster within 180 um,
-which the floorplan check holds. The compact partition has 18 clusters
-against 21, 12 on the 3 x 4 grid over the east region and 3 in each pin
-channel. The 14.23 um gap between the pairs holds no whole row between the
-SRAM halos, so it gets none. Its three clusters first stood together just
+which the floorplan check holds. The compact partition has 24 clusters
+against 21: 12 on the 3 x 4 grid over the east region, 3 in each pin channel
+and 3 in each of the strips between the SRAM column and the core's south and
+north edges. The 14.23 um gap between the pairs holds no whole row between
+the SRAM halos, so it gets none. Its three clusters first stood together just
 east of the column at x = 719.5 um, which added nothing to the reach, and the
-spare script now skips a gap without a row. The largest distance from a logic
-cell to a complete cluster is then 148.1 um at placement. The compact top has
+spare script now skips a gap without a row. The strips got rows once the
+repaired RTL placed logic cells in the north one, up to 248 um from the
+nearest cluster. The largest distance from a logic cell to a complete
+cluster is now 147.6 um. The compact top has
 32 clusters against 36, since its shorter spine takes six rows of four above
 the point buffer instead of seven. The floorplan check
 of the final layout reports the utilization with the spares.
