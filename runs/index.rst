@@ -434,6 +434,50 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 0
      - 9,462
      - 149,418
+   * - :doc:`repairs`, flow
+     - 9984596
+     - ``rcu_channel`` (standard)
+     - routed, ECO
+     - +0.691
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 19,541
+     - 330,293
+   * - :doc:`repairs`, flow
+     - 9984596
+     - ``elnath_rcu`` (standard)
+     - routed, ECO
+     - +0.868
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 9,454
+     - 146,819
+   * - :doc:`repairs`, whole run
+     - 9984596
+     - ``rcu_channel_compact``
+     - signed off
+     - +0.689
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 19,762
+     - 331,707
+   * - :doc:`repairs`, whole run
+     - 9984596
+     - ``elnath_rcu_compact``
+     - signed off
+     - +1.248
+     - 0
+     - +0.144
+     - 0
+     - 0
+     - 9,494
+     - 149,162
 
 Rows marked "whole run", "first run", "second run" or "third run" carry the
 sign-off command's figures, and so do the rows of the metal-only fix trial,

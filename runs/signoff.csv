@@ -26,19 +26,19 @@ elnath_rcu_compact,bench_idle_start_ns,7898.9
 elnath_rcu_compact,bench_one_channel_end_ns,18476.7
 elnath_rcu_compact,bench_one_channel_start_ns,7571.7
 elnath_rcu_compact,bench_updates_per_cycle,3.714
-elnath_rcu_compact,cell_area_um2,149418
+elnath_rcu_compact,cell_area_um2,149162
 elnath_rcu_compact,core_area_um2,6.29821e+06
 elnath_rcu_compact,die_area_um2,6.53101e+06
-elnath_rcu_compact,excepted_endpoints,204
+elnath_rcu_compact,excepted_endpoints,186
 elnath_rcu_compact,exceptions,9
-elnath_rcu_compact,hold_slack_ns,0.13971
+elnath_rcu_compact,hold_slack_ns,0.14404
 elnath_rcu_compact,max_delays_ns,7.27
 elnath_rcu_compact,period_ns,7.27
-elnath_rcu_compact,power_mw,89.2019
-elnath_rcu_compact,setup_slack_ns,1.25258
-elnath_rcu_compact,synth_cells,5327
-elnath_rcu_compact,timed_endpoints,6650
-elnath_rcu_compact,wire_length_um,1.14464e+06
+elnath_rcu_compact,power_mw,91.6377
+elnath_rcu_compact,setup_slack_ns,1.24751
+elnath_rcu_compact,synth_cells,5315
+elnath_rcu_compact,timed_endpoints,6641
+elnath_rcu_compact,wire_length_um,1.14685e+06
 elnath_rcu_metal_fix,bench_full_load_end_ns,47265.9
 elnath_rcu_metal_fix,bench_full_load_start_ns,36360.9
 elnath_rcu_metal_fix,bench_idle_end_ns,37262.4
@@ -85,15 +85,15 @@ rcu_channel_compact,bench_idle_start_ns,7898.9
 rcu_channel_compact,bench_one_channel_end_ns,18476.7
 rcu_channel_compact,bench_one_channel_start_ns,7571.7
 rcu_channel_compact,bench_updates_per_cycle,3.714
-rcu_channel_compact,cell_area_um2,323337
+rcu_channel_compact,cell_area_um2,331707
 rcu_channel_compact,core_area_um2,1.14422e+06
 rcu_channel_compact,die_area_um2,1.17511e+06
 rcu_channel_compact,excepted_endpoints,0
 rcu_channel_compact,exceptions,3
-rcu_channel_compact,hold_slack_ns,0.134851
+rcu_channel_compact,hold_slack_ns,0.082956
 rcu_channel_compact,period_ns,7.27
-rcu_channel_compact,power_mw,21.4973
-rcu_channel_compact,setup_slack_ns,0.684846
-rcu_channel_compact,synth_cells,13981
-rcu_channel_compact,timed_endpoints,12994
-rcu_channel_compact,wire_length_um,1.13785e+06
+rcu_channel_compact,power_mw,22.0574
+rcu_channel_compact,setup_slack_ns,0.688882
+rcu_channel_compact,synth_cells,14477
+rcu_channel_compact,timed_endpoints,13103
+rcu_channel_compact,wire_length_um,1.15328e+06
