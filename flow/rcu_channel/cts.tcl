@@ -96,9 +96,10 @@ report_clock_tree 5_cts_tree
 report_corner_slack 5_cts_tree
 report_stage_timing 5_cts_tree
 
-# repair
+# repair, with area recovery down to the setup margin before hold repair
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -recover_power 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/spares.tcl
+source $flow_dir/lib/ties.tcl
 load_stage 3_pdn
 read_constraints
 set_dont_use $dont_use
@@ -66,10 +67,15 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Repair, with the SRAMs' tied pins sharing tie cells, and timing repair
+# followed by area recovery, which gives setup slack above the margin back as
+# smaller cells and fewer buffers.
 estimate_parasitics -placement
 repair_design
+puts "ties: [share_block_ties $sram_master $tie_max_fanout] tie cells removed at the SRAM pins"
 detailed_placement
 repair_timing -setup
+repair_timing -recover_power 100 -setup_margin $setup_margin
 detailed_placement
 check_placement
 

@@ -26,10 +26,11 @@ repair_timing -hold -hold_margin $hold_margin
 # The merged mode times the scan ports on scan_clk alone, so their functional
 # budgets get a setup repair in the functional mode, which the stage keeps
 # from here on. A return to the merged mode would keep the functional case
-# analysis.
+# analysis. Area recovery down to the setup margin follows it.
 read_constraints func
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -recover_power 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

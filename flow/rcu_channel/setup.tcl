@@ -88,6 +88,9 @@ set spare_pitch 240.0
 set spare_search_radius 60.0
 set spare_max_distance 180.0
 
+# Tied SRAM pins share a tie cell up to the Liberty's fanout limit.
+set tie_max_fanout 8
+
 # placement
 set place_density 0.60
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
