@@ -1039,6 +1039,34 @@ A fix that needs more can use the spares' own buffers and inverters first.
 Release 1.2 takes 37 spare gates from eight of the top's clusters (Release
 1.2: saturating error counters), and the integration notes list them.
 
+The repairs of the released design (design review, Checks of the released
+design) add a tenth history entry with its subtractor and the counter read
+adders, about 5,600 um² of cells, which took the standard partition to 53.89%
+and the compact one to 62.6% with the flow as it was. Two flow steps bring
+both back under their targets without touching the RTL or the outlines:
+
+* Tie cells at the SRAM pins are shared. The first repair after placement
+  gives each of an SRAM's 166 tied inputs (port A's write pins, port B's
+  read enable and both BIST ports) a tie cell of its own, 664 in the
+  partition. Neighbouring pins on one SRAM edge that are tied to the same
+  level now share one tie cell, up to the Liberty's fanout limit of eight,
+  which leaves 88 and saves about 4,200 um² (``flow/lib/ties.tcl``). The
+  shared nets are ``dont_touch``, since a later repair would split them
+  again.
+* Each setup repair at placement, after the clock tree and on the global
+  routes is followed by area recovery down to the same 0.3 ns setup margin,
+  which gives the slack above it back as smaller cells and fewer buffers.
+
+The final layouts of the clean runs of commit 1d1a048 read 53.43%
+(standard, 324,173 um² of cells) and 61.98% (compact, 324,152 um²). The
+partition's setup slack by the flow's timing fell from +0.691 to +0.438 ns
+(standard) and from +0.703 to +0.481 ns (compact), and by sign-off's to
++0.401 and +0.408 ns. Removing synthesis's buffers before the first
+placement saved another 1,200 um² in the compact outline but was dropped:
+sign-off's equivalence check found seven sweep registers whose next state
+differed from the synthesized netlist, and ``scan_out[0]`` ended on a net
+with two drivers (run record Repairs of the released design).
+
 Power grid
 ----------
 
@@ -1215,6 +1243,10 @@ margins, which sign-off and the project's checks then hold.
        partition's view is written from the flow's extraction, so the top's
        hold rests on a model. The ECO repairs to 0.12 ns on the flow's
        extraction, which read 0.04 ns above sign-off's at the partition.
+       Its hold repair leaves the removal checks from ``rst_n`` into the
+       register resets as they are, and sign-off reads the partition's at
+       +0.093 ns (standard, clean run of 1d1a048), under this margin (run
+       record Repairs of the released design).
    * - antenna ratios by the stricter deck
      - at least 10% under the kit's limits (cumulative metal under 180)
      - The router's antenna check and the kit's deck count a net's area
@@ -1719,21 +1751,16 @@ route before any detailed routing.
 Standard outline
 ~~~~~~~~~~~~~~~~
 
-The standard outline is Release 1.3, and its build must still give that
-release's final DEFs at both levels. Its settings are the 1.3 values written
-as numbers, the 2,938 by 249 core among them, so no rule recomputes them from
-a netlist. ``make check-outline-release`` compares the SHA-256 of both
-standard final DEFs with ``eco/release_1_3.sha256``, and ``make
-check-outline-release-case`` shows it failing on a copy of the top's DEF with
-one line added. Both are among the standard ``make signoff``'s own checks,
-which shows that a change to the scripts that the outlines share has not moved
-the standard layouts. Under ``OUTLINE=compact`` the check fails, because the
-recorded values belong to the standard outline.
-
-Release 1.4 will be the commit that records a clean-checkout run of the
-compact outline with SIGNOFF PASS at both compact levels, every own check
-passed and ``signoff run --release`` passing at both, together with a clean
-standard build whose final DEFs match the Release 1.3 release.
+The standard outline keeps the settings of Release 1.3 as numbers, the
+2,938 by 249 core, the Release 1.1 pin table and the spare grid among them,
+so no rule recomputes them from a netlist. Its final DEFs are no longer those
+of Release 1.3: the repaired RTL and the two flow steps for utilization
+(Spare cells) changed both levels, as they changed the compact ones. ``make
+check-outline-release`` compares the SHA-256 of an outline's final DEFs
+with ``eco/release_1_3.sha256`` (standard) or ``eco/release_1_4.sha256``
+(compact), and its bad case fails on a copy of the top's DEF with one line
+added. The check holds at commit a5ac4e3, which rebuilds both releases, and
+is no longer among ``make signoff``'s own checks.
 
 RTL freeze
 ----------
@@ -1750,8 +1777,13 @@ Release 1.0 include, and the ``ID`` layout with its metal revision field
 file in ``rtl/``. Its RTL change was ``eco/rtl.patch``, applied to a copy
 (Release 1.2: saturating error counters). Release 1.3 takes that patch into
 ``rtl/`` unchanged (commit 2e530eb), with the released 1.2 fix as its reason
-(Release 1.3: the counter fix in the RTL). The partition's RTL is unchanged
-since 4b2c734. Layout, constraints, testbench and scripts may still change.
+(Release 1.3: the counter fix in the RTL). The repairs of commit e188dec
+changed the RTL of both levels: the history depth and the frame tail, the
+register port's reset crossing and the channel's counter reads. Their reason
+is the checks of the released design (design review F1 to F3), and each has
+a test that fails on the RTL before it (``make check-repairs-before``). Until
+then the partition's RTL was that of 4b2c734. Layout, constraints, testbench
+and scripts may still change.
 
 The partition outline was set from the first routed layout, where the cells
 came to 52.9% of the core against the planned 53%. It is 1,422.72 by
