@@ -478,6 +478,50 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 0
      - 9,494
      - 149,162
+   * - :doc:`repairs`, whole run
+     - 1d1a048
+     - ``rcu_channel``
+     - signed off
+     - +0.401
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 18,880
+     - 324,173
+   * - :doc:`repairs`, whole run
+     - 1d1a048
+     - ``elnath_rcu``
+     - signed off
+     - +0.684
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 9,941
+     - 151,386
+   * - :doc:`repairs`, whole run
+     - 1d1a048
+     - ``rcu_channel_compact``
+     - signed off
+     - +0.408
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 18,743
+     - 324,152
+   * - :doc:`repairs`, whole run
+     - 1d1a048
+     - ``elnath_rcu_compact``
+     - signed off
+     - +1.211
+     - 0
+     - +0.154
+     - 0
+     - 0
+     - 9,632
+     - 149,579
 
 Rows marked "whole run", "first run", "second run" or "third run" carry the
 sign-off command's figures, and so do the rows of the metal-only fix trial,
