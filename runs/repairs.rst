@@ -159,3 +159,153 @@ placed cells, 53.89% utilization, over the ceiling of 53.5% with the spares.
 Its clean-checkout ``make signoff`` has not been run, and the
 own checks that read sign-off's outputs (flat timing, clock tree, power,
 IR, current) were not run for it.
+
+Hold at the partition
+---------------------
+
+The compact partition's worst hold in the clean run of 9984596, +0.083 ns,
+is a removal check, not a data path: ``rst_n`` (input, ``asynchronous``
+path group, fast corner, functional mode) into the reset pin of
+``u_regs.tdc_lost[10]``. The next two are the same check at
+``u_regs.bist_active`` and ``u_bist.done`` (+0.123 ns). The worst data path
+in that mode and corner is above +0.13 ns. The standard clean run of
+1d1a048 below shows the same kind of path first, +0.093 ns at
+``u_regs.bist_active``, and the compact clean run of 1d1a048 +0.105 ns at
+``u_sweep.pk_data[27]``, both removal checks from ``rst_n``.
+
+A session of the flow on the standard routed database of 1d1a048, with the
+ECO stage's constraints and parasitics, read that removal check at +0.09 ns
+before the ECO, with ``rst_n`` arriving at the clock's mean arrival as the
+SDC sets it. The ECO's hold repair brought every data path to at least
+0.12 ns by the flow's timing but left the removal checks as they were, and
+its corner report (+0.15 ns at the fast corner) leaves them out, while
+sign-off counts them. The standard partition's +0.093 ns is under the
+0.10 ns that the specification's ECO margins ask at sign-off, and
+``signoff/pending`` and the README list that miss; the compact one meets it
+at 1d1a048 by 5 ps.
+
+Utilization
+-----------
+
+The repaired RTL put the partition over its utilization targets: 53.89%
+(standard, ceiling 53.5% with the spares) and 62.64% (compact, target
+62%), with 330,293 and 331,707 um² of standard cells. The cell report of
+the standard partition's final layout (development build of 9984596) showed
+664 tie cells, each driving one tied SRAM input (port A's write pins, port
+B's read enable and both BIST ports, 166 a SRAM), about 4,800 um², and
+2,449 repair buffers (20,731 um²), 491 of them from the ECO's hold repair.
+
+Trials, each a flow run of the partition from placement (about a minute)
+judged on the final layout's cell area; the first three on the standard
+outline::
+
+    tie cells shared at the SRAM pins after placement   53.9%  the clock tree stage's repair split them again (576 added)
+    the same, shared nets dont_touch                    53.7%  88 ties left, 576 removed
+    and area recovery after placement's setup repair    53.47% flow setup +0.485 ns
+    and recovery after the tree's, buffer removal
+      before the first placement (compact)              61.88%
+    the same, without buffer removal, and recovery
+      on the global routes (compact)                    61.98% flow setup +0.481 ns
+    the same (standard)                                 53.43% flow setup +0.438 ns
+
+Buffer removal before placement was dropped. On the standard partition
+with it, sign-off's equivalence check found seven registers whose next
+state differed from the synthesized netlist (``u_sweep.peak_words[29]``,
+``[30]``, ``[62]``, ``[93]`` and ``u_sweep.second_peak[1]``, ``[2]``,
+``[31]``), and its structure check found ``scan_out[0]`` on a net with two
+drivers. Three builds of the standard partition, each with one change,
+showed the cause: shared ties alone passed both checks, ties with area
+recovery passed both, and ties with buffer removal failed both.
+
+The flow's figures after the ECO stage (slow setup and fast hold, func) on
+the development builds of 1d1a048::
+
+    standard rcu_channel  setup +0.438  hold +0.154   53.43%  324,173 um²
+    standard elnath_rcu   setup +0.693  hold +0.155
+    compact  rcu_channel  setup +0.481  hold +0.150   61.98%  324,152 um²
+    compact  elnath_rcu   setup +1.198  hold +0.155
+
+On the standard development build, sign-off's size, structure, antenna,
+equivalence, grid, placement, electrical, slack, routing, macros and LVS
+checks passed at the partition; the figures of record are the clean runs'.
+
+Clean runs of 1d1a048
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` ran on a fresh
+clone of 1d1a048 with an empty build folder and an empty home, the locked
+limits beside the checkout, and then the same with ``OUTLINE=compact`` in
+another fresh clone. A clean run of 37c3d21 (standard) was stopped once
+1d1a048 was committed; its partition had passed, and its results are not
+used. The standard run took 62 minutes and gave::
+
+    sign-off rcu_channel: SIGNOFF PASS rcu_channel: 30 passed; not applicable: frozen, rebuilt, levels, record
+    sign-off elnath_rcu: SIGNOFF PASS elnath_rcu: 31 passed; not applicable: frozen, rebuilt, record
+    own checks: 14 passed, 0 failed
+
+The lock check passed at both levels. The final DEFs of the clean build are
+those of the development build byte for byte (SHA-256 4242576f... partition,
+bd0079b8... top).
+
+The compact run took 52 minutes and gave::
+
+    sign-off rcu_channel: SIGNOFF PASS rcu_channel_compact: 30 passed; not applicable: frozen, rebuilt, levels, record
+    sign-off elnath_rcu: SIGNOFF PASS elnath_rcu_compact: 31 passed; not applicable: frozen, rebuilt, record
+    own checks: 14 passed, 0 failed
+
+The lock check passed at both levels, and the final DEFs are again the
+development build's (a028dbc1... partition, c3abd0fd... top).
+
+``signoff run --release`` then ran on each build for each level, each
+with its own ``--out`` and eight jobs, one after the other, with nothing
+rebuilt in between::
+
+    SIGNOFF PASS rcu_channel: 31 passed; not applicable: frozen, rebuilt, levels          22 minutes
+    SIGNOFF PASS elnath_rcu: 32 passed; not applicable: frozen, rebuilt                   20 minutes
+    SIGNOFF PASS rcu_channel_compact: 31 passed; not applicable: frozen, rebuilt, levels  23 minutes
+    SIGNOFF PASS elnath_rcu_compact: 32 passed; not applicable: frozen, rebuilt           23 minutes
+
+The record check passed at each partition (21 of 21 items) and each top
+(22 of 22), against the ``runs/signoff.csv`` rows that the clean runs
+wrote. CI passed 25 steps on a clean clone of 1d1a048 in 964 s, while the
+release runs went on beside it.
+
+Figures before and after, sign-off's and the project's checks', the earlier
+ones from the clean run of 9984596 (compact) and the development build of
+9984596 (standard, where its sign-off ran)::
+
+    figure                               standard 9984596   standard 1d1a048   compact 9984596   compact 1d1a048
+    setup, partition / top (ns)          +0.678 / -         +0.401 / +0.684    +0.689 / +1.248   +0.408 / +1.211
+    hold, partition / top (ns)           +0.123 / -         +0.093 / +0.140    +0.083 / +0.144   +0.105 / +0.154
+    flat func setup / shift / hold (ns)  not run            +0.401 / +16.3 / +0.132   +0.839 / +16.6 / +0.142   +0.408 / +16.9 / +0.138
+    insertion / skew / SRAM window (ns)  not run            3.425 / 0.334 / 0.616     3.393 / 0.257 / 0.572     3.575 / 0.271 / 0.629
+    partition utilization                53.89%             53.43%             62.64%            61.98%
+    placed cells, partition / top        19,541 / 9,454     18,880 / 9,941     19,762 / 9,494    18,743 / 9,632
+    full load / one channel / idle (mW)  not run            125.91 / 33.20 / 1.64     124.87 / 33.05 / 1.77     123.79 / 32.83 / 1.72
+    IR at 1.25 x, VDD / VSS              not run            0.330% / 0.300%    0.287% / 0.276%   0.266% / 0.260%
+    current density, partition / top     not run            59.8% / 50.3%      36.6% / 54.7%     36.1% / 48.8%
+    spares, partition / top (um)         21 / 36, passed    21 at 164.3 / 36 at 147.8   24 at 147.6 / 32 at 153.0   24 at 147.6 / 32 at 153.0
+
+The partition's setup slack gave up about 0.28 ns to area recovery, as
+intended, and stays above the 0.3 ns margin that the flow works to. The
+compact partition's hold is now +0.105 ns and the standard one's +0.093 ns,
+each the removal check above. The standard top's setup slack, +0.684 ns,
+is the ``pt_ready`` input budget into the merger's output register; the
+flow's worst top setup on 9984596 was +0.868 ns, and the change was not
+traced further. The standard top has 487 more placed cells than its development
+build of 9984596: 2,924 repair buffers against 2,344, with the hold buffers
+of its tree and ECO stages at 240 and 550 against 158 and 384. The top's
+own scripts did not change, so they follow the partition's new timing
+views; which ports of the views moved was not traced. The chip's standard
+cell area still fell by about 19,900 um² (four partitions at 6,120 um² less,
+the top at 4,567 um² more).
+
+The top's highest current density in the compact outline, 48.8% (54.7% on
+9984596), is in a Via1 to Via4 stack at (1,780, 907) um, at the spine's
+centre, and on 9984596 it was at (1,750, 903) um. In the power script's
+full load of each run, the cells within 50 x 24 um of the hot stack took
+0.16 mW (1d1a048) and 0.20 mW (9984596), most of it the chip's clock
+root: the partition clock buffers (``sg13g2_buf_8``), the core clock
+multiplexer, the channel root gates and the first buffers of the top's tree,
+which switch every cycle. The figure moves with where the tree's builder puts
+those cells against the grid's stacks; it is under the 70% limit.
