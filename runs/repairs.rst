@@ -173,7 +173,7 @@ in that mode and corner is above +0.13 ns. The standard clean run of
 ``u_regs.bist_active``, and the compact clean run of 1d1a048 +0.105 ns at
 ``u_sweep.pk_data[27]``, both removal checks from ``rst_n``.
 
-A session of the flow on the standard routed database of 1d1a048, with the
+A timing run with the flow's scripts on the standard routed database of 1d1a048, with the
 ECO stage's constraints and parasitics, read that removal check at +0.09 ns
 before the ECO, with ``rst_n`` arriving at the clock's mean arrival as the
 SDC sets it. The ECO's hold repair brought every data path to at least
