@@ -14,11 +14,13 @@ SDC, and the abstract and timing models). Ports, formats and registers are
 given in the interface specification (Elnath-RCU interface). These notes cover
 what the chip around the block must do.
 
-The layout figures in these notes are those of the released layouts. The
-repaired RTL (Elnath-RCU design review, Checks of the released design) is
-signed off in the compact outline with new layouts, whose figures are in the
-run record of the repairs. Its ports, pin positions, supply taps, clocks and
-port budgets are those of Release 1.4.
+The layout figures in these notes are those of the released layouts. Both
+outlines carry the repaired RTL (Elnath-RCU design review, Checks of the
+released design) and are signed off on it with new layouts of commit
+1d1a048, whose figures are in the run record of the repairs. Their ports,
+clocks and port budgets are those of the releases. The standard outline
+keeps the signal pins and supply taps of Release 1.1, as Release 1.3 does,
+and the compact outline those of Release 1.4.
 
 Unless a figure names another run, the layout figures come from the
 signed-off layout of Release 1.3, made by the clean run of b117cd1 (``make
@@ -238,11 +240,11 @@ TDC before this one and is only counted.
 Stopped channels
 ----------------
 
-A channel is stopped from the end of its report sweep to the next frame
-start, and through every frame that its ``CHAN_EN`` bit does not enable (see
-the interface specification, Timestamp links). Its clock is then off at its
-root gate, and its ``tsN_ready`` keeps its last value,
-which is 1 once the channel has drained. The TDC array can keep sending on
+A channel is stopped from a few cycles after the end of its report sweep
+to the next frame start, and through every frame that its ``CHAN_EN`` bit
+does not enable (see the interface specification, Timestamp links). Its
+clock is then off at its root gate, and its ``tsN_ready`` keeps its last
+value, which is 1 once the channel has drained. The TDC array can keep sending on
 that link, and photons are taken and dropped without being counted. Nothing
 stalls, so the chip may leave the TDC channel running or stop it to save power.
 A stopped channel's registers can still be read and written, and the access

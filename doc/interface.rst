@@ -162,21 +162,23 @@ A channel takes a photon only if its pixel index passes the channel's filter:
 ``((pixel ^ PIXEL_MATCH) & PIXEL_MASK) == 0``. Bit 31 is counted in
 ``TDC_LOST`` and has no other effect.
 
-Every channel is stopped from the end of its report sweep, when the merger
-has taken its last peak word, to the next frame start, and a channel that a
-frame does not enable stays stopped through that frame. The sweep of the
-j-th enabled channel (j from 0, in ascending channel order) ends 1,191 +
-16 j cycles after the frame's last ``laser_trig``, two cycles later behind a
-dropped report, and later when the report's writes wait for the point
-buffer's reader. While a channel is stopped its clock is off and its
-``tsN_ready`` keeps its last value, which is 1 once the channel has
-drained. Photons offered then are taken from the link and dropped without
-being counted. A register access opens the clock of a stopped channel for a
-few cycles. The channel then also takes the emissions broadcast in that
-window, and its history keeps them until it runs again. Photons accepted then
-are counted in ``PHOTONS`` and correlated with the emissions of earlier
-accesses, so a stopped channel's ``PHOTONS``, ``LATE`` and ``UPDATES`` depend
-on when it was accessed. The clear pass on its return empties the histogram.
+Every channel runs three cycles past the end of its report sweep, when the
+merger has taken its last peak word, and is then stopped to the next frame
+start. A channel that a frame does not enable stays stopped through that
+frame. The j-th enabled channel (j from 0, in ascending channel order) drops
+the photons taken from cycle 1,195 + 16 j after the frame's last
+``laser_trig`` on, from cycle 1,197 + 16 j behind a dropped report, and later
+when the report's writes wait for the point buffer's reader. A photon is taken
+in the cycle that its transfer edge ends, and ``laser_trig``'s cycle is the
+one in which it is 1. While a channel is stopped its clock is off and its
+``tsN_ready`` keeps its last value, which is 1 once the channel has drained.
+Photons offered then are taken from the link and dropped without being
+counted. A register access opens the clock of a stopped channel for a few
+cycles. The channel then also takes the emissions broadcast in that window,
+and its history keeps them until it runs again. Photons accepted then are
+counted in ``PHOTONS`` and correlated with the emissions of earlier accesses,
+so a stopped channel's ``PHOTONS``, ``LATE`` and ``UPDATES`` depend on when it
+was accessed. The clear pass on its return empties the histogram.
 
 Timebase and ``tb_zero``
 ------------------------

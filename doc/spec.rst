@@ -573,8 +573,10 @@ explicitly in the RTL.
 
 The table lists the top's register groups that had no gate at c0dd1df, with
 the idle power of their flops then (per-instance power of the idle window of
-the power check on c0dd1df, clock pins included) and the reason why a group
-stays ungated, or the gate that it has now.
+the power check on c0dd1df, clock pins included; for the reset
+synchronizers, which have four flops now, the same on the standard final
+layout of 1d1a048) and the reason why a group stays ungated, or the gate
+that it has now.
 
 .. list-table::
    :header-rows: 1
@@ -586,11 +588,11 @@ stays ungated, or the gate that it has now.
      - Idle (uW)
      - Why no gate
    * - reset synchronizers
-     - ``u_clkrst``: ``u_core_reset``, ``u_port_reset``, ``u_ack_reset``
-     - 6
-     - ``clk`` 2, ``reg_clk`` 4
-     - 16
-     - They make the resets, so they have to run before any enable is defined. ``u_ack_reset`` has been removed since (design review F2).
+     - ``u_clkrst``: ``u_core_reset``, ``u_port_reset``
+     - 4
+     - ``clk`` 2, ``reg_clk`` 2
+     - 14
+     - They make the resets, so they have to run before any enable is defined.
    * - crossing synchronizers
      - ``u_regport``: ``u_request_sync``, ``u_ack_sync``
      - 4
@@ -659,12 +661,12 @@ stays ungated, or the gate that it has now.
      - Gated by ``u_count_gate``: they change at a frame start, while emissions and the tail run, and when a header is written.
    * - total
      -
-     - 536
+     - 534
      -
-     - 2,783
+     - 2,781
      -
 
-The synchronizers, the timebase and the frame timer (63 flops) must stay
+The synchronizers, the timebase and the frame timer (61 flops) must stay
 ungated, apart from the counters' upper bits, which only inferred gating on
 the carry would take. The channel status, strobes and control groups (81
 flops) could be gated, but each gate would save little and add a rule to keep.
@@ -1041,31 +1043,24 @@ Release 1.2 takes 37 spare gates from eight of the top's clusters (Release
 
 The repairs of the released design (design review, Checks of the released
 design) add a tenth history entry with its subtractor and the counter read
-adders, about 5,600 um² of cells, which took the standard partition to 53.89%
-and the compact one to 62.6% with the flow as it was. Two flow steps bring
-both back under their targets without touching the RTL or the outlines:
+adders, about 5,600 um² of cells. Two flow steps keep both partitions under
+their targets:
 
-* Tie cells at the SRAM pins are shared. The first repair after placement
-  gives each of an SRAM's 166 tied inputs (port A's write pins, port B's
-  read enable and both BIST ports) a tie cell of its own, 664 in the
-  partition. Neighbouring pins on one SRAM edge that are tied to the same
-  level now share one tie cell, up to the Liberty's fanout limit of eight,
-  which leaves 88 and saves about 4,200 um² (``flow/lib/ties.tcl``). The
-  shared nets are ``dont_touch``, since a later repair would split them
-  again.
+* Tie cells at the SRAM pins are shared. An SRAM has 166 tied inputs (port
+  A's write pins, port B's read enable and both BIST ports). Neighbouring
+  pins on one SRAM edge that are tied to the same level share one tie cell,
+  up to the Liberty's fanout limit of eight, so the partition has 88 tie
+  cells where one a pin would take 664, about 4,200 um² more
+  (``flow/lib/ties.tcl``). The shared nets are ``dont_touch``, since a
+  later repair would split them.
 * Each setup repair at placement, after the clock tree and on the global
   routes is followed by area recovery down to the same 0.3 ns setup margin,
   which gives the slack above it back as smaller cells and fewer buffers.
 
 The final layouts of the clean runs of commit 1d1a048 read 53.43%
-(standard, 324,173 um² of cells) and 61.98% (compact, 324,152 um²). The
-partition's setup slack by the flow's timing fell from +0.691 to +0.438 ns
-(standard) and from +0.703 to +0.481 ns (compact), and by sign-off's to
-+0.401 and +0.408 ns. Removing synthesis's buffers before the first
-placement saved another 1,200 um² in the compact outline but was dropped:
-sign-off's equivalence check found seven sweep registers whose next state
-differed from the synthesized netlist, and ``scan_out[0]`` ended on a net
-with two drivers (run record Repairs of the released design).
+(standard, 324,173 um² of cells) and 61.98% (compact, 324,152 um²), with
+the partition's setup slack at +0.438 and +0.481 ns by the flow's timing and
++0.401 and +0.408 ns by sign-off's.
 
 Power grid
 ----------
@@ -1729,16 +1724,12 @@ is the same. Every logic cell must have a complete cluster within 180 um,
 which the floorplan check holds. The compact partition has 24 clusters
 against 21: 12 on the 3 x 4 grid over the east region, 3 in each pin channel
 and 3 in each of the strips between the SRAM column and the core's south and
-north edges. The 14.23 um gap between the pairs holds no whole row between
-the SRAM halos, so it gets none. Its three clusters first stood together just
-east of the column at x = 719.5 um, which added nothing to the reach, and the
-spare script now skips a gap without a row. The strips got rows once the
-repaired RTL placed logic cells in the north one, up to 248 um from the
-nearest cluster. The largest distance from a logic cell to a complete
-cluster is now 147.6 um. The compact top has
-32 clusters against 36, since its shorter spine takes six rows of four above
-the point buffer instead of seven. The floorplan check
-of the final layout reports the utilization with the spares.
+north edges. The 14.23 um gap between the pairs holds no whole row between the
+SRAM halos, so it gets none. The largest distance from a logic cell to a
+complete cluster is now 147.6 um. The compact top has 32 clusters against 36,
+since its shorter spine takes six rows of four above the point buffer instead
+of seven. The floorplan check of the final layout reports the utilization with
+the spares.
 
 Port budgets count from the mean clock arrival at the block's registers, as at
 1.3 (Port budgets). The clock trees are built by the same scripts, and

@@ -309,3 +309,30 @@ root: the partition clock buffers (``sg13g2_buf_8``), the core clock
 multiplexer, the channel root gates and the first buffers of the top's tree,
 which switch every cycle. The figure moves with where the tree's builder puts
 those cells against the grid's stacks; it is under the 70% limit.
+
+Stop of a channel after its sweep
+---------------------------------
+
+A channel's root gate follows the end of its sweep through two registers of
+the sequencer (``sweep_done_q``, then ``in_frame``, into ``chan_clk_en``),
+so the channel runs three cycles past the merger's take of its last peak
+word. The interface's figures for the stop were measured on the RTL of
+e1a5dd5 with the bench and the measuring task of ``runs/stop_edge.patch``
+(``git apply`` it, then run the bench with ``+test=stop_edge``). It is a
+measurement, not a test, and no make target or CI step runs it. With
+``FRAME_PERIOD`` 3,000, ``EMIT_BASE`` 50, ``EMIT_JITTER`` 0x3F,
+``EMIT_COUNT`` 4, ``EMIT_OFFSET`` 0 and all four channels enabled, one
+photon 60 ns old goes to channel j in each frame, taken x cycles after the
+frame's last ``laser_trig``, with x from 1,185 + 16 j to 1,199 + 16 j over
+60 frames, and the channel's ``PHOTONS`` and ``LATE`` are read before it and
+1,400 cycles after the ``laser_trig``. Cycles count as in the interface: a
+photon in the cycle that its transfer edge ends. Sixty frames ran with
+written reports (``pt_ready`` always 1), then, once the point buffer was
+full, sixty with dropped reports (``pt_ready`` 0, ``REPORT_DROPS`` up by one
+each frame)::
+
+    reports    counted up to      dropped from      channels
+    written    1,194 + 16 j       1,195 + 16 j      0 to 3, each x once
+    dropped    1,196 + 16 j       1,197 + 16 j      0 to 3, each x once
+
+The bench's own checks passed in that run (BENCH PASS).
