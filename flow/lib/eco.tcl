@@ -21,6 +21,16 @@ proc net_signatures {} {
   return $signatures
 }
 
+# The worst removal slack of the register resets, or none. Hold repair
+# takes these checks too, but the corner report's hold figure leaves them out.
+proc worst_removal {} {
+  set paths [find_timing_paths -path_delay min -path_group asynchronous -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return none
+  }
+  return [format %.3f [expr {1e9 * [[lindex $paths 0] slack]}]]
+}
+
 proc eco_timing {name} {
   global results
   report_corner_slack $name
@@ -28,6 +38,7 @@ proc eco_timing {name} {
   set handle [open $results/$name.design.rpt w]
   puts $handle [format "slew violations %d, capacitance violations %d, fanout violations %d" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  puts $handle "removal wns [worst_removal]"
   close $handle
 }
 

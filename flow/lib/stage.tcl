@@ -40,6 +40,9 @@ proc read_constraints {{mode func}} {
   if {[llength [all_clocks]]} {
     delete_clock [all_clocks]
   }
+  # and without case analysis, which a new reading does not undo: the shift
+  # mode's constant on rst_n would hide the functional mode's removal checks.
+  unset_case_analysis [all_inputs]
   utl::teeStringBegin
   read_sdc $sdc_file
   set messages [utl::teeStringEnd]
