@@ -1238,10 +1238,10 @@ margins, which sign-off and the project's checks then hold.
        partition's view is written from the flow's extraction, so the top's
        hold rests on a model. The ECO repairs to 0.12 ns on the flow's
        extraction, which read 0.04 ns above sign-off's at the partition.
-       Its hold repair leaves the removal checks from ``rst_n`` into the
-       register resets as they are, and sign-off reads the partition's at
-       +0.093 ns (standard, clean run of 1d1a048), under this margin (run
-       record Repairs of the released design).
+       The functional hold repair takes the removal checks from
+       ``rst_n`` into the register resets as well. Each reading of the
+       constraints starts without case analysis, so that the shift mode's
+       constant on ``rst_n`` does not hide them.
    * - antenna ratios by the stricter deck
      - at least 10% under the kit's limits (cumulative metal under 180)
      - The router's antenna check and the kit's deck count a net's area
