@@ -16,11 +16,11 @@ what the chip around the block must do.
 
 The layout figures in these notes are those of the released layouts. Both
 outlines carry the repaired RTL (Elnath-RCU design review, Checks of the
-released design) and are signed off on it with new layouts of commit
-1d1a048, whose figures are in the run record of the repairs. Their ports,
-clocks and port budgets are those of the releases. The standard outline
-keeps the signal pins and supply taps of Release 1.1, as Release 1.3 does,
-and the compact outline those of Release 1.4.
+released design) and are signed off on it with new layouts of commit 3f6a0b8,
+whose figures are in the run record of the removal checks. Their ports, clocks
+and port budgets are those of the releases. The standard outline keeps the
+signal pins and supply taps of Release 1.1, as Release 1.3 does, and the
+compact outline those of Release 1.4.
 
 Unless a figure names another run, the layout figures come from the
 signed-off layout of Release 1.3, made by the clean run of b117cd1 (``make

@@ -1057,8 +1057,8 @@ their targets:
   routes is followed by area recovery down to the same 0.3 ns setup margin,
   which gives the slack above it back as smaller cells and fewer buffers.
 
-The final layouts of the clean runs of commit 1d1a048 read 53.43%
-(standard, 324,173 um² of cells) and 61.98% (compact, 324,152 um²), with
+The final layouts of the clean runs of commit 3f6a0b8 read 53.43%
+(standard, 324,190 um² of cells) and 61.99% (compact, 324,182 um²), with
 the partition's setup slack at +0.438 and +0.481 ns by the flow's timing and
 +0.401 and +0.408 ns by sign-off's.
 
@@ -1237,7 +1237,8 @@ margins, which sign-off and the project's checks then hold.
      - Flat timing reads hold 4 to 6 ps worse than a partition alone, and the
        partition's view is written from the flow's extraction, so the top's
        hold rests on a model. The ECO repairs to 0.12 ns on the flow's
-       extraction, which read 0.04 ns above sign-off's at the partition.
+       extraction, which read 0.013 to 0.020 ns above sign-off's at the
+       partition in the clean runs of 3f6a0b8.
        The functional hold repair takes the removal checks from
        ``rst_n`` into the register resets as well. Each reading of the
        constraints starts without case analysis, so that the shift mode's

@@ -522,6 +522,50 @@ Overflow and DRC are global-route overflow and the router's own violation count.
      - 0
      - 9,632
      - 149,579
+   * - :doc:`removal_checks`, whole run
+     - 3f6a0b8
+     - ``rcu_channel``
+     - signed off
+     - +0.401
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 18,881
+     - 324,190
+   * - :doc:`removal_checks`, whole run
+     - 3f6a0b8
+     - ``elnath_rcu``
+     - signed off
+     - +1.209
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 9,685
+     - 149,713
+   * - :doc:`removal_checks`, whole run
+     - 3f6a0b8
+     - ``rcu_channel_compact``
+     - signed off
+     - +0.408
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 18,747
+     - 324,182
+   * - :doc:`removal_checks`, whole run
+     - 3f6a0b8
+     - ``elnath_rcu_compact``
+     - signed off
+     - +0.966
+     - 0
+     - +0.145
+     - 0
+     - 0
+     - 9,365
+     - 148,342
 
 Rows marked "whole run", "first run", "second run" or "third run" carry the
 sign-off command's figures, and so do the rows of the metal-only fix trial,
