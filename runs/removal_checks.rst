@@ -18,12 +18,12 @@ its functional hold repair ran with ``rst_n`` constant and saw no removal
 check. The flow's corner report counts no removal checks either, which hid
 it.
 
-Seen in a session of the flow on the 7_eco database of 1d1a048 (fast
+Seen in a run of the flow's timing on the 7_eco database of 1d1a048 (fast
 corner, the flow's extraction): after the constraints of shift and then
-func, ``find_timing_paths -path_group asynchronous`` found no path; with
-the case analysis cleared before the func reading, it found the three
-removal checks under 0.15 ns, the worst at +0.09 ns on
-``u_regs.bist_active``, the same endpoint and figure as sign-off's.
+func, ``find_timing_paths -path_group asynchronous`` found no path; with the
+case analysis cleared before the func reading, it found the three removal
+checks under 0.15 ns, the worst at +0.09 ns on ``u_regs.bist_active``, the
+same endpoint and figure as sign-off's.
 
 Change
 ------
@@ -111,3 +111,17 @@ input in both outlines (the flat timing script reads the same +0.134 and
 Via1 to Via4 stack at (1,720, 900) um, at the spine's centre under the
 chip's clock root, where the record of the repairs found the earlier
 peaks; it is under the 70% limit.
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release -j 8`` on each clean build, one
+run after the other::
+
+    rcu_channel          SIGNOFF PASS  31 checks, record 21 of 21   26 min
+    elnath_rcu           SIGNOFF PASS  32 checks, record 22 of 22   22 min
+    rcu_channel_compact  SIGNOFF PASS  31 checks, record 21 of 21   24 min
+    elnath_rcu_compact   SIGNOFF PASS  32 checks, record 22 of 22   19 min
+
+CI (``.ci/run`` with an empty home) passed 25 steps on a clean clone of
+d33cbce, which holds this record's first part, in 1,043 s.
